@@ -12,49 +12,50 @@ Misty-BFE Interface
 The ports of ``misty_top`` are listed below by edge. ``C`` is
 ``misty_pkg::CANDIDATES``.
 
-===================== ===== ========= ===== ==================================================
-port                  dir   width     clock function
-===================== ===== ========= ===== ==================================================
-``clk``               in    1               core clock, 1.35 GHz
-``ctrl_clk``          in    1               control clock, ``clk`` divided by two
-``rst_n``             in    1               core reset, active low
-``ctrl_rst_n``        in    1               control reset, active low
-``test_mode``         in    1               bypasses reset synchronizers, enables clock gates with ``scan_en``
-``scan_en``           in    1               scan shift enable
-``scan_in``           in    18              scan chain inputs (16 core, 2 control)
-``scan_out``          out   18              scan chain outputs
-``shot_valid``        in    1     clk       outcome offered
-``shot_outcome``      in    1     clk       measured outcome
-``shot_ready``        out   1     clk       outcome accepted
-``cmd_valid``         out   1     clk       command offered
-``cmd_ready``         in    1     clk       command taken
-``cmd_delay``         out   16    clk       Ramsey delay in sequencer ticks
-``cmd_index``         out   4     clk       candidate index of the command
-``s_axi_awaddr``      in    12    ctrl_clk  write address
-``s_axi_awvalid``     in    1     ctrl_clk
-``s_axi_awready``     out   1     ctrl_clk
-``s_axi_wdata``       in    32    ctrl_clk
-``s_axi_wstrb``       in    4     ctrl_clk
-``s_axi_wvalid``      in    1     ctrl_clk
-``s_axi_wready``      out   1     ctrl_clk
-``s_axi_bresp``       out   2     ctrl_clk  OKAY (0) or SLVERR (2)
-``s_axi_bvalid``      out   1     ctrl_clk
-``s_axi_bready``      in    1     ctrl_clk
-``s_axi_araddr``      in    12    ctrl_clk  read address
-``s_axi_arvalid``     in    1     ctrl_clk
-``s_axi_arready``     out   1     ctrl_clk
-``s_axi_rdata``       out   32    ctrl_clk
-``s_axi_rresp``       out   2     ctrl_clk  OKAY (0) or SLVERR (2)
-``s_axi_rvalid``      out   1     ctrl_clk
-``s_axi_rready``      in    1     ctrl_clk
-``m_axis_log_tdata``  out   64    ctrl_clk  shot log beat
-``m_axis_log_tvalid`` out   1     ctrl_clk
-``m_axis_log_tready`` in    1     ctrl_clk
-``m_axis_log_tlast``  out   1     ctrl_clk  second beat of a record
-===================== ===== ========= ===== ==================================================
+========================= ===== ===== ======== ==================================================================
+port                      dir   width clock    function
+========================= ===== ===== ======== ==================================================================
+``clk``                   in    1              core clock, 1.35 GHz
+``ctrl_clk``              in    1              control clock, ``clk`` divided by two
+``rst_n``                 in    1              core reset, active low
+``ctrl_rst_n``            in    1              control reset, active low
+``test_mode``             in    1              bypasses reset synchronizers, enables clock gates with ``scan_en``
+``scan_en``               in    1              scan shift enable
+``scan_in``               in    18             scan chain inputs (16 core, 2 control)
+``scan_out``              out   18             scan chain outputs
+``shot_valid``            in    1     clk      outcome offered
+``shot_outcome``          in    1     clk      measured outcome
+``shot_ready``            out   1     clk      outcome accepted
+``cmd_valid``             out   1     clk      command offered
+``cmd_ready``             in    1     clk      command taken
+``cmd_delay``             out   16    clk      Ramsey delay in sequencer ticks
+``cmd_index``             out   4     clk      candidate index of the command
+``s_axi_awaddr``          in    12    ctrl_clk write address
+``s_axi_awvalid``         in    1     ctrl_clk
+``s_axi_awready``         out   1     ctrl_clk
+``s_axi_wdata``           in    32    ctrl_clk
+``s_axi_wstrb``           in    4     ctrl_clk
+``s_axi_wvalid``          in    1     ctrl_clk
+``s_axi_wready``          out   1     ctrl_clk
+``s_axi_bresp``           out   2     ctrl_clk OKAY (0) or SLVERR (2)
+``s_axi_bvalid``          out   1     ctrl_clk
+``s_axi_bready``          in    1     ctrl_clk
+``s_axi_araddr``          in    12    ctrl_clk read address
+``s_axi_arvalid``         in    1     ctrl_clk
+``s_axi_arready``         out   1     ctrl_clk
+``s_axi_rdata``           out   32    ctrl_clk
+``s_axi_rresp``           out   2     ctrl_clk OKAY (0) or SLVERR (2)
+``s_axi_rvalid``          out   1     ctrl_clk
+``s_axi_rready``          in    1     ctrl_clk
+``m_axis_log_tdata``      out   64    ctrl_clk shot log beat
+``m_axis_log_tvalid``     out   1     ctrl_clk
+``m_axis_log_tready``     in    1     ctrl_clk
+``m_axis_log_tlast``      out   1     ctrl_clk second beat of a record
+========================= ===== ===== ======== ==================================================================
 
 The AXI4-Lite port has no ``AWPROT`` or ``ARPROT``, because every access is
-treated alike. Address bits 1:0 are ignored.
+treated alike. Address bits 1:0 are ignored. The RTL drives ``scan_out``
+low, and the scan chains are stitched by the flow.
 
 2 Handshakes
 ============
@@ -69,14 +70,25 @@ the reset gate only.
 * ``cmd_valid`` rises with ``cmd_delay`` and ``cmd_index`` stable, and stays
   high until a transfer. It falls in the cycle after the transfer, so a
   sequencer holding ``cmd_ready`` high takes each command once.
+* ``cmd_delay`` and ``cmd_index`` change only when a new command is offered,
+  and hold the last command otherwise. Both are zero after a reset.
+* At most one command is outstanding. The next command is offered only
+  after the outcome of the previous one has been accepted and processed.
 * ``shot_ready`` is high only while a command has been taken and its
   outcome not yet accepted, and only after ``shot_valid`` has been seen low
-  in some cycle since that command was taken. An outcome held from before
-  the command, or from before a reset, is therefore never accepted. It
-  falls in the cycle after a transfer.
+  in some cycle since that command was taken. The cycle of the command
+  transfer itself counts. An outcome held from before the command, or from
+  before a reset, is therefore never accepted. It falls in the cycle after
+  a transfer.
+* ``shot_outcome`` is sampled in the cycle of the outcome transfer only.
 * The sequencer must drop an armed shot and any outcome not yet accepted
   when it sees ``rst_n`` asserted, and must not offer an outcome for a
   command that it took before the reset.
+
+The decision time of a command is the number of ``clk`` cycles from the
+edge that captures its outcome transfer to the edge at which ``cmd_valid``
+of the next command rises. Outside table builds it is bounded as section 4
+of the specification states.
 
 2.2 AXI4-Lite
 -------------
@@ -84,8 +96,29 @@ the reset gate only.
 The slave takes one access at a time. A write needs both its address and
 its data. Reads and writes are served in order of acceptance, and when a
 read and a write are offered in the same cycle the write is served first.
-A read of a register in the same cycle as a write to it returns the value
-after the write.
+A write counts as offered once both its address and its data have been
+presented, and as accepted once both have been taken. A read of a register
+in the same cycle as a write to it returns the value after the write.
+
+The slave accepts at most one write and one read. ``s_axi_awready`` and
+``s_axi_wready`` stay low from the cycle after their channel is taken until
+the write response has been taken, and ``s_axi_arready`` stays low from
+the cycle after the read address is taken until the read data has been
+taken. Every ready and valid output is registered, so none depends on an
+input in the same cycle.
+
+The responses follow these rules.
+
+* An access to a listed register ends with OKAY. An access to an address
+  not listed ends with SLVERR and changes nothing.
+* A byte whose write strobe is low keeps its value. ``ROW_COMMAND`` and
+  ``CONTROL`` act only when strobe 0 is set.
+* A write to a read-only register is ignored and ends with OKAY. A read of
+  the write-only ``ROW_COMMAND`` returns zero.
+* ``s_axi_rdata`` is zero with SLVERR.
+* An access is carried out before the next one starts, and a
+  ``ROW_COMMAND`` write completes its SRAM operations first, so every
+  access sees the effect of the one before.
 
 2.3 Shot log stream
 -------------------
@@ -95,13 +128,19 @@ second. ``tvalid`` stays high until the beat is taken. While the stream is
 stalled, records collect in the log, which holds 256. Further records are
 dropped and counted in ``LOG_DROPPED``.
 
+Records are sent whole and in the order they were written. ``tdata`` and
+``tlast`` do not change while ``tvalid`` is high and the beat has not been
+taken. Two more records can wait on their way to the stream after leaving
+the log, so a stalled stream holds up to 258 records before the first one
+is dropped.
+
 3 Registers
 ===========
 
 All registers are 32 bits wide and reset by ``rst_n``. Every access is one
 transfer to the core clock. While the core is in reset, every access ends
 with SLVERR and changes nothing. An access to an address not listed ends
-with SLVERR.
+with SLVERR. Every register resets to zero, except ``ID``.
 
 ======= ==================== ====== ===========================================================
 offset  name                 access contents
@@ -147,6 +186,63 @@ bits     field
 127:112  zero
 ======== ===================================================
 
+The cycle count of bits 95:64 starts when the idle estimator takes ``RUN``
+and is read two cycles after the outcome is captured, so the difference
+between two records of one run equals the cycles between the captures of
+their outcomes. The decision time of bits 111:96 is that of section 2.1.
+For the first command of a run it counts from the cycle the run started,
+and for a command that follows a table build it includes the build.
+
+3.2 Register fields
+-------------------
+
+The fields behave as follows.
+
+* ``CONTROL.RUN``: setting it while the estimator is idle starts a run at
+  span 0 (section 2.1 of the specification). Clearing it stops the run at
+  the next point where a command would be offered (section 2.3 of the
+  specification). If it is set again before that point is reached, the run
+  goes on as if it had not been cleared.
+* ``CONTROL.LOG_ENABLE`` is sampled for each record as its outcome is
+  accepted.
+* ``STATUS`` bit 0 is high from the start of a run until it stops. Bit 1 is
+  high while a slice runs a pass, outside builds. Bit 2 is high from the
+  capture of a span's delay row to the end of its table build. Bit 3
+  follows ``cmd_valid``.
+* ``SHOT_COUNT`` is cleared when a run starts and keeps its value when the
+  run stops. It counts one outcome in the third cycle after its capture.
+* ``GRID_BASE`` and ``GRID_STEP`` are read when a run starts, and
+  ``VISIBILITY`` at every table build. ``NARROW_THRESHOLD`` is read by
+  every narrowing test.
+* ``SPAN_BASE`` and ``SPAN_STEP`` take the values of span 0 when a run
+  starts, and the new span's values when the grid controller has computed
+  them after a narrowing, ahead of the build.
+* ``LAST_COMMAND`` holds the last command offered on the west edge.
+* ``DECISION_MAX`` holds in bits 15:0 the largest decision time of the
+  commands that followed an outcome without a table build in between.
+  Bits 31:16 read zero.
+* ``XFER_DROPPED`` counts the transfers and accesses that a reset dropped,
+  as section 5 states. ``LOG_DROPPED`` counts records dropped by a full
+  log. Both saturate at 0xFFFF_FFFF.
+* In an R/W1C register, writing 1 to a bit of a byte whose strobe is set
+  clears that bit. A clearing write applies before an event counted in the
+  same cycle, so no event is lost to it.
+* ``ROW_COMMAND`` bit 0 writes the staging row into the row given by
+  ``ROW_SELECT``, and bit 1 reads that row into ``READBACK0..7``. With both
+  bits set, the commit comes first and the readback returns the committed
+  row.
+
+3.3 Delay table
+---------------
+
+Row n of the delay table holds the delays of span n, and delay j of a row
+is the 16-bit entry j, in ``STAGE`` word j/2. The estimator captures the
+row of a span when its build starts (section 3.2 of the specification).
+A host commit and a capture that meet in one cycle are served capture
+first, so the capture reads the row as it was before the commit. The
+delay table keeps its contents through both resets, while the staging
+row and the readback row reset to zero.
+
 4 Slice ports
 =============
 
@@ -188,6 +284,14 @@ while ``sts_busy`` is low, and a build uses the values written before its
 ``ctl_build``. A build ends with the new posterior in bank A, which is then
 the current bank.
 
+The top drives every ``ctl_`` input from a register beside the slice, and
+``rst_n`` from a reset register of its own. It writes all C + 4 parameters
+before each build, one a cycle in address order, and leaves at least one
+cycle between the last write and ``ctl_build``. The four slices receive
+every command in the same cycle. The top takes the sums of a slice into
+its pair adders in the cycle that slice's ``sts_done`` is high, and again
+whenever ``sts_done`` of the other slice of the pair is high.
+
 5 Resets
 ========
 
@@ -198,19 +302,58 @@ of their own domain's reset, so they fall in the cycle the reset is
 asserted. Logic of the other domain sees a reset only through the
 synchronized signal, which is a timed path between the related clocks.
 
+The outcome of each reset is stated below. A transfer between the clocks
+is in flight from the cycle its request leaves one side until its answer
+reaches the other.
+
 * ``rst_n`` alone: the core returns to idle, every command and outcome in
   flight is dropped, registers return to their reset values, and the log
   is emptied. ``shot_ready`` and ``cmd_valid`` are low. A transfer between
   the clocks in flight is dropped, counted in ``XFER_DROPPED`` after the
   reset, and an AXI access waiting for it ends with SLVERR. Accesses
   during the reset end with SLVERR.
+* With ``rst_n``, an access ends in one of three ways. It ends with OKAY
+  if the core carried it out before the reset reached it, with SLVERR and
+  a count in ``XFER_DROPPED`` if its transfer was in flight, and with
+  SLVERR and no count if its transfer had not started. An access offered
+  in or after the cycle ``rst_n`` is asserted never ends with OKAY. A
+  record already handed to the control side is still sent, while records
+  still in the log are lost.
 * ``ctrl_rst_n`` alone: the AXI and stream ports accept nothing and offer
   nothing. A transfer in flight is dropped and counted, so the core never
   repeats or loses an access silently. A stream beat not yet taken is
   dropped with its record. The core keeps running.
+* With ``ctrl_rst_n``, every access that the slave has accepted and whose
+  response has not been taken either was carried out by the core and is
+  not counted, its response being lost, or was not carried out and is
+  counted in ``XFER_DROPPED``. This holds also for an access that waited
+  behind another one. A record that has left the log and whose last beat
+  has not been taken is dropped and counted in ``XFER_DROPPED``, and the
+  stream resumes with the next record after the reset. Records keep
+  collecting in the log during the reset, and ``LOG_DROPPED`` counts those
+  that find it full.
+* Both resets together: every count restarts at zero, and nothing dropped
+  by them is counted.
+
+The outputs take the values below while a reset is asserted.
+
+======================================================== ============== =====================================
+outputs                                                  reset          value
+======================================================== ============== =====================================
+``shot_ready``, ``cmd_valid``                            ``rst_n``      low from the assertion
+``cmd_delay``, ``cmd_index``                             ``rst_n``      zero from the fourth ``clk`` edge
+AXI readies and valids, ``m_axis_log_tvalid``            ``ctrl_rst_n`` low from the assertion
+``s_axi_bresp``, ``s_axi_rresp``, ``m_axis_log_tlast``   ``ctrl_rst_n`` zero from the fourth ``ctrl_clk`` edge
+======================================================== ============== =====================================
 
 Each reset must be held for at least 8 ``ctrl_clk`` cycles (16 ``clk``
 cycles). An access may start in the first cycle after the reset ends.
+After ``ctrl_rst_n`` the readies rise within four ``ctrl_clk`` cycles and
+take the access then. After ``rst_n`` an access offered in the first cycle
+ends with OKAY. The estimator stays idle until ``RUN`` is set.
+
+While ``test_mode`` is high the synchronizers are bypassed, and the resets
+inside follow ``rst_n`` and ``ctrl_rst_n`` directly.
 
 6 Clock relationship
 ====================

@@ -1,0 +1,46 @@
+// ===========================================================================
+// misty_reset_sync.sv  Two-flop reset synchronizer with test bypass
+// ===========================================================================
+
+module misty_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b0
+) (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic test_mode,
+  output logic reset_out_n
+);
+
+  logic [1:0] stages;
+
+  // Each reset input feeds one copy of each kind, so the lint rule against
+  // a signal flopped both ways is waived here.
+  /* verilator lint_off SYNCASYNCNET */
+  if (ASYNC_ASSERT) begin : g_async_assert
+    logic test_set;
+
+    // The test bypass sets the flops asynchronously instead of selecting
+    // the input, which keeps a multiplexer off the port gating paths.
+    assign test_set = test_mode & reset_in_n;
+
+    always_ff @(posedge clk or negedge reset_in_n or posedge test_set) begin
+      if (!reset_in_n)
+        stages <= 2'b00;
+      else if (test_set)
+        stages <= 2'b11;
+      else
+        stages <= {stages[0], 1'b1};
+    end
+
+    assign reset_out_n = stages[1];
+  end else begin : g_sync_assert
+    always_ff @(posedge clk) begin
+      stages <= {stages[0], reset_in_n};
+    end
+
+    // Test bypass
+    assign reset_out_n = test_mode ? reset_in_n : stages[1];
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
