@@ -284,6 +284,15 @@ while ``sts_busy`` is low, and a build uses the values written before its
 ``ctl_build``. A build ends with the new posterior in bank A, which is then
 the current bank.
 
+A ``ctl_pass`` or ``ctl_build`` that arrives while ``sts_busy`` is high is
+ignored, and when both arrive in one cycle the pass is taken. A pass raises
+``sts_done`` 263 cycles after the edge that samples ``ctl_pass``, and a
+build 4,137 cycles after the edge that samples ``ctl_build`` (C = 16). The
+``sts_done`` of a build leaves the ``sum_`` outputs as they were. The slice
+registers ``rst_n`` once more, so ``sts_busy`` and ``sts_done`` fall two
+edges after ``rst_n`` is asserted, and commands are taken from the second
+cycle after ``rst_n`` is released.
+
 The top drives every ``ctl_`` input from a register beside the slice, and
 ``rst_n`` from a reset register of its own. It writes all C + 4 parameters
 before each build, one a cycle in address order, and leaves at least one

@@ -1,0 +1,141 @@
+.. ===========================================================================
+.. design_review.rst  Findings of the plan reviews and their cover
+.. ===========================================================================
+
+=========================
+Misty-BFE Design Review
+=========================
+
+1 Scope
+=======
+
+The plan was reviewed twice before design work, each time by readers who
+had no part in it and worked from the requirements and the plan alone. The
+first round gave findings R1 to R10. The second gave cases C1 to C5, found
+by reading only. Every finding below is stated as its failing case, with
+its severity, the fix that the specification now carries (or the reason
+for none), and the test or run that covers it.
+
+2 Findings
+==========
+
+The table below lists the findings of both rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - cover
+   * - R1
+     - H2(1/2) is 4096, one code above the 12-bit entropy word, so every L0
+       from 2022 to 2074 wrapped to 0 and the most informative points lost
+       their entropy.
+     - serious
+     - The entropy saturates at 4095 in the generator and the model
+       (specification 3.2).
+     - model self-test; bench run ``test=review``
+   * - R2
+     - With every west input registered first, ``cmd_valid`` fell two edges
+       after ``cmd_ready`` and a sequencer holding ``cmd_ready`` high took a
+       command twice. ``shot_ready`` fell a cycle late.
+     - serious
+     - Outputs come from flops. Inputs pass one or two gates of
+       qualification before their first flop, and both handshakes drop in
+       the cycle after a transfer (interface 2.1).
+     - bench run ``test=review``; placed timing of the west inputs
+   * - R3
+     - A reset of one domain alone left the two toggle bits of a transfer
+       unequal, so the core repeated the last access with reset address
+       and data.
+     - serious
+     - Either reset returns both ends of every transfer to idle, and the
+       transfer in flight is dropped and counted (interface 5).
+     - bench run ``test=reset_xfer``
+   * - R4
+     - The scale shift ignored the outcome. After an outcome at the
+       likelihood clamp the peak lane input fell to a few codes and the
+       moments understated the variance.
+     - serious
+     - Each slice keeps the leading one of both outcomes' products for
+       every candidate, and the shift follows the observed outcome
+       (specification 3.4 and 3.5).
+     - model self-test; bench run ``test=review``
+   * - R5
+     - The predict-only pass wrote nothing, so the first update after start
+       or after a rebuild used a stale shift and overflowed the 32-bit word.
+     - serious
+     - The predict-only pass supplies the exponents, and a build writes the
+       peak at 2^30 (specification 3.5 and 3.7).
+     - model self-test; bench run ``test=review``
+   * - R6
+     - Port valid and ready outputs held for two edges after a reset was
+       asserted, so a log beat taken then was lost.
+     - serious
+     - Every port valid and ready output is gated by an asynchronously
+       asserted copy of its own domain's reset (interface 5).
+     - bench runs ``test=reset_core`` and ``test=reset_ctrl``
+   * - R7
+     - A narrowing at span 63 wrapped the span to row 0.
+     - minor
+     - The span holds at 63 and no rebuild starts there.
+     - model self-test; bench run ``test=review``
+   * - R8
+     - Hold margins judged per block read 4 to 6 ps better than flat timing,
+       so the B0 hold fixes would take most of the allowed change count.
+     - serious
+     - A0 hold margin is judged in flat timing, and the B0 change count is
+       estimated at the first full pass.
+     - flat timing script at the first full pass
+   * - R9
+     - The center crossing (about 40 x 30 um) holds far less than the
+       center logic.
+     - serious
+     - The center logic fills the inner 80 um or so of each arm. Serializing
+       the slice sums was not taken, because the requirements' top size and
+       converging sums describe the parallel reduction.
+     - top placement density and congestion maps
+   * - R10
+     - The kit ships no model of fakeram7_64x256.
+     - not a fault
+     - The project writes the model.
+     - sign-off macros check
+   * - C1
+     - An asynchronously asserted reset output sampled by running logic in
+       the other domain can be seen by one flop and missed by another.
+     - serious
+     - Each reset is synchronized in both edges in its own domain. Logic and
+       the other domain see only the synchronized reset. Only the port
+       gates use the asynchronous copy (interface 5).
+     - bench run ``test=reset_xfer``; crossings check
+   * - C2
+     - After a core reset, an outcome held from before the reset was taken
+       as the answer to the first new command, and every later outcome was
+       paired with the wrong delay.
+     - serious
+     - ``shot_ready`` rises only after ``shot_valid`` has been low since the
+       command was taken, and the sequencer must drop its armed shot on
+       reset (interface 2.1).
+     - bench run ``test=reset_core``
+   * - C3
+     - The top's drop analysis had no power figure for the four slices.
+     - serious
+     - Sign-off takes each hardened block's power from its own run by
+       default, and the top's configuration names it.
+     - top sign-off ``ir``
+   * - C4
+     - No skew was budgeted between the ``clk`` and ``ctrl_clk`` ports.
+     - serious
+     - The interface allows 15 ps, which the constraints add to the
+       uncertainty between the clocks both ways (interface 6).
+     - sign-off ``slack`` in both revisions
+   * - C5
+     - A host write to the current delay row separated the commands from
+       the tables built with the old delays.
+     - serious
+     - The row is captured when a build starts and serves both tables and
+       commands until the next build (specification 3.2).
+     - bench run ``test=axi``
