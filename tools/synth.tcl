@@ -1,0 +1,50 @@
+# ===========================================================================
+# synth.tcl  gatesyn script: one level to gates at SS
+# ===========================================================================
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $results $reports
+
+set_thread_count $::env(NUM_CORES)
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+# Macro views come last, because the first Liberty file sets the units.
+read_liberty -dont_use $::env(DONT_USE_CELLS) {*}$::env(LIB_FILES) {*}$::env(ADDITIONAL_LIBS)
+read_lef {*}$::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)
+
+# ---------------------------------------------------------------------------
+# Register policy
+# ---------------------------------------------------------------------------
+# Every register of the RTL stays under its own name and polarity, so that
+# the sign-off comparison with the RTL pairs them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# ---------------------------------------------------------------------------
+# Design and constraints
+# ---------------------------------------------------------------------------
+read_rtl -top $::env(DESIGN_NAME) {*}$::env(VERILOG_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# Port budgets count from the mean clock arrival at the registers, so the
+# clock tree is taken as ideal here rather than as a delay at the ports.
+set_clock_latency 0 [all_clocks]
+
+# Clock gates stay as instantiated, also where an enable is constant.
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+synthesize -effort high -stages $results/1_synth_stages
+
+report_results                     > $reports/synth_results.txt
+report_cell_usage -flat            > $reports/synth_cells.txt
+report_estimate -path_count 4      > $reports/synth_estimate.txt
+report_checks -group_path_count 20 > $reports/synth_paths.txt
+
+write_netlist $results/1_synth.v
