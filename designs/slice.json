@@ -74,6 +74,10 @@
     },
     {
       "name": "fakeram7_256x32"
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": "tb/macros/fakeram7_64x256.v"
     }
   ],
   "platform": "asap7",

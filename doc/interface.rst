@@ -362,7 +362,9 @@ take the access then. After ``rst_n`` an access offered in the first cycle
 ends with OKAY. The estimator stays idle until ``RUN`` is set.
 
 While ``test_mode`` is high the synchronizers are bypassed, and the resets
-inside follow ``rst_n`` and ``ctrl_rst_n`` directly.
+inside follow ``rst_n`` and ``ctrl_rst_n`` directly. The gates on the port
+valid and ready outputs keep their own synchronizer in test mode too, so
+they open two edges after their reset is released.
 
 6 Clock relationship
 ====================

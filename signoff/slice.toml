@@ -34,3 +34,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# The testbench runs the whole top around this slice, so the top's delay
+# table needs its model here too.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]

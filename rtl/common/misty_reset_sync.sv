@@ -17,17 +17,12 @@ module misty_reset_sync #(
   // a signal flopped both ways is waived here.
   /* verilator lint_off SYNCASYNCNET */
   if (ASYNC_ASSERT) begin : g_async_assert
-    logic test_set;
-
-    // The test bypass sets the flops asynchronously instead of selecting
-    // the input, which keeps a multiplexer off the port gating paths.
-    assign test_set = test_mode & reset_in_n;
-
-    always_ff @(posedge clk or negedge reset_in_n or posedge test_set) begin
+    // This copy only gates port outputs, so it has no test bypass, which
+    // keeps a multiplexer off those paths. In test mode the gates open two
+    // edges after the reset input rises.
+    always_ff @(posedge clk or negedge reset_in_n) begin
       if (!reset_in_n)
         stages <= 2'b00;
-      else if (test_set)
-        stages <= 2'b11;
       else
         stages <= {stages[0], 1'b1};
     end

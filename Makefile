@@ -1,0 +1,211 @@
+# ===========================================================================
+# Makefile  Implementation flow of the slice and the top by stage
+# ===========================================================================
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR ?= $(ROOT)/build
+THREADS   ?= 4
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include $(ROOT)/tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Platform
+# ---------------------------------------------------------------------------
+export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+export NUM_CORES     := $(THREADS)
+export PLACE_SITE    := asap7sc7p5t
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Flops and clock buffers come from the first threshold flavour.
+VT_TAGS := L R
+FLOP_VT := $(firstword $(VT_TAGS))
+
+export TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF        := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export TAP_CELL_NAME := TAPCELL_ASAP7_75t_$(FLOP_VT)
+export PORT_BUFFER   := BUFx2_ASAP7_75t_$(FLOP_VT)
+
+corner_libs = $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz)
+
+export LIB_FILES := $(strip $(call corner_libs,SS))
+
+# Small and weak cells crowd the pins. Scan flops come in later, flops
+# with a true output have no scan twin, and other flavours give no flops.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* \
+  $(foreach vt,$(filter-out $(FLOP_VT),$(VT_TAGS)),DFF*_ASAP7_75t_$(vt))
+
+# ---------------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------------
+COMMON_RTL := $(ROOT)/rtl/common/misty_pkg.sv \
+  $(filter-out %/misty_pkg.sv,$(wildcard $(ROOT)/rtl/common/*.sv))
+
+slice_DESIGN      := misty_slice
+slice_RTL         ?= $(COMMON_RTL) $(wildcard $(ROOT)/rtl/slice/*.sv)
+slice_MACROS      := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+slice_UTILIZATION := 63
+slice_SCAN_EXCLUDE :=
+
+top_DESIGN        := misty_top
+top_RTL           ?= $(COMMON_RTL) $(wildcard $(ROOT)/rtl/top/*.sv)
+top_MACROS        := fakeram7_64x256 fakeram_256x64
+top_UTILIZATION   := 63
+top_SCAN_EXCLUDE  := u_clk_rst.u_*_sync.stages* u_clk_rst.u_*_gate.stages*
+
+LEVELS := slice top
+
+# ---------------------------------------------------------------------------
+# Stage settings
+# ---------------------------------------------------------------------------
+# Floorplan
+export CORE_MARGIN   := 1.08
+
+# Placement, with whitespace spread for the hold and transition ECO
+export PLACE_DENSITY := 0.62
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stage runs again only when the content of its inputs or settings has
+# changed: its stamp file is rewritten only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) | sed 's|  $(ROOT)/|  |'; \
+	   $(foreach name,$(1),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each run is logged, with its time and peak memory.
+define run
+	@mkdir -p $(@D)/logs
+	@echo "[$(notdir $@)] $(1)"
+	@/usr/bin/time -f '$(notdir $@) %e s %M kB' -a -o $(@D)/logs/resources.txt \
+	  $(1) > $(@D)/logs/$(notdir $@).log 2>&1 \
+	  || { tail -20 $(@D)/logs/$(notdir $@).log; exit 1; }
+	@touch $@
+endef
+
+LAYOUT_SETTINGS := DESIGN_NAME SDC_FILE LIB_FILES ADDITIONAL_LIBS ADDITIONAL_LEFS \
+  SC_LEF TECH_LEF TAP_CELL_NAME PORT_BUFFER DONT_USE_CELLS PLACE_SITE SCAN_EXCLUDE
+
+FORCE:
+.PHONY: FORCE
+
+# ---------------------------------------------------------------------------
+# Stages of one level
+# ---------------------------------------------------------------------------
+# A level's own stage script, where there is one, stands in for the shared one.
+stage_script = $(firstword $(wildcard $(ROOT)/flow/$(1)_$(2).tcl) $(ROOT)/flow/$(2).tcl)
+
+define level
+
+$(1)_DIR := $(BUILD_DIR)/$(1)
+
+$$($(1)_DIR)/%: export DESIGN_NAME      = $$($(1)_DESIGN)
+$$($(1)_DIR)/%: export VERILOG_FILES    = $$($(1)_RTL)
+$$($(1)_DIR)/%: export SDC_FILE         = $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc
+$$($(1)_DIR)/%: export ADDITIONAL_LIBS  = $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib)
+$$($(1)_DIR)/%: export ADDITIONAL_LEFS  = $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(m).lef)
+$$($(1)_DIR)/%: export CORE_UTILIZATION = $$($(1)_UTILIZATION)
+$$($(1)_DIR)/%: export SCAN_EXCLUDE     = $$($(1)_SCAN_EXCLUDE)
+$$($(1)_DIR)/%: export RESULTS_DIR      = $$($(1)_DIR)
+$$($(1)_DIR)/%: export REPORTS_DIR      = $$($(1)_DIR)/reports
+
+# Synthesis
+$$($(1)_DIR)/1_synth.stamp: $$($(1)_RTL) $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc \
+    $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk FORCE
+	$$(call stamp,DESIGN_NAME LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS)
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
+	$$(call run,$$(SYNTHESIS))
+
+# Floorplan, SRAMs, taps and pins
+$$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v \
+    $(ROOT)/flow/$$($(1)_DESIGN)_floorplan.tcl FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS) CORE_UTILIZATION CORE_MARGIN)
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/$$($(1)_DESIGN)_floorplan.tcl)
+
+# Power grid
+$$($(1)_DIR)/3_power_grid.stamp: $$($(1)_DIR)/2_floorplan.odb $$(call stage_script,$$($(1)_DESIGN),power_grid) FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS))
+$$($(1)_DIR)/3_power_grid.odb: $$($(1)_DIR)/3_power_grid.stamp
+	$$(call run,$$(LAYOUT) $$(call stage_script,$$($(1)_DESIGN),power_grid))
+
+# Scan flops
+$$($(1)_DIR)/4_scan_swap.stamp: $$($(1)_DIR)/3_power_grid.odb $(ROOT)/flow/scan_swap.tcl FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS))
+$$($(1)_DIR)/4_scan_swap.odb: $$($(1)_DIR)/4_scan_swap.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/scan_swap.tcl)
+
+# Global placement
+$$($(1)_DIR)/5_global_place.stamp: $$($(1)_DIR)/4_scan_swap.odb $(ROOT)/flow/global_place.tcl FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS) PLACE_DENSITY)
+$$($(1)_DIR)/5_global_place.odb: $$($(1)_DIR)/5_global_place.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/global_place.tcl)
+
+# Scan chains
+$$($(1)_DIR)/6_scan_stitch.stamp: $$($(1)_DIR)/5_global_place.odb $$(call stage_script,$$($(1)_DESIGN),scan_stitch) FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS))
+$$($(1)_DIR)/6_scan_stitch.odb: $$($(1)_DIR)/6_scan_stitch.stamp
+	$$(call run,$$(LAYOUT) $$(call stage_script,$$($(1)_DESIGN),scan_stitch))
+
+# Repair and detailed placement
+$$($(1)_DIR)/7_place.stamp: $$($(1)_DIR)/6_scan_stitch.odb $(ROOT)/flow/place.tcl FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS) PLACE_DENSITY)
+$$($(1)_DIR)/7_place.odb: $$($(1)_DIR)/7_place.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/place.tcl)
+
+# Picture of the placed level, cut to eight colours to keep it small
+$$($(1)_DIR)/7_place.png: $$($(1)_DIR)/7_place.odb $(ROOT)/flow/picture.tcl
+	$$(call run,env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(ROOT)/flow/picture.tcl)
+	magick $$@ -colors 8 $$@
+$(ROOT)/runs/$$($(1)_DESIGN)_place.png: $$($(1)_DIR)/7_place.png
+	cp $$< $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-clean
+$(1)-synth:     $$($(1)_DIR)/1_synth.v
+$(1)-floorplan: $$($(1)_DIR)/3_power_grid.odb
+$(1)-place:     $$($(1)_DIR)/7_place.odb $(ROOT)/runs/$$($(1)_DESIGN)_place.png
+$(1)-clean:
+	rm -rf $$($(1)_DIR)
+
+endef
+
+$(foreach name,$(LEVELS),$(eval $(call level,$(name))))
+
+# ---------------------------------------------------------------------------
+# Slice views for the top
+# ---------------------------------------------------------------------------
+# The top takes the slice as a macro: its abstract, and a timing view of
+# each corner written in a session of its own.
+slice_VIEWS := $(slice_DIR)/views
+
+$(slice_VIEWS)/%: export VIEW_DIR      = $(slice_VIEWS)
+$(slice_VIEWS)/%: export VIEW_DATABASE = $(slice_DIR)/7_place.odb
+
+$(slice_VIEWS)/misty_slice.lef: $(slice_DIR)/7_place.odb $(ROOT)/flow/slice_views.tcl
+	$(call run,$(LAYOUT) $(ROOT)/flow/slice_views.tcl)
+$(slice_VIEWS)/misty_slice_%.lib: $(slice_DIR)/7_place.odb $(ROOT)/flow/slice_views.tcl
+	$(call run,env VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" $(LAYOUT) $(ROOT)/flow/slice_views.tcl)
+
+top_VIEWS := $(slice_VIEWS)/misty_slice.lef $(foreach corner,SS TT FF,$(slice_VIEWS)/misty_slice_$(corner).lib)
+
+$(top_DIR)/%: export ADDITIONAL_LIBS += $(slice_VIEWS)/misty_slice_SS.lib
+$(top_DIR)/%: export ADDITIONAL_LEFS += $(slice_VIEWS)/misty_slice.lef
+$(top_DIR)/1_synth.stamp $(top_DIR)/2_floorplan.stamp: $(top_VIEWS)
+
+.PHONY: slice-views
+slice-views: $(top_VIEWS)
+
+.PHONY: versions
+versions:
+	@$(VERSIONS)

@@ -1,0 +1,143 @@
+# ===========================================================================
+# clock_tree.tcl  Clock tree, timing repair and legal placement
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+define_corners slow fast
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty -corner slow $lib }
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty -corner fast $lib }
+read_db $::env(RESULTS_DIR)/7_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# The scan enable stays free in the flow, as in placement.
+unset_case_analysis [get_ports scan_en]
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Clock wires run on M5 and M6, well below the platform's mean resistance.
+set_wire_rc -clock -layer M5
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+# Built as sinks of the register tree, the six SRAM clock pins (25 fF
+# each) spread the registers' arrivals from 10 to 63 ps. Their pins come
+# off the clock net here and get a branch of their own once the register
+# tree stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Register tree
+# ---------------------------------------------------------------------------
+# The tree runs through the pass and build clock gates, with buffers of
+# the registers' threshold flavour, the largest at the root.
+set clock_buffers $::env(CTS_BUF_LIST)
+
+clock_tree_synthesis \
+  -root_buf [lindex $clock_buffers end] \
+  -buf_list $clock_buffers
+
+# ---------------------------------------------------------------------------
+# SRAM branch
+# ---------------------------------------------------------------------------
+# The SRAM clock pins hang on a branch of their own. It leaves the root
+# buffer's net through one buffer beside the first branching point, so
+# that it shares only the root with the registers, and the tree builder
+# then buffers it down to the six pins, balanced among themselves.
+set port_net    [[$block findBTerm clk] getNet]
+set root        [[lindex [$port_net getITerms] 0] getInst]
+set root_net    [[$root findITerm Y] getNet]
+set first       [lindex [lmap iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  $iterm getInst
+}] 0]
+lassign [$first getLocation] first_x first_y
+
+set branch [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers end]] sram_clock_branch]
+set sram_clock [odb::dbNet_create $block sram_clock]
+$sram_clock setSigType CLOCK
+[$branch findITerm A] connect $root_net
+[$branch findITerm Y] connect $sram_clock
+$branch setLocation $first_x $first_y
+$branch setPlacementStatus PLACED
+
+foreach sram $srams {
+  [$sram findITerm clk] connect $sram_clock
+}
+
+clock_tree_synthesis \
+  -clk_nets sram_clock \
+  -buf_list $clock_buffers
+
+# ---------------------------------------------------------------------------
+# Constraints behind the tree
+# ---------------------------------------------------------------------------
+# Port budgets count from the mean register arrival once the tree stands,
+# so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Hold is repaired to a margin of 16 ps, at both corners. Revision B0
+# raises the hold uncertainty by 4 ps, and flat timing across the levels
+# reads hold inside the slice up to 6 ps worse than the slice alone, so an
+# endpoint left at 16 ps still meets B0 by 6 ps in flat timing.
+set hold_margin 16
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# ---------------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------------------
+write_db $::env(RESULTS_DIR)/8_clock_tree.odb
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+estimate_parasitics -placement
+report_design_area
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/8_clock_tree_setup.txt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/8_clock_tree_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/8_clock_tree_electrical.txt
+report_cell_usage > $reports/8_clock_tree_cells.txt

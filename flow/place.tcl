@@ -1,0 +1,50 @@
+# ===========================================================================
+# place.tcl  Repair, legal placement and placed reports of one level
+# ===========================================================================
+
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty $lib }
+read_db $::env(RESULTS_DIR)/6_scan_stitch.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The scan enable stays free in the flow, as in global placement.
+unset_case_analysis [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# ---------------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------------
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------------------
+write_db  $::env(RESULTS_DIR)/7_place.odb
+write_def $::env(RESULTS_DIR)/7_place.def
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/7_place_setup.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/7_place_electrical.txt
+report_cell_usage > $reports/7_place_cells.txt
+
+# The global route is only an estimate of congestion here, and is not kept.
+global_route -allow_congestion -verbose -congestion_report_file $reports/7_place_congestion.rpt

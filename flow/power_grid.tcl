@@ -1,0 +1,52 @@
+# ===========================================================================
+# power_grid.tcl  Rails, straps and SRAM connections of one level
+# ===========================================================================
+
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+
+# ---------------------------------------------------------------------------
+# Supply nets
+# ---------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------------
+# Rails on M1 and M2 follow the rows. The M6 straps are the block's supply
+# pins, which the top joins from M7.
+#
+# At 4 uW/um2 of logic, straps 10.8 um apart leave at most 5.4 um of rail
+# to the nearest M5 strap. The rail then drops under 1 mV and each via
+# stack from M2 to M5 about 1 mV, together a third of the slice's 1% share
+# at 0.7 V, while every other M5 and M6 track stays free for signals.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ---------------------------------------------------------------------------
+# SRAM grid
+# ---------------------------------------------------------------------------
+# The SRAMs' supply pins are M4 stripes, joined to the M5 straps that pass
+# over them.
+define_pdn_grid -name sram -macro -default -halo 2.0 -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# ---------------------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------------------
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(RESULTS_DIR)/3_power_grid.odb
