@@ -2,9 +2,9 @@
 .. specification.rst  Misty-BFE estimator specification
 .. ===========================================================================
 
-=====================================
+======================================
 Misty-BFE Bayesian Frequency Estimator
-=====================================
+======================================
 
 1 Design
 ========
@@ -24,12 +24,12 @@ shot log and the AXI4-Lite control port.
 
 The table below lists the levels.
 
-======== ============== =========================================================
-level    module         instances
-======== ============== =========================================================
-slice    ``misty_slice`` ``u_slice_nw``, ``u_slice_ne``, ``u_slice_sw``, ``u_slice_se``
-top      ``misty_top``   one
-======== ============== =========================================================
+======== ================= =========================================================
+level    module            instances
+======== ================= =========================================================
+slice    ``misty_slice``   ``u_slice_nw``, ``u_slice_ne``, ``u_slice_sw``, ``u_slice_se``
+top      ``misty_top``     one
+======== ================= =========================================================
 
 The sizing parameter ``CANDIDATES`` is a constant of the package
 ``misty_pkg``. It is 16 in this design, and values from 8 to 16 are
@@ -321,3 +321,168 @@ total                                           290
 
 The testbench prints ``FIGURE decision_cycles N``, the largest such time
 over its workload.
+
+The measured figures are below, from the testbench's workload run
+(``test=workload``) on the RTL of this revision.
+
+=============================================== ======
+stage                                           cycles
+=============================================== ======
+capture register to slice control pins          3
+pass and slice drain, ``ctl_pass`` to done      263
+reduction, decision and command register        23
+largest decision time over the workload         289
+=============================================== ======
+
+5 Units
+=======
+
+Every unit is one module in a file of its own. The slice contains the
+units below.
+
+======================= ==========================================================
+unit                    function
+======================= ==========================================================
+``misty_slice_ctrl``    pass and build sequencing, bank select, parameter registers
+``misty_post_update``   likelihood select, 32 x 12 multiply, shift, write-back
+``misty_lane``          16 x 12 multiply-accumulate, 2C instances, exponents in S0 lanes
+``misty_moments``       M0, M1 and M2
+``misty_table_gen``     phase accumulators, cosine, entropy, Gaussian, row writes
+======================= ==========================================================
+
+The top contains the units below.
+
+======================= ==========================================================
+unit                    function
+======================= ==========================================================
+``misty_shot_if``       west-edge registers and handshakes
+``misty_shot_ctrl``     shot sequencing, slice broadcast, latency counter
+``misty_reduce``        pair adders in the arms and the center sum
+``misty_decide``        reciprocal, predicted entropy, gain and argmax
+``misty_grid_ctrl``     narrowing test, mean, variance, span halving
+``misty_delay_table``   64x256 SRAM, row capture, host row staging
+``misty_shot_log``      128-bit records in two 256x64 banks, stream reader
+``misty_axi_regs``      AXI4-Lite slave, registers, transfers to the core clock
+``misty_clk_rst``       reset synchronizers and port gates
+======================= ==========================================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``misty_sram``, ``misty_clock_gate`` and ``misty_reset_sync``.
+
+6 Memories
+==========
+
+The design uses 27 SRAMs of the kit's fakeram family. Their Liberty views
+are typical only, so they carry a 10% timing derate and every timing figure
+that rests on them is an estimate. The kit ships no model of
+fakeram7_64x256, so the project provides one.
+
+=================================== ================== ========= =====
+use                                 macro              per slice top
+=================================== ================== ========= =====
+likelihood table, bits 191:64       fakeram_256x128    1
+likelihood table, bits 63:0         fakeram_256x64     1
+entropy table, bits 191:64          fakeram_256x128    1
+entropy table, bits 63:0            fakeram_256x64     1
+posterior banks A and B             fakeram7_256x32    2
+delay table                         fakeram7_64x256              1
+shot log, record bits 63:0, 127:64  fakeram_256x64               2
+=================================== ================== ========= =====
+
+7 Clocks, resets and modes
+==========================
+
+Both clocks are inputs from the chip's clock controller. ``ctrl_clk`` is
+``clk`` divided by two and rises with every second ``clk`` edge, so paths
+between the clocks are timed as synchronous paths of one ``clk`` period,
+with 15 ps of port skew added to their uncertainty.
+
+========== ============ ============ ============
+clock      port         func         shift
+========== ============ ============ ============
+clk        ``clk``      740.741 ps   10 ns
+ctrl_clk   ``ctrl_clk`` 1481.481 ps  10 ns
+========== ============ ============ ============
+
+The resets ``rst_n`` and ``ctrl_rst_n`` are active low and asserted
+asynchronously. The outcome of each reset alone, and of both together, is
+given in section 5 of the interface document. The minimum reset length
+follows from the deepest reset pipeline, which is the core's: two
+synchronizer flops, the unit's own reset register, the slice's second
+reset register, and the ``ctrl_clk`` sampling of the core reset, which is
+at most two ``clk`` cycles. This gives 6 ``clk`` cycles. Each reset must
+be held for at least 16 ``clk`` (8 ``ctrl_clk``) cycles, which also covers
+a transfer that is between its request and its answer when the reset
+starts.
+
+The modes are ``func`` and ``shift``. Scan is full: every flop but the
+reset synchronizers' is a scan flop. The slice has 16 chains. The top has
+16 core chains, each through its own segment and then chain i of every
+slice in the order northwest, northeast, southwest, southeast, and 2 chains
+of ``ctrl_clk`` flops. No chain mixes the clocks. ``test_mode`` bypasses the
+reset synchronizers inside and, with ``scan_en``, opens the clock gates.
+
+8 Floorplan
+===========
+
+The four slices sit 2x2 around a central cross of top logic. The
+northwest slice is placed R0, the northeast MY, the southwest MX and the
+southeast R180, so that the same pin order faces the center from every
+copy. Group A of the result pins (candidates 0 to 7 with their exponents,
+and M0) lies on the slice edge that faces the vertical arm, and group B
+(candidates 8 to 15, M1 and M2) on the edge that faces the horizontal arm.
+Bit i of group A of the northwest slice therefore lies across the vertical
+arm from bit i of the northeast slice, and the pair adders sit in the arm
+between them. The control, status and scan pins are at the inner corner.
+
+Inside the slice the data flows from the outer edge to the inner ones.
+The six SRAMs stand in columns on the west edge, mirrored so that their
+pins face the lanes. The slice's core is sized for 63% standard-cell
+utilization from its synthesized area, and it routes on M1 to M6. The
+first placement at full size gave a die of 115.2 x 181.2 um.
+
+The vertical arm is about 40 um wide and holds the AXI logic and both log
+SRAMs at its north end and the delay table just south of the center. The
+horizontal arm is about 30 um wide and holds the shot interface at its
+west end. The decision unit, the grid controller, the shot controller and
+the center sum fill the inner 80 um or so of each arm, because the
+crossing itself (about 40 x 30 um) holds far less than their area. A
+channel between slices that holds no logic is at most 10 um wide. The top
+routes signals on M1 to M7.
+
+9 Power
+=======
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, and its M6
+straps are its supply pins. The top adds M7, M8 and M9 straps and joins
+the slices' M6 pins through M7. Power enters on M9 under bump pads 16 um
+wide, with each rail's pads on a 50 um pitch, and these pad positions are
+the feed points of the drop analysis. The 3% static-drop budget is shared
+between the levels, 1.0% inside the slice and 2.0% in the top, because
+their drops add. Each SRAM is taken at 4 mW (256x128 and 64x256), 2.5 mW
+(256x64) or 1.5 mW (256x32).
+
+10 Timing targets
+=================
+
+The targets are checked at SS (0.63 V, 100 C) with 5% OCV, and hold also
+at FF. They are listed below for both revisions.
+
+=========================================== ============ ============
+target                                      A0           B0
+=========================================== ============ ============
+setup uncertainty                           22 ps        22 ps
+hold uncertainty                            6 ps         10 ps
+maximum transition, data nets               120 ps       90 ps
+maximum transition, clock nets              80 ps        80 ps
+skew within a slice                         60 ps        60 ps
+skew across levels                          120 ps       120 ps
+hold buffers, share of cell area            under 7%     under 7%
+SLVT cells, share of cells                  at most 28%  at most 28%
+static drop per rail                        3%           3%
+decision time                               300 cycles   300 cycles
+=========================================== ============ ============
+
+Port budgets are 480 ps outside on the west edge and 45% of the
+``ctrl_clk`` period on the north edge, counted from the mean clock arrival
+at the port registers. In ``shift`` every port has 3 ns outside.
