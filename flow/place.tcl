@@ -26,6 +26,9 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# Repair buffers join the supply nets by the grid's connection rules.
+global_connect
+
 # ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------

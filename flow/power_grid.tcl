@@ -20,9 +20,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pins, which the top joins from M7.
 #
 # At 4 uW/um2 of logic, straps 10.8 um apart leave at most 5.4 um of rail
-# to the nearest M5 strap. The rail then drops under 1 mV and each via
-# stack from M2 to M5 about 1 mV, together a third of the slice's 1% share
-# at 0.7 V, while every other M5 and M6 track stays free for signals.
+# to the nearest M5 strap, and the rails and via stacks drop about 2 mV
+# on average, while every other M5 and M6 track stays free for signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -37,10 +36,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ---------------------------------------------------------------------------
 # SRAM grid
 # ---------------------------------------------------------------------------
-# The SRAMs' supply pins are M4 stripes, joined to the M5 straps that pass
-# over them.
+# Straps every 2.7 um over each SRAM join its M4 supply stripes, because
+# the core's straps cross a 17 um wide SRAM at one or two points only and
+# left up to 11 mV of drop at its pins, over the slice's 1% share.
 define_pdn_grid -name sram -macro -default -halo 2.0 -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

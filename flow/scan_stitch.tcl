@@ -97,6 +97,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "Scan chain $chain: [llength $flops] flops"
 }
 
+# New cells join the supply nets by the grid's connection rules.
+global_connect
+
 # ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------

@@ -45,6 +45,9 @@ foreach inst [$block getInsts] {
 }
 puts "Scan swap: $swapped flops"
 
+# New cells join the supply nets by the grid's connection rules.
+global_connect
+
 # ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------

@@ -40,3 +40,29 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
+
+# Port budgets, from the top floorplan. Inputs come from top registers
+# beside the slice, one arm width away: 65 ps clock to output, 45 ps of
+# repeated wire and 40 ps of skew. Outputs cross half an arm into a 38-bit
+# pair adder: 30 ps of wire, 250 ps of adder, 30 ps of setup and 90 ps for
+# skew.
+[[timing.port]]
+name     = ["ctl_*", "rst_n", "slice_id*", "scan_en", "test_mode", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.150]
+
+[[timing.port]]
+name      = ["sum_*", "sts_*", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
