@@ -206,6 +206,105 @@ $(top_DIR)/1_synth.stamp $(top_DIR)/2_floorplan.stamp: $(top_VIEWS)
 .PHONY: slice-views
 slice-views: $(top_VIEWS)
 
+# ---------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ---------------------------------------------------------------------------
+# Hold is repaired at the fast corner too from the clock tree on. Tree
+# buffers and fillers come in the flavours of the placed cells.
+export FAST_LIB_FILES := $(strip $(call corner_libs,FF))
+export CTS_BUF_LIST   := $(foreach size,4 8 12,BUFx$(size)_ASAP7_75t_$(FLOP_VT))
+export FILL_CELLS     := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Hold margin in ps. B0 raises the hold uncertainty by 4 ps, and flat
+# timing across the levels reads hold inside the slice up to 6 ps worse
+# than the slice alone, so an endpoint repaired to 16 ps still meets B0
+# by 6 ps in flat timing.
+export HOLD_SLACK_MARGIN := 16
+
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+slice_MAX_ROUTING_LAYER := M6
+top_MAX_ROUTING_LAYER   := M7
+
+# The top streams each slice from the slice's own GDS.
+slice_GDS :=
+top_GDS   := $(slice_DIR)/final.gds
+
+ROUTE_SETTINGS := $(LAYOUT_SETTINGS) FAST_LIB_FILES CTS_BUF_LIST FILL_CELLS HOLD_SLACK_MARGIN \
+  MAX_ROUTING_LAYER SRAM_MASTERS
+
+define route_stages
+
+$$($(1)_DIR)/%: export MAX_ROUTING_LAYER = $$($(1)_MAX_ROUTING_LAYER)
+$$($(1)_DIR)/%: export SRAM_MASTERS      = $$($(1)_MACROS)
+
+# Clock tree and repair
+$$($(1)_DIR)/8_clock_tree.stamp: $$($(1)_DIR)/7_place.odb $(ROOT)/flow/clock_tree.tcl FORCE
+	$$(call stamp,$$(ROUTE_SETTINGS))
+$$($(1)_DIR)/8_clock_tree.odb: $$($(1)_DIR)/8_clock_tree.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/clock_tree.tcl)
+
+# Global route
+$$($(1)_DIR)/9_global_route.stamp: $$($(1)_DIR)/8_clock_tree.odb $(ROOT)/flow/global_route.tcl FORCE
+	$$(call stamp,$$(ROUTE_SETTINGS))
+$$($(1)_DIR)/9_global_route.odb: $$($(1)_DIR)/9_global_route.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/global_route.tcl)
+
+# Detailed route, fill and the final DEF, netlist and SPEF
+$$($(1)_DIR)/10_detail_route.stamp: $$($(1)_DIR)/9_global_route.odb $(ROOT)/flow/detail_route.tcl FORCE
+	$$(call stamp,$$(ROUTE_SETTINGS))
+$$($(1)_DIR)/10_detail_route.odb: $$($(1)_DIR)/10_detail_route.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/detail_route.tcl)
+
+# GDS
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/10_detail_route.odb $(ROOT)/flow/stream_gds.py $$($(1)_GDS)
+	$$(call run,klayout -zz \
+	  -rd def_file=$$(@D)/final.def \
+	  -rd gds_file=$$@ \
+	  -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)" \
+	  -rd cell_gds_files="$(CELL_GDS) $$($(1)_GDS)" \
+	  -rd black_boxes="$$($(1)_MACROS)" \
+	  -r $(ROOT)/flow/stream_gds.py)
+
+.PHONY: $(1)-route $(1)-gds
+$(1)-route: $$($(1)_DIR)/10_detail_route.odb
+$(1)-gds:   $$($(1)_DIR)/final.gds
+
+endef
+
+$(foreach name,$(LEVELS),$(eval $(call route_stages,$(name))))
+
 .PHONY: versions
 versions:
 	@$(VERSIONS)
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+
+# Model, generated tables and testbench cases
+.PHONY: model-check
+model-check:
+	python3 $(ROOT)/model/test_model.py
+	python3 $(ROOT)/model/tables.py --check
+	python3 $(ROOT)/tests/make_cases.py --check
+
+# Testbench and mutants at each level
+function-%: FORCE
+	cd $(ROOT) && signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/$*_function
+
+# Constraints and taps on each placed level
+early-%: $(BUILD_DIR)/%/7_place.odb FORCE
+	cd $(ROOT) && signoff run signoff/$*.toml --early $(BUILD_DIR)/$*/7_place.def --out $(SIGNOFF_DIR)/$*_early
+
+# Floorplan and scan targets of each placed level
+floorplan-%: $(BUILD_DIR)/%/7_place.odb FORCE
+	CHECK_LEVEL=$* CHECK_DATABASE=$< SCAN_EXCLUDE="$($*_SCAN_EXCLUDE)" \
+	  $(LAYOUT) $(ROOT)/flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/$*/floorplan_check.log
+
+# Continuous integration
+.PHONY: ci
+ci: model-check function-slice function-top slice-place floorplan-slice early-slice \
+    top-place floorplan-top early-top
