@@ -308,3 +308,8 @@ floorplan-%: $(BUILD_DIR)/%/7_place.odb FORCE
 .PHONY: ci
 ci: model-check function-slice function-top slice-place floorplan-slice early-slice \
     top-place floorplan-top early-top
+
+# Own checks of what sign-off does not measure
+include $(ROOT)/checks/checks.mk
+include $(ROOT)/tools/scan_shift.mk
+include $(ROOT)/tools/xcheck.mk

@@ -1,0 +1,105 @@
+# ===========================================================================
+# checks.mk  Own checks of timing, clocks and cells on final databases
+# ===========================================================================
+
+CHECK_SLICE_DIR ?= $(slice_DIR)
+CHECK_TOP_DIR   ?= $(top_DIR)
+CHECK_DIR       ?= $(BUILD_DIR)/checks
+
+CHECK_MODES   := func shift
+CHECK_CORNERS := SS FF
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+CHECK_SLICE_NETLIST  ?= $(CHECK_SLICE_DIR)/final.v
+CHECK_SLICE_SPEF     ?= $(CHECK_SLICE_DIR)/final.spef
+CHECK_SLICE_DATABASE ?= $(CHECK_SLICE_DIR)/final.def
+CHECK_TOP_NETLIST    ?= $(CHECK_TOP_DIR)/final.v
+CHECK_TOP_SPEF       ?= $(CHECK_TOP_DIR)/final.spef
+CHECK_TOP_DATABASE   ?= $(CHECK_TOP_DIR)/final.def
+
+# The top's DEF holds the slices as blocks, read from their abstract.
+CHECK_SLICE_LEF ?= $(slice_VIEWS)/misty_slice.lef
+
+CHECK_MACROS    := $(sort $(slice_MACROS) $(top_MACROS))
+CHECK_LEF_FILES  = $(TECH_LEF) $(SC_LEF) $(foreach macro,$(CHECK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+check_libs       = $(call corner_libs,$(1)) $(foreach macro,$(CHECK_MACROS),$(LIB_DIR)/$(macro).lib)
+
+CHECK_TARGETS := check-flat check-skew check-cells check-b0 check-scan
+
+$(CHECK_TARGETS): export CHECK_LEFS = $(CHECK_LEF_FILES)
+$(CHECK_TARGETS): export CHECK_SLICE_NETLIST  := $(CHECK_SLICE_NETLIST)
+$(CHECK_TARGETS): export CHECK_SLICE_SPEF     := $(CHECK_SLICE_SPEF)
+$(CHECK_TARGETS): export CHECK_SLICE_DATABASE := $(CHECK_SLICE_DATABASE)
+$(CHECK_TARGETS): export CHECK_TOP_NETLIST    := $(CHECK_TOP_NETLIST)
+$(CHECK_TARGETS): export CHECK_TOP_SPEF       := $(CHECK_TOP_SPEF)
+
+# One session of a check. Its log is kept and its result lines shown, and
+# a failure is noted so that the remaining sessions still run.
+check_session = $(1) $(LAYOUT) $(ROOT)/checks/$(strip $(2)) > $(CHECK_DIR)/$(strip $(3)).log 2>&1 \
+  || status=1; grep -E '^(PASS|FAIL) |^Error' $(CHECK_DIR)/$(strip $(3)).log || true;
+
+# ---------------------------------------------------------------------------
+# Flat timing, a session for each mode and corner
+# ---------------------------------------------------------------------------
+CHECK_HOLD_LISTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
+  $(CHECK_DIR)/hold_$(mode)_$(corner).txt))
+
+.PHONY: check-flat
+check-flat:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
+	  $(call check_session,env CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
+	    CHECK_LIBS="$(call check_libs,$(corner))" \
+	    CHECK_SDC=$(ROOT)/constraints/misty_top_$(mode).sdc \
+	    CHECK_HOLD_LIST=$(CHECK_DIR)/hold_$(mode)_$(corner).txt, \
+	    flat_timing.tcl,flat_$(mode)_$(corner)))) \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Clock skew and transition: the slice alone, then flat
+# ---------------------------------------------------------------------------
+.PHONY: check-skew
+check-skew:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS), \
+	  $(call check_session,env CHECK_SCOPE=slice CHECK_CORNER=$(corner) \
+	    CHECK_LIBS="$(call check_libs,$(corner))" \
+	    CHECK_SDC=$(ROOT)/constraints/misty_slice_func.sdc, \
+	    clock_skew.tcl,skew_slice_$(corner))) \
+	$(foreach corner,$(CHECK_CORNERS), \
+	  $(call check_session,env CHECK_SCOPE=flat CHECK_MODE=func CHECK_CORNER=$(corner) \
+	    CHECK_LIBS="$(call check_libs,$(corner))" \
+	    CHECK_SDC=$(ROOT)/constraints/misty_top_func.sdc, \
+	    clock_skew.tcl,skew_flat_$(corner))) \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Hold buffers, SLVT share and utilization of each level
+# ---------------------------------------------------------------------------
+.PHONY: check-cells
+check-cells:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call check_session,env CHECK_LEVEL=slice CHECK_DATABASE=$(CHECK_SLICE_DATABASE) \
+	  CHECK_LIBS="$(call check_libs,SS)",cell_mix.tcl,cells_slice) \
+	$(call check_session,env CHECK_LEVEL=top CHECK_DATABASE=$(CHECK_TOP_DATABASE) \
+	  CHECK_LEFS="$(CHECK_LEF_FILES) $(CHECK_SLICE_LEF)" \
+	  CHECK_LIBS="$(call check_libs,SS)",cell_mix.tcl,cells_top) \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# B0 change estimate, from the hold lists of check-flat
+# ---------------------------------------------------------------------------
+.PHONY: check-b0
+check-b0:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call check_session,env CHECK_MODE=func CHECK_CORNER=SS \
+	  CHECK_LIBS="$(call check_libs,SS)" \
+	  CHECK_SDC=$(ROOT)/constraints/misty_top_func.sdc \
+	  CHECK_HOLD_LISTS="$(strip $(CHECK_HOLD_LISTS))",b0_estimate.tcl,b0_estimate) \
+	exit $$status
