@@ -19,21 +19,21 @@ unset_case_analysis [get_ports scan_en]
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
-# Clock wires run on M5 and M6, well below the platform's mean resistance.
+# Tree wires are estimated as M5, whose 19 ohm/um is well below the 51
+# that the platform takes for clock wires.
 set_wire_rc -clock -layer M5
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
-# Built as sinks of the register tree, the six SRAM clock pins (25 fF
-# each) spread the registers' arrivals from 10 to 63 ps. Their pins come
-# off the clock net here and get a branch of their own once the register
-# tree stands.
+# Built as sinks of the register tree, the slice's six SRAM clock pins
+# (25 fF each) spread the registers' arrivals from 10 to 63 ps. The SRAM
+# clock pins come off the clock net here and get a branch of their own
+# once the register tree stands.
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] in $::env(SRAM_MASTERS)} {
     lappend srams $inst
     [$inst findITerm clk] disconnect
   }
@@ -56,7 +56,7 @@ clock_tree_synthesis \
 # The SRAM clock pins hang on a branch of their own. It leaves the root
 # buffer's net through one buffer beside the first branching point, so
 # that it shares only the root with the registers, and the tree builder
-# then buffers it down to the six pins, balanced among themselves.
+# then buffers it down to the SRAM pins, balanced among themselves.
 set port_net    [[$block findBTerm clk] getNet]
 set root        [[lindex [$port_net getITerms] 0] getInst]
 set root_net    [[$root findITerm Y] getNet]
@@ -82,6 +82,9 @@ clock_tree_synthesis \
   -clk_nets sram_clock \
   -buf_list $clock_buffers
 
+# Legal places for the tree's cells
+detailed_placement
+
 # ---------------------------------------------------------------------------
 # Constraints behind the tree
 # ---------------------------------------------------------------------------
@@ -92,31 +95,28 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-detailed_placement
 estimate_parasitics -placement
 
-report_clock_latency
-report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-# Hold is repaired to a margin of 16 ps, at both corners. Revision B0
-# raises the hold uncertainty by 4 ps, and flat timing across the levels
-# reads hold inside the slice up to 6 ps worse than the slice alone, so an
-# endpoint left at 16 ps still meets B0 by 6 ps in flat timing.
-set hold_margin 16
-
+# The tree builder sizes the clock gates up, which loads their enables
+# beyond the slew limit, so the design rules are repaired first.
+repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # ---------------------------------------------------------------------------
 # Legal placement
 # ---------------------------------------------------------------------------
 detailed_placement
 check_placement -verbose
+
+# New cells join the supply nets by the grid's connection rules.
+global_connect
 
 # ---------------------------------------------------------------------------
 # Result
@@ -132,7 +132,6 @@ file mkdir $reports
 estimate_parasitics -placement
 report_design_area
 report_clock_latency
-report_clock_skew
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -15,7 +15,7 @@ unset_case_analysis [get_ports scan_en]
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

@@ -48,7 +48,7 @@ foreach patterns $column_patterns {
     set height [expr {$height + double([[$inst getMaster] getHeight]) / $dbu}]
   }
   lappend columns $stack
-  set column_height [expr {max($column_height, $height)}]
+  set column_height [expr {max($column_height, $height + ([llength $stack] - 1) * 0.27)}]
 }
 
 # ---------------------------------------------------------------------------
@@ -114,6 +114,11 @@ foreach stack $columns {
     set y    [expr {$y - double([$master getHeight]) / $dbu}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
     $inst setPlacementStatus FIRM
+
+    # A pin at the lower edge of one SRAM lies closer to the obstruction
+    # of the SRAM below than the wide-metal spacing allows, so one empty
+    # row separates them.
+    set y [expr {$y - $row_height}]
   }
   set x [expr {$x + $width + $channel}]
 }

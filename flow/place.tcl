@@ -7,7 +7,7 @@ read_db $::env(RESULTS_DIR)/6_scan_stitch.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # The scan enable stays free in the flow, as in global placement.
 unset_case_analysis [get_ports scan_en]
@@ -16,6 +16,10 @@ unset_case_analysis [get_ports scan_en]
 # Repair
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
+
+# Inputs that reach logic directly get a buffer at the port, so that the
+# port's driver and load are those of the constraints.
+buffer_ports -inputs
 repair_design
 repair_timing -setup
 
