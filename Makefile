@@ -164,6 +164,7 @@ $$($(1)_DIR)/7_place.stamp: $$($(1)_DIR)/6_scan_stitch.odb $(ROOT)/flow/place.tc
 	$$(call stamp,$$(LAYOUT_SETTINGS) PLACE_DENSITY)
 $$($(1)_DIR)/7_place.odb: $$($(1)_DIR)/7_place.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/place.tcl)
+$$($(1)_DIR)/7_place.v $$($(1)_DIR)/7_place.def: $$($(1)_DIR)/7_place.odb ;
 
 # Picture of the placed level, cut to eight colours to keep it small
 $$($(1)_DIR)/7_place.png: $$($(1)_DIR)/7_place.odb $(ROOT)/flow/picture.tcl
@@ -308,9 +309,10 @@ floorplan-%: $(BUILD_DIR)/%/7_place.odb FORCE
 # Continuous integration
 .PHONY: ci
 ci: model-check function-slice function-top slice-place floorplan-slice early-slice \
-    top-place floorplan-top early-top
+    top-place floorplan-top early-top equiv-slice equiv-top
 
 # Own checks of what sign-off does not measure
 include $(ROOT)/checks/checks.mk
 include $(ROOT)/tools/scan_shift.mk
 include $(ROOT)/tools/xcheck.mk
+include $(ROOT)/tools/equiv.mk

@@ -38,6 +38,7 @@ global_connect
 # ---------------------------------------------------------------------------
 write_db  $::env(RESULTS_DIR)/7_place.odb
 write_def $::env(RESULTS_DIR)/7_place.def
+write_verilog -remove_cells $::env(TAP_CELL_NAME) $::env(RESULTS_DIR)/7_place.v
 
 # ---------------------------------------------------------------------------
 # Reports
