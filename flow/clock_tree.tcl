@@ -27,10 +27,11 @@ set_wire_rc -clock -layer M5
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
-# Built as sinks of the register tree, the slice's six SRAM clock pins
-# (25 fF each) spread the registers' arrivals from 10 to 63 ps. The SRAM
-# clock pins come off the clock net here and get a branch of their own
-# once the register tree stands.
+# Built as sinks of the register tree, the six SRAM clock pins (25 fF
+# each) arrive 41 to 65 ps early and 25 ps apart, and the tree's own skew
+# over its sinks reaches 76 ps. The SRAM clock pins come off the clock net
+# here and get a balanced branch of their own once the register tree
+# stands.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $::env(SRAM_MASTERS)} {

@@ -1,0 +1,127 @@
+.. ===========================================================================
+.. runs.rst  Implementation runs by level and stage
+.. ===========================================================================
+
+==============
+Misty-BFE Runs
+==============
+
+1 Stage Results
+===============
+
+Each run below built the slice (``misty_slice``) at full size, from
+synthesis on. A run has one row for every stage that it reached. Setup WNS
+and TNS are taken at the SS corner, and hold WNS is the worse of SS and FF.
+Clocks are ideal at ``7_place``, so hold is not timed there. The clock tree
+stage is timed on placement estimates, global routing on its own routes and
+detailed routing on the extracted SPEF. Overflow is the number of tracks
+that global routing lacks after its last iteration. At ``7_place`` it comes
+from the trial global route that placement runs to judge congestion. Area
+is the design area with the six SRAMs (4,915.7 um²) and the tap cells,
+without fill, and cells counts the same instances. A dash marks a figure
+that the stage does not measure or that the run did not record.
+
+The table below lists the runs of the slice.
+
+===== ================= =================== ======== ==== ======== ======== ====== ====== ======
+level run               stage               setup    TNS  hold WNS overflow router area   cells
+                                            WNS (ps) (ps) (ps)              DRC    (um²)
+===== ================= =================== ======== ==== ======== ======== ====== ====== ======
+slice ``slice-place-1`` ``7_place``         +32.7    0    \-       0        \-     \-     73,668
+slice ``slice-route-1`` ``7_place``         +32.72   0    \-       0        \-     14,102 73,668
+slice ``slice-route-1`` ``8_clock_tree``    +10.08   0    +15.85   \-       \-     14,330 76,343
+slice ``slice-route-1`` ``9_global_route``  +12.92   0    +16.00   0        \-     14,383 76,813
+slice ``slice-route-1`` ``10_detail_route`` +10.75   0    +12.03   \-       2      14,383 76,813
+slice ``slice-trial-1`` ``7_place``         +30.73   0    \-       0        \-     14,079 73,563
+slice ``slice-trial-1`` ``8_clock_tree``    +9.87    0    +15.99   \-       \-     14,312 76,189
+slice ``slice-trial-1`` ``9_global_route``  +18.17   0    +16.00   0        \-     14,371 76,866
+slice ``slice-trial-1`` ``10_detail_route`` +20.61   0    +13.27   \-       0      14,371 76,866
+slice ``slice-route-2`` ``7_place``         +32.72   0    \-       0        \-     14,080 73,278
+slice ``slice-route-2`` ``8_clock_tree``    +16.05   0    +16.01   \-       \-     14,354 76,895
+slice ``slice-route-2`` ``9_global_route``  +16.09   0    +16.00   0        \-     14,409 77,513
+slice ``slice-route-2`` ``10_detail_route`` +17.89   0    +14.57   \-       0      14,409 77,513
+===== ================= =================== ======== ==== ======== ======== ====== ====== ======
+
+Utilization is 70% after placement in every run and 71% after the clock
+tree. The worst setup and hold paths of the routed stages run between
+registers. Figures of paths that start or end at an SRAM are estimates,
+because the SRAM timing views are typical only.
+
+2 Commands and Commits
+======================
+
+The table below gives the commit and the command of each run.
+
+================= =============================== ============================ =============================
+run               commit                          command                      note
+================= =============================== ============================ =============================
+``slice-place-1`` a0857c9                         ``make slice-place``         first placement at full size
+``slice-route-1`` 75599bb, with the clock tree,   ``make THREADS=4 slice-gds`` first routing
+                  routing and GDS scripts as
+                  later committed in ce3ee81
+``slice-trial-1`` none (the slice inputs of       ``make THREADS=4 slice-gds`` trial of the two fixes
+                  75599bb, the routing scripts of
+                  ce3ee81 and first forms of
+                  both fixes)
+``slice-route-2`` ce3ee81                         ``make THREADS=4 slice-gds`` confirmation of the two fixes
+================= =============================== ============================ =============================
+
+The placement inputs of a0857c9 and 75599bb are the same, and
+``slice-route-1`` placed the slice exactly as ``slice-place-1`` did. Its
+clock tree and routing stages ran twice, first with a draft of their
+scripts and then with the scripts that ce3ee81 holds. Both passes gave the
+same sign-off figures and the same two spacing markers, and the table
+shows the second. ``slice-trial-1`` differs from ce3ee81 in the form of the
+SRAM gap (0.27 um below every stacked SRAM, the height of one row) and in
+giving the routing layers of placement as M2-M6 in the scripts. The record
+of the first routing and of both fixes is ``slice_route.rst``.
+
+Run ``slice-tree-1`` is not in the table, because it stopped inside the
+clock tree stage. It ran the tree commands of the clock tree stage of
+ce3ee81 from a scratch script on the placed database of ``slice-route-1``,
+once with the SRAM clock pins in the register tree and once on their own
+branch, and timed both before repair. Its figures are in
+``slice_route.rst``.
+
+3 Sign-off Passes
+=================
+
+No run has had a whole sign-off. The partial passes below ran ``signoff run
+signoff/slice.toml --only CHECKS`` on the run's final DEF and GDS, through a
+copy of the configuration whose ``[files]`` name that run's build folder.
+Each ended as SIGNOFF PARTIAL or SIGNOFF FAIL, neither of which is a
+sign-off. Sign-off times the SS, TT and FF corners in both modes, so its
+slacks differ from those of the flow. The first two passes of
+``slice-route-1`` judged its first routing pass, and the third its
+second.
+
+================= ==================================== ============================== ========== ==========
+run               checks (``--only``)                  result                         setup      hold
+                                                                                      slack (ps) slack (ps)
+================= ==================================== ============================== ========== ==========
+``slice-route-1`` placement, grid, macros, electrical, 5 pass, routing and electrical +22.4      +12.7
+                  slack, routing, clocks, antenna      fail, antenna N/A
+``slice-route-1`` drc, lvs                             2 pass                         \-         \-
+``slice-route-1`` routing, electrical, slack           slack passes, routing and      +22.4      +12.7
+                                                       electrical fail
+``slice-trial-1`` routing, electrical, slack           3 pass                         +18.5      +13.4
+``slice-route-2`` placement, grid, macros, electrical, 7 pass                         +22.5      +14.0
+                  slack, routing, clocks
+================= ==================================== ============================== ========== ==========
+
+On ``slice-route-2`` the clock check gives a port skew of 10.7 ps (at most
+37.0 ps) and a clock slew of 40.6 ps at the registers (at most 60 ps). The
+slice's own skew check (``checks/clock_skew.tcl``, slice alone) was run by
+hand on the final DEF and SPEF of both routed runs. The table below gives
+the register skew that it measured, against the specification's limit of
+60 ps.
+
+================= ======= =======
+run               SS (ps) FF (ps)
+================= ======= =======
+``slice-route-1`` 18.9    16.4
+``slice-route-2`` 17.5    19.2
+================= ======= =======
+
+DRC, LVS, power, IR drop, equivalence, the testbench on the netlist and
+the other sign-off checks have not been run on ``slice-route-2``.
