@@ -330,8 +330,8 @@ stage                                           cycles
 =============================================== ======
 capture register to slice control pins          3
 pass and slice drain, ``ctl_pass`` to done      263
-reduction, decision and command register        23
-largest decision time over the workload         289
+reduction, decision and command register        24
+largest decision time over the workload         290
 =============================================== ======
 
 5 Units
@@ -441,14 +441,20 @@ pins face the lanes. The slice's core is sized for 63% standard-cell
 utilization from its synthesized area, and it routes on M1 to M6. The
 first placement at full size gave a die of 115.2 x 181.2 um.
 
-The vertical arm is about 40 um wide and holds the AXI logic and both log
-SRAMs at its north end and the delay table just south of the center. The
-horizontal arm is about 30 um wide and holds the shot interface at its
-west end. The decision unit, the grid controller, the shot controller and
-the center sum fill the inner 80 um or so of each arm, because the
-crossing itself (about 40 x 30 um) holds far less than their area. A
-channel between slices that holds no logic is at most 10 um wide. The top
-routes signals on M1 to M7.
+The vertical arm is 40 um wide and holds the AXI logic and both log
+SRAMs at its north end and the delay table at its south end. The
+horizontal arm is 30 um wide and holds the shot interface at its west
+end. The pair adders run in a strip down the middle of each half-arm. The
+center sums, the shot controller and the decision unit's candidate select
+fill the crossing, and the decision unit and the grid controller the inner
+part of the vertical arm, because the crossing itself (40 x 30 um) holds
+far less than their area. They stay out of the horizontal arm, because
+above M6 it has no horizontal signal layer (M7 runs vertically and M8
+carries power). The delay table stands at the south end rather than beside
+the crossing, where its pins overflowed the routing at the southern
+slices' control corners. A channel between slices that holds no logic is
+at most 10 um wide. The top routes signals on M1 to M7. The first
+placement at full size gave a die of 269.6 x 393.4 um.
 
 9 Power
 =======

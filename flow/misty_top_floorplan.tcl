@@ -96,16 +96,22 @@ dict for {name orientation} $slice_orientations {
 # SRAMs
 # ---------------------------------------------------------------------------
 # Every SRAM stands against the east side of the vertical arm, with its
-# pins (west side in R0) facing the logic in the rest of the arm. The delay
-# table hangs just south of the crossing. The two log banks hang from the
-# north end below a strip of rows that keeps the north pins off them.
+# pins (west side in R0) facing the logic in the rest of the arm. The two
+# log banks hang from the north end below a strip of rows that keeps the
+# north pins off them.
+#
+# The delay table stands at the south end of the arm rather than beside
+# the crossing. There its pin channel met the southern slices' control
+# corners and first result pins, and the global route overflowed more than
+# tenfold. At the south end it faces the last candidate's pins, whose pair
+# adders then move towards the center.
 set halo        2.0
 set north_strip 5.4
 
 set delay_table [find_macro u_delay_table.*]
 set master      [$delay_table getMaster]
 set x [expr {$arm_east - $halo - [microns [$master getWidth]]}]
-set y [expr {$arm_south - $halo - [microns [$master getHeight]]}]
+set y 0.0
 place_macro -macro_name [$delay_table getName] -location [list $x $y] -orientation R0 -exact
 $delay_table setPlacementStatus FIRM
 
@@ -134,50 +140,229 @@ tapcell -distance 25 \
 # ---------------------------------------------------------------------------
 # Regions
 # ---------------------------------------------------------------------------
-# Registers are kept where their data meets. Each pair adder stands in the
-# half arm between the two pin groups it adds, and the decision, grid and
-# shot control and the center sums within 80 um of the crossing. Cells
-# that are not named here are placed freely.
-proc add_region {name boxes patterns} {
-  set region [odb::dbRegion_create $::block $name]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    lassign [lmap value $box {expr {round($value * $::dbu)}}] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
+# Each pair adder takes a strip down the middle of the half arm between
+# the two pin groups that it adds. The center sums and the shot controller
+# fill the crossing, the decision and grid units the inner vertical arm,
+# and the port and table logic stand beside their pins and SRAMs. The
+# placer closes a region to all cells outside it, so a group holds its
+# registers, found by name, together with the logic that feeds them and
+# nothing else. The regions guide global placement only, and the scan
+# stage removes them.
+proc is_boundary {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}
+}
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
   }
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+  return $nets
+}
+
+# Registers that match, and the logic back to the next registers or ports
+# from them and from the named output ports, that no earlier group has taken
+set claimed [dict create]
+proc group_members {patterns {ports {}}} {
+  global block claimed
+  set members {}
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $claimed [$inst getId]]} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
+        lappend members $inst
+        dict set claimed [$inst getId] 1
+        lappend pending {*}[input_nets $inst]
         break
       }
     }
   }
-  if {$count == 0} {
-    error "region $name: no instance matches $patterns"
+  foreach port $ports {
+    lappend pending [[$block findBTerm [get_full_name $port]] getNet]
   }
-  puts "Region $name: $count instances"
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getId]] || [$net getSigType] ne "SIGNAL"} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[is_boundary $driver] || [dict exists $claimed [$driver getId]]} continue
+      lappend members $driver
+      dict set claimed [$driver getId] 1
+      lappend pending {*}[input_nets $driver]
+    }
+  }
+  return $members
 }
 
-add_region pair_a_north [list [list $arm_west $center_y $arm_east $die_height]] \
-  {u_reduce.pair_a_north_* u_reduce.u_gate_pair_a_north.*}
-add_region pair_a_south [list [list $arm_west 0 $arm_east $center_y]] \
-  {u_reduce.pair_a_south_* u_reduce.u_gate_pair_a_south.*}
-add_region pair_b_west [list [list 0 $arm_south $center_x $arm_north]] \
-  {u_reduce.pair_b_west_* u_reduce.u_gate_pair_b_west.*}
-add_region pair_b_east [list [list $center_x $arm_south $die_width $arm_north]] \
-  {u_reduce.pair_b_east_* u_reduce.u_gate_pair_b_east.*}
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
 
-set reach 80.0
+# Area of the rows inside a box
+proc row_area {x0 y0 x1 y1} {
+  set area 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set dx [expr {min($x1, [microns [$box xMax]]) - max($x0, [microns [$box xMin]])}]
+    set dy [expr {min($y1, [microns [$box yMax]]) - max($y0, [microns [$box yMin]])}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area + $dx * $dy}]
+    }
+  }
+  return $area
+}
+
+proc add_region {name boxes members} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  set rows 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 <= $x0 || $y1 <= $y0} continue
+    lassign [lmap value $box {expr {round($value * $::dbu)}}] bx0 by0 bx1 by1
+    odb::dbBox_create $region $bx0 $by0 $bx1 $by1
+    set rows [expr {$rows + [row_area $x0 $y0 $x1 $y1]}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  set area [cell_area $members]
+  puts [format "Region %-12s %5d cells, %6.0f um2 in %6.0f um2 of rows, %.0f%%" \
+    $name [llength $members] $area $rows [expr {100.0 * $area / $rows}]]
+}
+
+# Pair adders first, since their logic is their own
+set pairs [dict create]
+foreach pair {pair_a_north pair_a_south pair_b_west pair_b_east} {
+  dict set pairs $pair [group_members [list u_reduce.${pair}_* u_reduce.u_gate_${pair}.*]]
+}
+
+# The crossing and the first 14 um of each arm face the slices' control
+# corners and hold no result pins. They take the center sums, whose adders
+# then stand together beside their registers while only the pair sums run
+# along the arms, and the shot controller, which drives the slices'
+# control pins. The decision unit's candidate select stands there as well,
+# so that two candidates' totals (152 bits) leave the crossing instead of
+# all sixteen (1,216 bits). The core reset synchronizer stands there too,
+# so that its reset reaches every unit within about 200 um.
+set crossing [group_members {u_reduce.total_* u_reduce.m?_total* u_reduce.u_gate_total_*
+  u_decide.probability_selected* u_decide.entropy_selected* u_decide.selected_pair*
+  u_shot_ctrl.* u_clk_rst.slice_reset_n* u_clk_rst.u_core_sync.*}]
+set crossing_reach 14.0
+set crossing_north [expr {$arm_north + $crossing_reach}]
+set crossing_south [expr {$arm_south - $crossing_reach}]
+set crossing_west  [expr {$arm_west - $crossing_reach}]
+set crossing_east  [expr {$arm_east + $crossing_reach}]
+
+# Each pair strip runs from there to the end of its half arm, and is widened
+# until its rows hold its pair at half their area, which leaves room for
+# the buffers that placement adds. The two strips of an arm are equally wide.
+set pair_fill 0.5
+proc strip_width {arm} {
+  global pairs pair_fill center_x center_y die_width die_height
+  global crossing_north crossing_south crossing_west crossing_east
+  set width 2.0
+  while {1} {
+    set half [expr {$width / 2}]
+    if {$arm eq "vertical"} {
+      set boxes [list \
+        [list pair_a_north [expr {$center_x - $half}] $crossing_north \
+          [expr {$center_x + $half}] $die_height] \
+        [list pair_a_south [expr {$center_x - $half}] 0 [expr {$center_x + $half}] $crossing_south]]
+    } else {
+      set boxes [list \
+        [list pair_b_west 0 [expr {$center_y - $half}] $crossing_west [expr {$center_y + $half}]] \
+        [list pair_b_east $crossing_east [expr {$center_y - $half}] $die_width [expr {$center_y + $half}]]]
+    }
+    set enough 1
+    foreach box $boxes {
+      set need [expr {[cell_area [dict get $pairs [lindex $box 0]]] / $pair_fill}]
+      if {[row_area {*}[lrange $box 1 end]] < $need} { set enough 0 }
+    }
+    if {$enough} { return $width }
+    set width [expr {$width + 0.5}]
+  }
+}
+
+set strip_a [strip_width vertical]
+set strip_b [strip_width horizontal]
+puts [format "Strips: %.1f um in the vertical arm, %.1f um in the horizontal arm" $strip_a $strip_b]
+set strip_west  [expr {$center_x - $strip_a / 2}]
+set strip_east  [expr {$center_x + $strip_a / 2}]
+set strip_south [expr {$center_y - $strip_b / 2}]
+set strip_north [expr {$center_y + $strip_b / 2}]
+
+add_region pair_a_north [list [list $strip_west    $crossing_north $strip_east $die_height]] \
+  [dict get $pairs pair_a_north]
+add_region pair_a_south [list [list $strip_west    0 $strip_east $crossing_south]] \
+  [dict get $pairs pair_a_south]
+add_region pair_b_west  [list [list 0              $strip_south $crossing_west $strip_north]] \
+  [dict get $pairs pair_b_west]
+add_region pair_b_east  [list [list $crossing_east $strip_south $die_width $strip_north]] \
+  [dict get $pairs pair_b_east]
+
+add_region crossing [list \
+  [list $arm_west      $crossing_south $arm_east      $crossing_north] \
+  [list $crossing_west $arm_south      $arm_west      $arm_north] \
+  [list $arm_east      $arm_south      $crossing_east $arm_north]] \
+  $crossing
+
+# The rest of the center reaches 110 um along the vertical arm beyond the
+# crossing, and leaves the horizontal arm to the group B pair adders. The
+# horizontal arm has no signal layer across it above M6, since M7 runs
+# along the vertical arm and M8 carries power, and its pair sums alone fill
+# most of its tracks.
+set reach 110.0
+set inner_north [expr {$arm_north + $reach}]
+set inner_south [expr {$arm_south - $reach}]
+
+# West port: the shot interface, its reset gate and output gates stand at
+# the west end on both sides of the strip, since the port paths have only
+# about 240 ps inside the block.
+set port_reach 6.0
+add_region west_port [list \
+  [list 0 $arm_south   $port_reach $strip_south] \
+  [list 0 $strip_north $port_reach $arm_north]] \
+  [group_members {u_shot_if.* u_clk_rst.u_core_gate.*} \
+    [get_ports -filter "direction == output" {shot_* cmd_*}]]
+
+# North port: the AXI registers, the shot log and the control reset
+# synchronizer stand beyond the center on both sides of the strip, beside
+# their SRAMs and the north pins.
+add_region north_port [list \
+  [list $arm_west   $inner_north $strip_west $die_height] \
+  [list $strip_east $inner_north $arm_east   $die_height]] \
+  [group_members {u_axi_regs.* u_shot_log.* u_clk_rst.u_ctrl_gate.* u_clk_rst.u_ctrl_sync.*} \
+    [get_ports -filter "direction == output" {s_axi_* m_axis_log_*}]]
+
+# Decision and grid control, with the captured delay row that the command
+# is taken from: the inner vertical arm on both sides of its strip
 add_region center [list \
-  [list $arm_west [expr {$arm_south - $reach}] $arm_east [expr {$arm_north + $reach}]] \
-  [list [expr {$arm_west - $reach}] $arm_south $arm_west $arm_north] \
-  [list $arm_east $arm_south [expr {$arm_east + $reach}] $arm_north]] \
-  {u_decide.* u_grid_ctrl.* u_shot_ctrl.* u_reduce.total_* u_reduce.m?_total* u_reduce.u_gate_total_*}
+  [list $arm_west       $crossing_north $strip_west     $inner_north] \
+  [list $strip_east     $crossing_north $arm_east       $inner_north] \
+  [list $arm_west       $inner_south    $strip_west     $crossing_south] \
+  [list $strip_east     $inner_south    $arm_east       $crossing_south]] \
+  [group_members {u_decide.* u_grid_ctrl.* u_delay_table.delay_row* u_delay_table.u_gate_row.*}]
+
+# Delay table: the row staging and readback stand beside the table at the
+# south end, on both sides of the strip.
+add_region table [list \
+  [list $arm_west   0 $strip_west $inner_south] \
+  [list $strip_east 0 $arm_east   $inner_south]] \
+  [group_members {u_delay_table.*}]
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -222,22 +407,18 @@ place_pin_row $north_pins {M5 M3} north [expr {$arm_west + 1.0}] [expr {$arm_eas
 # ---------------------------------------------------------------------------
 # Flops are counted at the size of their scan twins, which replace them
 # before placement.
-set cell_area 0.0
+set scan_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   if {[regsub {^DFFHQNx(\d)_} [$master getName] {SDFHx\1_} twin]} {
     set master [$db findMaster $twin]
   }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set scan_area [expr {$scan_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set row_area 0.0
-foreach row [$block getRows] {
-  set box      [$row getBBox]
-  set row_area [expr {$row_area + [microns [$box getDX]] * [microns [$box getDY]]}]
-}
+set arm_rows [row_area 0 0 $die_width $die_height]
 puts [format "Arms: cells %.0f um2 at scan size in %.0f um2 of rows, %.1f%%" \
-  $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
+  $scan_area $arm_rows [expr {100.0 * $scan_area / $arm_rows}]]
 
 # ---------------------------------------------------------------------------
 # Result

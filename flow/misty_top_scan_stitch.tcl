@@ -9,6 +9,23 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+# The floorplan's regions have led global placement. They go before the
+# chains and repair, because the placer keeps every cell outside a group
+# out of its region, repair and clock buffers among them, and those would
+# otherwise stand far from their loads.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# ---------------------------------------------------------------------------
 # Clock of each scan flop
 # ---------------------------------------------------------------------------
 # A flop's clock is the port at the root of its clock pin's net, traced
@@ -19,16 +36,15 @@ proc clock_root {net} {
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
-    set inst   [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      return [clock_root [[$inst findITerm CLK] getNet]]
+    }
     set inputs {}
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
         lappend inputs $input
       }
-    }
-    set gate_clock [$inst findITerm CLK]
-    if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && $gate_clock ne "NULL"} {
-      return [clock_root [$gate_clock getNet]]
     }
     if {[llength $inputs] == 1} {
       return [clock_root [[lindex $inputs 0] getNet]]
@@ -136,7 +152,7 @@ proc remove_dead_driver {net} {
   }
 }
 
-# Connects a pin to a net of its own, so that the old net can be cleared.
+# Takes a pin off its net, and clears the net if that left it dead.
 proc detach {term} {
   set net [$term getNet]
   $term disconnect
@@ -185,12 +201,12 @@ proc stitch {chain flops slices} {
 # Chains 0 to 15 on clk, each through its own part of the top's flops and
 # then chain i of every slice. Chains 16 and 17 on ctrl_clk.
 set first 0
-foreach {clock chains crossing} [list clk 16 $slices ctrl_clk 2 {}] {
+foreach {clock chains through} [list clk 16 $slices ctrl_clk 2 {}] {
   set walk   [walk_of [dict get $flops $clock]]
   set length [expr {([llength $walk] + $chains - 1) / $chains}]
   for {set i 0} {$i < $chains} {incr i} {
     set part [lrange $walk [expr {$i * $length}] [expr {($i + 1) * $length - 1}]]
-    stitch [expr {$first + $i}] $part $crossing
+    stitch [expr {$first + $i}] $part $through
   }
   incr first $chains
 }

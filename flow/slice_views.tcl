@@ -28,6 +28,16 @@ set corner $::env(VIEW_CORNER)
 foreach lib [concat $::env(VIEW_LIBS) $::env(ADDITIONAL_LIBS)] { read_liberty $lib }
 read_db $::env(VIEW_DATABASE)
 
+# A routed slice has its clock tree, which the port budgets then count from.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set ::clock_tree_built $routed
+
 # The port drivers are dropped from the constraints, because the model
 # would count the driving cell into every arc from a port.
 set source [open $::env(SDC_FILE)]
@@ -45,17 +55,11 @@ read_sdc $views/$::env(DESIGN_NAME)_$corner.sdc
 # the scan ports as well as the functional ones.
 unset_case_analysis [get_ports scan_en]
 
-# Parasitics, extracted once the slice is routed
+# Parasitics and clocks, extracted and propagated once the slice is routed
 source $::env(PLATFORM_DIR)/setRC.tcl
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -29,8 +29,17 @@ module misty_reduce
   output logic [M2_T_W-1:0]                   m2_total
 );
 
-  localparam int HALF   = CANDIDATES / 2;
-  localparam int PAIR_W = SUM_W + 1;
+  localparam int HALF = CANDIDATES / 2;
+
+  // Candidate sums are added as two halves, each with its own carry, and
+  // the halves are joined only at the outputs. A register stage then holds
+  // a carry chain of about 20 bits instead of 38, because a pair sum also
+  // crosses up to 180 um of arm to the center. The decision unit takes the
+  // joined totals a register later, so the join costs no cycle.
+  localparam int LOW_W   = SUM_W / 2;
+  localparam int HIGH_W  = SUM_W - LOW_W;
+  localparam int PAIR_W  = LOW_W + HIGH_W + 2;
+  localparam int TOTAL_W = LOW_W + HIGH_W + 4;
 
   localparam int NW = 0;
   localparam int NE = 1;
@@ -39,6 +48,31 @@ module misty_reduce
 
   function automatic logic [EXP_W-1:0] exp_max(input logic [EXP_W-1:0] a, input logic [EXP_W-1:0] b);
     return (a > b) ? a : b;
+  endfunction
+
+  // Halves of two slice sums, high half above the low one
+  function automatic logic [PAIR_W-1:0] pair_add(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b);
+    logic [HIGH_W:0] high;
+    logic [LOW_W:0]  low;
+    high = (HIGH_W + 1)'(a[SUM_W-1:LOW_W]) + (HIGH_W + 1)'(b[SUM_W-1:LOW_W]);
+    low  = (LOW_W + 1)'(a[LOW_W-1:0]) + (LOW_W + 1)'(b[LOW_W-1:0]);
+    return {high, low};
+  endfunction
+
+  // Halves of two pair sums
+  function automatic logic [TOTAL_W-1:0] total_add(input logic [PAIR_W-1:0] a, input logic [PAIR_W-1:0] b);
+    logic [HIGH_W+1:0] high;
+    logic [LOW_W+1:0]  low;
+    high = (HIGH_W + 2)'(a[PAIR_W-1:LOW_W+1]) + (HIGH_W + 2)'(b[PAIR_W-1:LOW_W+1]);
+    low  = (LOW_W + 2)'(a[LOW_W:0]) + (LOW_W + 2)'(b[LOW_W:0]);
+    return {high, low};
+  endfunction
+
+  // Whole total, with the carries of the low half added into the high one
+  function automatic logic [SUM_T_W-1:0] join_halves(input logic [TOTAL_W-1:0] total);
+    logic [HIGH_W+1:0] high;
+    high = total[TOTAL_W-1:LOW_W+2] + (HIGH_W + 2)'(total[LOW_W+1:LOW_W]);
+    return {high, total[LOW_W-1:0]};
   endfunction
 
   // Pair registers, group A across the vertical arm
@@ -122,8 +156,8 @@ module misty_reduce
   // North pair, northwest plus northeast
   always_ff @(posedge north_clk) begin
     for (int j = 0; j < HALF; j++) begin
-      pair_a_north_s0[j]   <= PAIR_W'(sum_s0[NW][j*SUM_W +: SUM_W]) + PAIR_W'(sum_s0[NE][j*SUM_W +: SUM_W]);
-      pair_a_north_ent[j]  <= PAIR_W'(sum_ent[NW][j*SUM_W +: SUM_W]) + PAIR_W'(sum_ent[NE][j*SUM_W +: SUM_W]);
+      pair_a_north_s0[j]   <= pair_add(sum_s0[NW][j*SUM_W +: SUM_W], sum_s0[NE][j*SUM_W +: SUM_W]);
+      pair_a_north_ent[j]  <= pair_add(sum_ent[NW][j*SUM_W +: SUM_W], sum_ent[NE][j*SUM_W +: SUM_W]);
       pair_a_north_exp0[j] <= exp_max(sum_exp0[NW][j*EXP_W +: EXP_W], sum_exp0[NE][j*EXP_W +: EXP_W]);
       pair_a_north_exp1[j] <= exp_max(sum_exp1[NW][j*EXP_W +: EXP_W], sum_exp1[NE][j*EXP_W +: EXP_W]);
     end
@@ -133,8 +167,8 @@ module misty_reduce
   // South pair, southwest plus southeast
   always_ff @(posedge south_clk) begin
     for (int j = 0; j < HALF; j++) begin
-      pair_a_south_s0[j]   <= PAIR_W'(sum_s0[SW][j*SUM_W +: SUM_W]) + PAIR_W'(sum_s0[SE][j*SUM_W +: SUM_W]);
-      pair_a_south_ent[j]  <= PAIR_W'(sum_ent[SW][j*SUM_W +: SUM_W]) + PAIR_W'(sum_ent[SE][j*SUM_W +: SUM_W]);
+      pair_a_south_s0[j]   <= pair_add(sum_s0[SW][j*SUM_W +: SUM_W], sum_s0[SE][j*SUM_W +: SUM_W]);
+      pair_a_south_ent[j]  <= pair_add(sum_ent[SW][j*SUM_W +: SUM_W], sum_ent[SE][j*SUM_W +: SUM_W]);
       pair_a_south_exp0[j] <= exp_max(sum_exp0[SW][j*EXP_W +: EXP_W], sum_exp0[SE][j*EXP_W +: EXP_W]);
       pair_a_south_exp1[j] <= exp_max(sum_exp1[SW][j*EXP_W +: EXP_W], sum_exp1[SE][j*EXP_W +: EXP_W]);
     end
@@ -144,8 +178,8 @@ module misty_reduce
   // West pair, northwest plus southwest
   always_ff @(posedge west_clk) begin
     for (int j = 0; j < HALF; j++) begin
-      pair_b_west_s0[j]   <= PAIR_W'(sum_s0[NW][(HALF+j)*SUM_W +: SUM_W]) + PAIR_W'(sum_s0[SW][(HALF+j)*SUM_W +: SUM_W]);
-      pair_b_west_ent[j]  <= PAIR_W'(sum_ent[NW][(HALF+j)*SUM_W +: SUM_W]) + PAIR_W'(sum_ent[SW][(HALF+j)*SUM_W +: SUM_W]);
+      pair_b_west_s0[j]   <= pair_add(sum_s0[NW][(HALF+j)*SUM_W +: SUM_W], sum_s0[SW][(HALF+j)*SUM_W +: SUM_W]);
+      pair_b_west_ent[j]  <= pair_add(sum_ent[NW][(HALF+j)*SUM_W +: SUM_W], sum_ent[SW][(HALF+j)*SUM_W +: SUM_W]);
       pair_b_west_exp0[j] <= exp_max(sum_exp0[NW][(HALF+j)*EXP_W +: EXP_W], sum_exp0[SW][(HALF+j)*EXP_W +: EXP_W]);
       pair_b_west_exp1[j] <= exp_max(sum_exp1[NW][(HALF+j)*EXP_W +: EXP_W], sum_exp1[SW][(HALF+j)*EXP_W +: EXP_W]);
     end
@@ -156,8 +190,8 @@ module misty_reduce
   // East pair, northeast plus southeast
   always_ff @(posedge east_clk) begin
     for (int j = 0; j < HALF; j++) begin
-      pair_b_east_s0[j]   <= PAIR_W'(sum_s0[NE][(HALF+j)*SUM_W +: SUM_W]) + PAIR_W'(sum_s0[SE][(HALF+j)*SUM_W +: SUM_W]);
-      pair_b_east_ent[j]  <= PAIR_W'(sum_ent[NE][(HALF+j)*SUM_W +: SUM_W]) + PAIR_W'(sum_ent[SE][(HALF+j)*SUM_W +: SUM_W]);
+      pair_b_east_s0[j]   <= pair_add(sum_s0[NE][(HALF+j)*SUM_W +: SUM_W], sum_s0[SE][(HALF+j)*SUM_W +: SUM_W]);
+      pair_b_east_ent[j]  <= pair_add(sum_ent[NE][(HALF+j)*SUM_W +: SUM_W], sum_ent[SE][(HALF+j)*SUM_W +: SUM_W]);
       pair_b_east_exp0[j] <= exp_max(sum_exp0[NE][(HALF+j)*EXP_W +: EXP_W], sum_exp0[SE][(HALF+j)*EXP_W +: EXP_W]);
       pair_b_east_exp1[j] <= exp_max(sum_exp1[NE][(HALF+j)*EXP_W +: EXP_W], sum_exp1[SE][(HALF+j)*EXP_W +: EXP_W]);
     end
@@ -166,20 +200,20 @@ module misty_reduce
   end
 
   // Center totals
-  logic [HALF-1:0][SUM_T_W-1:0] total_a_s0;
-  logic [HALF-1:0][SUM_T_W-1:0] total_a_ent;
+  logic [HALF-1:0][TOTAL_W-1:0] total_a_s0;
+  logic [HALF-1:0][TOTAL_W-1:0] total_a_ent;
   logic [HALF-1:0][EXP_W-1:0]   total_a_exp0;
   logic [HALF-1:0][EXP_W-1:0]   total_a_exp1;
-  logic [HALF-1:0][SUM_T_W-1:0] total_b_s0;
-  logic [HALF-1:0][SUM_T_W-1:0] total_b_ent;
+  logic [HALF-1:0][TOTAL_W-1:0] total_b_s0;
+  logic [HALF-1:0][TOTAL_W-1:0] total_b_ent;
   logic [HALF-1:0][EXP_W-1:0]   total_b_exp0;
   logic [HALF-1:0][EXP_W-1:0]   total_b_exp1;
 
   // Center sum, group A
   always_ff @(posedge total_a_clk) begin
     for (int j = 0; j < HALF; j++) begin
-      total_a_s0[j]   <= SUM_T_W'(pair_a_north_s0[j]) + SUM_T_W'(pair_a_south_s0[j]);
-      total_a_ent[j]  <= SUM_T_W'(pair_a_north_ent[j]) + SUM_T_W'(pair_a_south_ent[j]);
+      total_a_s0[j]   <= total_add(pair_a_north_s0[j], pair_a_south_s0[j]);
+      total_a_ent[j]  <= total_add(pair_a_north_ent[j], pair_a_south_ent[j]);
       total_a_exp0[j] <= exp_max(pair_a_north_exp0[j], pair_a_south_exp0[j]);
       total_a_exp1[j] <= exp_max(pair_a_north_exp1[j], pair_a_south_exp1[j]);
     end
@@ -189,8 +223,8 @@ module misty_reduce
   // Center sum, group B
   always_ff @(posedge total_b_clk) begin
     for (int j = 0; j < HALF; j++) begin
-      total_b_s0[j]   <= SUM_T_W'(pair_b_west_s0[j]) + SUM_T_W'(pair_b_east_s0[j]);
-      total_b_ent[j]  <= SUM_T_W'(pair_b_west_ent[j]) + SUM_T_W'(pair_b_east_ent[j]);
+      total_b_s0[j]   <= total_add(pair_b_west_s0[j], pair_b_east_s0[j]);
+      total_b_ent[j]  <= total_add(pair_b_west_ent[j], pair_b_east_ent[j]);
       total_b_exp0[j] <= exp_max(pair_b_west_exp0[j], pair_b_east_exp0[j]);
       total_b_exp1[j] <= exp_max(pair_b_west_exp1[j], pair_b_east_exp1[j]);
     end
@@ -199,8 +233,15 @@ module misty_reduce
   end
 
   // Candidate order, group A in the low half
-  assign s0_total   = {total_b_s0, total_a_s0};
-  assign ent_total  = {total_b_ent, total_a_ent};
+  always_comb begin
+    for (int j = 0; j < HALF; j++) begin
+      s0_total[j*SUM_T_W +: SUM_T_W]         = join_halves(total_a_s0[j]);
+      s0_total[(HALF+j)*SUM_T_W +: SUM_T_W]  = join_halves(total_b_s0[j]);
+      ent_total[j*SUM_T_W +: SUM_T_W]        = join_halves(total_a_ent[j]);
+      ent_total[(HALF+j)*SUM_T_W +: SUM_T_W] = join_halves(total_b_ent[j]);
+    end
+  end
+
   assign exp0_total = {total_b_exp0, total_a_exp0};
   assign exp1_total = {total_b_exp1, total_a_exp1};
 

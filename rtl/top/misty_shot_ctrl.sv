@@ -158,11 +158,13 @@ module misty_shot_ctrl
 
   assign all_done = &(done_seen | done_q);
 
-  // Decision results
-  assign decide_ready = decide_done | decide_seen;
-  assign narrow_ready = ~pass_update | narrow_done | narrow_seen;
-  assign narrowed_now = narrow_seen ? narrowed_q : narrowed;
-  assign best_now     = decide_seen ? best_q : best_index;
+  // Decision results are taken from their own registers here, a cycle
+  // after the units report them, so that the command and shift selects
+  // start beside this unit rather than at the decision unit.
+  assign decide_ready = decide_seen;
+  assign narrow_ready = ~pass_update | narrow_seen;
+  assign narrowed_now = narrowed_q;
+  assign best_now     = best_q;
   assign rebuild      = pass_update & narrowed_now & (span != LAST_SPAN);
 
   assign exp_zero_sel = exp0_total[best_now*EXP_W +: EXP_W];
