@@ -12,6 +12,12 @@ gds   = "build/top/final.gds"
 
 # Macros
 [[macro]]
+name = "misty_slice"
+lef  = "build/slice/views/misty_slice.lef"
+gds  = "build/slice/final.gds"
+lib  = { slow = "build/slice/views/misty_slice_SS.lib", typical = "build/slice/views/misty_slice_TT.lib", fast = "build/slice/views/misty_slice_FF.lib" }
+
+[[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
 
