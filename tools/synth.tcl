@@ -34,6 +34,23 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # clock tree is taken as ideal here rather than as a delay at the ports.
 set_clock_latency 0 [all_clocks]
 
+# Setup margin of the level, in synthesis only. The uncertainties of the
+# functional constraints (22 ps within a clock, 37 ps between the two) are
+# raised by it, so that the netlist keeps in hand what placement of the
+# level loses against the estimate here. Layout reads the constraints as
+# written.
+set margin $::env(SYNTH_MARGIN)
+if {$margin > 0} {
+  set_clock_uncertainty -setup [expr {22 + $margin}] [all_clocks]
+  foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+      if {$launch ne $capture} {
+        set_clock_uncertainty -setup [expr {37 + $margin}] -from $launch -to $capture
+      }
+    }
+  }
+}
+
 # Clock gates stay as instantiated, also where an enable is constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
