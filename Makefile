@@ -54,12 +54,18 @@ slice_RTL         ?= $(COMMON_RTL) $(wildcard $(ROOT)/rtl/slice/*.sv)
 slice_MACROS      := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 slice_UTILIZATION := 63
 slice_SCAN_EXCLUDE :=
+slice_SYNTH_MARGIN := 0
 
 top_DESIGN        := misty_top
 top_RTL           ?= $(COMMON_RTL) $(wildcard $(ROOT)/rtl/top/*.sv)
 top_MACROS        := fakeram7_64x256 fakeram_256x64
 top_UTILIZATION   := 63
 top_SCAN_EXCLUDE  := u_clk_rst.u_*_sync.stages* u_clk_rst.u_*_gate.stages*
+
+# Setup margin in ps, for synthesis alone. Placement of the top loses up to
+# about 100 ps against the synthesis estimate on the long paths along the
+# arms, so the top is synthesized with that much in hand.
+top_SYNTH_MARGIN  := 100
 
 LEVELS := slice top
 
@@ -118,49 +124,50 @@ $$($(1)_DIR)/%: export ADDITIONAL_LIBS  = $$(foreach m,$$($(1)_MACROS),$(LIB_DIR
 $$($(1)_DIR)/%: export ADDITIONAL_LEFS  = $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(m).lef)
 $$($(1)_DIR)/%: export CORE_UTILIZATION = $$($(1)_UTILIZATION)
 $$($(1)_DIR)/%: export SCAN_EXCLUDE     = $$($(1)_SCAN_EXCLUDE)
+$$($(1)_DIR)/%: export SYNTH_MARGIN     = $$($(1)_SYNTH_MARGIN)
 $$($(1)_DIR)/%: export RESULTS_DIR      = $$($(1)_DIR)
 $$($(1)_DIR)/%: export REPORTS_DIR      = $$($(1)_DIR)/reports
 
 # Synthesis
 $$($(1)_DIR)/1_synth.stamp: $$($(1)_RTL) $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc \
     $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk FORCE
-	$$(call stamp,DESIGN_NAME LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS)
+	$$(call stamp,DESIGN_NAME LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS SYNTH_MARGIN)
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
 	$$(call run,$$(SYNTHESIS))
 
 # Floorplan, SRAMs, taps and pins
 $$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v \
-    $(ROOT)/flow/$$($(1)_DESIGN)_floorplan.tcl FORCE
+    $(ROOT)/flow/$$($(1)_DESIGN)_floorplan.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
 	$$(call stamp,$$(LAYOUT_SETTINGS) CORE_UTILIZATION CORE_MARGIN)
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/$$($(1)_DESIGN)_floorplan.tcl)
 
 # Power grid
-$$($(1)_DIR)/3_power_grid.stamp: $$($(1)_DIR)/2_floorplan.odb $$(call stage_script,$$($(1)_DESIGN),power_grid) FORCE
+$$($(1)_DIR)/3_power_grid.stamp: $$($(1)_DIR)/2_floorplan.odb $$(call stage_script,$$($(1)_DESIGN),power_grid) $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
 	$$(call stamp,$$(LAYOUT_SETTINGS))
 $$($(1)_DIR)/3_power_grid.odb: $$($(1)_DIR)/3_power_grid.stamp
 	$$(call run,$$(LAYOUT) $$(call stage_script,$$($(1)_DESIGN),power_grid))
 
 # Scan flops
-$$($(1)_DIR)/4_scan_swap.stamp: $$($(1)_DIR)/3_power_grid.odb $(ROOT)/flow/scan_swap.tcl FORCE
+$$($(1)_DIR)/4_scan_swap.stamp: $$($(1)_DIR)/3_power_grid.odb $(ROOT)/flow/scan_swap.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
 	$$(call stamp,$$(LAYOUT_SETTINGS))
 $$($(1)_DIR)/4_scan_swap.odb: $$($(1)_DIR)/4_scan_swap.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/scan_swap.tcl)
 
 # Global placement
-$$($(1)_DIR)/5_global_place.stamp: $$($(1)_DIR)/4_scan_swap.odb $(ROOT)/flow/global_place.tcl FORCE
+$$($(1)_DIR)/5_global_place.stamp: $$($(1)_DIR)/4_scan_swap.odb $(ROOT)/flow/global_place.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
 	$$(call stamp,$$(LAYOUT_SETTINGS) PLACE_DENSITY)
 $$($(1)_DIR)/5_global_place.odb: $$($(1)_DIR)/5_global_place.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/global_place.tcl)
 
 # Scan chains
-$$($(1)_DIR)/6_scan_stitch.stamp: $$($(1)_DIR)/5_global_place.odb $$(call stage_script,$$($(1)_DESIGN),scan_stitch) FORCE
+$$($(1)_DIR)/6_scan_stitch.stamp: $$($(1)_DIR)/5_global_place.odb $$(call stage_script,$$($(1)_DESIGN),scan_stitch) $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
 	$$(call stamp,$$(LAYOUT_SETTINGS))
 $$($(1)_DIR)/6_scan_stitch.odb: $$($(1)_DIR)/6_scan_stitch.stamp
 	$$(call run,$$(LAYOUT) $$(call stage_script,$$($(1)_DESIGN),scan_stitch))
 
 # Repair and detailed placement
-$$($(1)_DIR)/7_place.stamp: $$($(1)_DIR)/6_scan_stitch.odb $(ROOT)/flow/place.tcl FORCE
+$$($(1)_DIR)/7_place.stamp: $$($(1)_DIR)/6_scan_stitch.odb $(ROOT)/flow/place.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
 	$$(call stamp,$$(LAYOUT_SETTINGS) PLACE_DENSITY)
 $$($(1)_DIR)/7_place.odb: $$($(1)_DIR)/7_place.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/place.tcl)
@@ -241,19 +248,19 @@ $$($(1)_DIR)/%: export MAX_ROUTING_LAYER = $$($(1)_MAX_ROUTING_LAYER)
 $$($(1)_DIR)/%: export SRAM_MASTERS      = $$($(1)_MACROS)
 
 # Clock tree and repair
-$$($(1)_DIR)/8_clock_tree.stamp: $$($(1)_DIR)/7_place.odb $(ROOT)/flow/clock_tree.tcl FORCE
+$$($(1)_DIR)/8_clock_tree.stamp: $$($(1)_DIR)/7_place.odb $(ROOT)/flow/clock_tree.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
 	$$(call stamp,$$(ROUTE_SETTINGS))
 $$($(1)_DIR)/8_clock_tree.odb: $$($(1)_DIR)/8_clock_tree.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/clock_tree.tcl)
 
 # Global route
-$$($(1)_DIR)/9_global_route.stamp: $$($(1)_DIR)/8_clock_tree.odb $(ROOT)/flow/global_route.tcl FORCE
+$$($(1)_DIR)/9_global_route.stamp: $$($(1)_DIR)/8_clock_tree.odb $(ROOT)/flow/global_route.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
 	$$(call stamp,$$(ROUTE_SETTINGS))
 $$($(1)_DIR)/9_global_route.odb: $$($(1)_DIR)/9_global_route.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/global_route.tcl)
 
 # Detailed route, fill and the final DEF, netlist and SPEF
-$$($(1)_DIR)/10_detail_route.stamp: $$($(1)_DIR)/9_global_route.odb $(ROOT)/flow/detail_route.tcl FORCE
+$$($(1)_DIR)/10_detail_route.stamp: $$($(1)_DIR)/9_global_route.odb $(ROOT)/flow/detail_route.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
 	$$(call stamp,$$(ROUTE_SETTINGS))
 $$($(1)_DIR)/10_detail_route.odb: $$($(1)_DIR)/10_detail_route.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/detail_route.tcl)
@@ -304,6 +311,7 @@ early-%: $(BUILD_DIR)/%/7_place.odb FORCE
 # Floorplan and scan targets of each placed level
 floorplan-%: $(BUILD_DIR)/%/7_place.odb FORCE
 	CHECK_LEVEL=$* CHECK_DATABASE=$< SCAN_EXCLUDE="$($*_SCAN_EXCLUDE)" \
+	  MAX_ROUTING_LAYER=$($*_MAX_ROUTING_LAYER) \
 	  $(LAYOUT) $(ROOT)/flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/$*/floorplan_check.log
 
 # Continuous integration

@@ -85,17 +85,36 @@ set_output_delay {*}$control_outside -min 0       $north_outputs
 # North edge: test ports
 # ---------------------------------------------------------------------------
 # Chains 0 to 15 shift on clk and chains 16 and 17 on ctrl_clk. In this
-# mode they carry no data, and get half a period outside.
-set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+# mode they carry no data. The test mode gets half a period outside.
+set_input_delay {*}$core_outside -max 370 [get_ports test_mode]
+set_input_delay {*}$core_outside -min 0   [get_ports test_mode]
+
+set core_test_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
   scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
   scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
   scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
   scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay  {*}$core_outside -max 370 $core_test_inputs
-set_input_delay  {*}$core_outside -min 0   $core_test_inputs
-set_output_delay {*}$core_outside -max 370 $core_test_outputs
-set_output_delay {*}$core_outside -min 0   $core_test_outputs
+
+# The scan inputs and outputs of chains 0 to 15 carry data only while
+# shifting, so here they keep the bound of the shift mode: 3 ns outside
+# the 10 ns shift period, 7 ns inside. Chains that start or end in a
+# southern slice cross the whole die to the north pins, which half a core
+# period cannot hold.
+set_input_delay  {*}$core_outside -max 0 $core_test_inputs
+set_input_delay  {*}$core_outside -min 0 $core_test_inputs
+set_output_delay {*}$core_outside -max 0 $core_test_outputs
+set_output_delay {*}$core_outside -min 0 $core_test_outputs
+set_max_delay 7000 -from $core_test_inputs
+set_max_delay 7000 -to   $core_test_outputs
+
+# The scan enable is held low in this mode, so no path from it is timed
+# at sign-off. The flow frees it, so that repair builds its tree, and it
+# then has the bound of the shift mode, where it settles 3 ns into the
+# 10 ns shift period: 7 ns inside the block.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_max_delay 7000 -from [get_ports scan_en]
 
 set control_test_inputs  [get_ports {scan_in[16] scan_in[17]}]
 set control_test_outputs [get_ports {scan_out[16] scan_out[17]}]

@@ -440,7 +440,7 @@ if {$level eq "top"} {
   }
 
   # Both log SRAMs stand at the north end of the vertical arm, the delay
-  # table just south of the crossing.
+  # table in its south half.
   check "sram position" {
     set passed 1
     set text {}
@@ -456,7 +456,7 @@ if {$level eq "top"} {
         set wanted north
       }
       if {!$in_arm || $side ne $wanted} { set passed 0 }
-      lappend text "[$inst getName] [expr {$in_arm ? "in" : "off"} the arm $side]"
+      lappend text "[$inst getName] [expr {$in_arm ? "in" : "off"}] the arm $side"
     }
     list [expr {$passed && [llength $srams] > 0}] [join $text ", "]
   }
@@ -662,7 +662,9 @@ if {$level eq "top"} {
 # Routing layers
 # ---------------------------------------------------------------------------
 # The limit is read from the database where it holds one, and from the
-# flow's set_routing_layers commands. Pins and supply shapes are measured.
+# flow's set_routing_layers commands. A limit given there as a variable is
+# followed to the flow setting MAX_ROUTING_LAYER that the scripts take it
+# from. Pins and supply shapes are measured.
 proc routing_level {name} {
   set layer [$::tech findLayer $name]
   if {$layer eq "NULL"} { error "no layer $name" }
@@ -691,6 +693,9 @@ check "routing layers" {
     close $channel
     foreach {match layers} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+(\S+)} $content] {
       set highest [lindex [split $layers -] end]
+      if {[regexp {^\$(\w+)$} $highest -> name]} {
+        regexp "\\nset\\s+$name\\s+(\\S+)" $content -> highest
+      }
       if {[regexp {^\$::env\((\w+)\)$} $highest -> name]} {
         set highest [expr {[info exists ::env($name)] ? $::env($name) : "$name unset"}]
       }

@@ -339,6 +339,12 @@ add_region west_port [list \
   [group_members {u_shot_if.* u_clk_rst.u_core_gate.*} \
     [get_ports -filter "direction == output" {shot_* cmd_*}]]
 
+# The host's word select of the staged and read-back rows, with its
+# registers, stands with the table. In the north port it drew both rows,
+# 512 wires, the whole length of the vertical arm, and their repeaters
+# spilled the arm's tracks into the slices.
+set table_select [group_members {u_axi_regs.stage_word* u_axi_regs.readback_word*}]
+
 # North port: the AXI registers, the shot log and the control reset
 # synchronizer stand beyond the center on both sides of the strip, beside
 # their SRAMs and the north pins.
@@ -362,7 +368,7 @@ add_region center [list \
 add_region table [list \
   [list $arm_west   0 $strip_west $inner_south] \
   [list $strip_east 0 $arm_east   $inner_south]] \
-  [group_members {u_delay_table.*}]
+  [concat $table_select [group_members {u_delay_table.*}]]
 
 # ---------------------------------------------------------------------------
 # Pins

@@ -18,4 +18,5 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width 500 {*}$options $::env(RESULTS_DIR)/7_place.png
+# At 0.19 um a pixel the top is about 1,400 pixels wide and its cells show.
+save_image -resolution 0.19 {*}$options $::env(RESULTS_DIR)/7_place.png

@@ -313,6 +313,9 @@ module misty_axi_regs
   logic        pending;
   logic        capture;
   logic        captured;
+  logic        selected;
+  logic [31:0] stage_word;
+  logic [31:0] readback_word;
   logic        execute;
   logic        access_write;
   logic [9:0]  access_address;
@@ -324,7 +327,11 @@ module misty_axi_regs
   logic [31:0] write_mask;
   logic [31:0] clear_mask;
   logic [31:0] read_value;
-  logic [31:0] write_value;
+  logic [31:0] grid_base_write;
+  logic [31:0] grid_step_write;
+  logic [10:0] visibility_write;
+  logic [15:0] narrow_threshold_write;
+  logic [5:0]  row_select_write;
   logic        address_listed;
   logic [15:0] decision_max;
   logic [31:0] xfer_dropped_count;
@@ -358,7 +365,7 @@ module misty_axi_regs
   // pending request and an accepted access still waiting on the control side
   // were never carried out, and both are counted.
   assign capture        = pending & ~captured & core_reset_n & core_unit_reset_n & ~ctrl_down & ~row_busy;
-  assign execute        = captured & core_reset_n & ~ctrl_down;
+  assign execute        = selected & core_reset_n & ~ctrl_down;
   assign access_dropped = (ctrl_down & ~ctrl_down_q & core_reset_n) ? {1'b0, pending} + {1'b0, access_waiting} : 2'd0;
   assign notice_event   = drop_notice & ~notice_seen & core_reset_n;
 
@@ -389,16 +396,23 @@ module misty_axi_regs
       ADDR_ROW_COMMAND:      read_value = '0;
       default: begin
         if (access_address[9:3] == ADDR_STAGE[9:3])
-          read_value = stage_row[access_address[2:0]*32 +: 32];
+          read_value = stage_word;
         else if (access_address[9:3] == ADDR_READBACK[9:3])
-          read_value = readback_row[access_address[2:0]*32 +: 32];
+          read_value = readback_word;
         else
           address_listed = 1'b0;
       end
     endcase
   end
 
-  assign write_value = merge_bytes(read_value, access_data, access_strobe);
+  // Each register merges a partial write with its own value rather than
+  // with the read multiplexer, which also selects words of the delay table
+  // rows at the far end of the arm.
+  assign grid_base_write        = merge_bytes(grid_base, access_data, access_strobe);
+  assign grid_step_write        = merge_bytes(grid_step, access_data, access_strobe);
+  assign visibility_write       = 11'(merge_bytes({21'd0, visibility}, access_data, access_strobe));
+  assign narrow_threshold_write = 16'(merge_bytes({16'd0, narrow_threshold}, access_data, access_strobe));
+  assign row_select_write       = 6'(merge_bytes({26'd0, row_select}, access_data, access_strobe));
 
   assign clear_decision = write_access & (access_address == ADDR_DECISION_MAX);
   assign clear_xfer     = write_access & (access_address == ADDR_XFER_DROPPED);
@@ -414,10 +428,20 @@ module misty_axi_regs
     end
   end
 
+  // The word of a staged or read-back row is selected in a cycle of its
+  // own, beside the delay table, which stands at the far end of the arm.
+  // The rows cannot change between capture and execute, because a request
+  // is captured only while the rows are idle.
+  always_ff @(posedge clk) begin
+    stage_word    <= stage_row[access_address[2:0]*32 +: 32];
+    readback_word <= readback_row[access_address[2:0]*32 +: 32];
+  end
+
   // Transfer end and response
   always_ff @(posedge clk) begin
     if (!core_unit_reset_n) begin
       captured    <= 1'b0;
+      selected    <= 1'b0;
       done_toggle <= 1'b0;
       core_error  <= 1'b0;
       core_data   <= '0;
@@ -426,14 +450,18 @@ module misty_axi_regs
       notice_seen <= drop_notice;
       if (ctrl_down) begin
         captured    <= 1'b0;
+        selected    <= 1'b0;
         done_toggle <= 1'b0;
       end else if (execute) begin
         captured    <= 1'b0;
+        selected    <= 1'b0;
         done_toggle <= ~done_toggle;
         core_error  <= ~address_listed;
         core_data   <= access_write ? 32'd0 : read_value;
       end else if (capture) begin
         captured    <= 1'b1;
+      end else if (captured) begin
+        selected    <= 1'b1;
       end
     end
   end
@@ -466,11 +494,11 @@ module misty_axi_regs
               log_enable <= access_data[1];
             end
           end
-          ADDR_GRID_BASE:        grid_base        <= write_value;
-          ADDR_GRID_STEP:        grid_step        <= write_value;
-          ADDR_VISIBILITY:       visibility       <= write_value[10:0];
-          ADDR_NARROW_THRESHOLD: narrow_threshold <= write_value[15:0];
-          ADDR_ROW_SELECT:       row_select       <= write_value[5:0];
+          ADDR_GRID_BASE:        grid_base        <= grid_base_write;
+          ADDR_GRID_STEP:        grid_step        <= grid_step_write;
+          ADDR_VISIBILITY:       visibility       <= visibility_write;
+          ADDR_NARROW_THRESHOLD: narrow_threshold <= narrow_threshold_write;
+          ADDR_ROW_SELECT:       row_select       <= row_select_write;
           ADDR_ROW_COMMAND: begin
             row_commit   <= access_strobe[0] & access_data[0];
             row_readback <= access_strobe[0] & access_data[1];
