@@ -125,3 +125,31 @@ run               SS (ps) FF (ps)
 
 DRC, LVS, power, IR drop, equivalence, the testbench on the netlist and
 the other sign-off checks have not been run on ``slice-route-2``.
+
+4 Top Placement
+===============
+
+Each run below built the top (``misty_top``) through ``7_place`` with
+``make top-place``, over the placed slice's abstract and SS timing view.
+Setup WNS and TNS are the flow's own report at SS on placement
+parasitics, and overflow comes from the trial global route on M2 to M7.
+Runs ``top-place-0`` to ``top-place-7`` were made one after another in one
+build folder while the changes of c9c3d9b were written, and the record of
+their causes is ``top_place.rst``.
+
+======= ================= ======== ========= ======== ====== =======
+level   run               setup    TNS       overflow cells  area
+                          WNS (ps) (ns)      (tracks)        (um²)
+======= ================= ======== ========= ======== ====== =======
+top     ``top-place-0``   -350.8   -366.9    16,753   73,843 96,288
+top     ``top-place-1``   -89.6    -3.88     170,817  77,035 96,456
+top     ``top-place-3``   +32.9    0         17,842   75,914 96,366
+top     ``top-place-4``   -129.1   -14.1     1,161    70,479 95,805
+top     ``top-place-5``   -141.8   -4.48     1,331    70,841 95,812
+top     ``top-place-6``   -17.6    -0.14     7,457    70,531 95,951
+top     ``top-place-7``   -13.4    -0.0717   7,186    70,543 95,959
+======= ================= ======== ========= ======== ====== =======
+
+Run ``top-place-0`` is the build of bfcd51d, and ``top-place-7`` that of
+c9c3d9b. Run ``top-place-2`` is left out, because its SDC was edited while
+it ran, and ``top-place-3`` repeats it cleanly.
