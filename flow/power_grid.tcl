@@ -19,14 +19,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 follow the rows. The M6 straps are the block's supply
 # pins, which the top joins from M7.
 #
-# At 4 uW/um2 of logic, straps 10.8 um apart leave at most 5.4 um of rail
-# to the nearest M5 strap, and the rails and via stacks drop about 2 mV
-# on average, while every other M5 and M6 track stays free for signals.
+# M5 straps stand 5.4 um apart, offset so that one falls near each end of
+# the rows between and beside the SRAM columns. At 10.8 um those rows ran
+# up to 10 um of rail from a strap and dropped 2% of the supply, twice the
+# slice's share.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 4.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
