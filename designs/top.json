@@ -79,6 +79,9 @@
   "model": "model/misty_model.py",
   "macros": [
     {
+      "name": "misty_slice"
+    },
+    {
       "name": "fakeram_256x128"
     },
     {
