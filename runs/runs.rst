@@ -153,3 +153,23 @@ top     ``top-place-7``   -13.4    -0.0717   7,186    70,543 95,959
 Run ``top-place-0`` is the build of bfcd51d, and ``top-place-7`` that of
 c9c3d9b. Run ``top-place-2`` is left out, because its SDC was edited while
 it ran, and ``top-place-3`` repeats it cleanly.
+
+5 Cell Counts at Synthesis
+==========================
+
+The first synthesis of each level at full size, with ``CANDIDATES`` at 16,
+gave the counts below. The slice comes out below its 75,000-cell estimate,
+and 16 is the largest accepted value of the sizing parameter, so it stays
+at 16. The top comes out above its 30,000-cell estimate, mostly in the
+reduction (21,900 cells) and the decision and grid units (18,500 cells),
+and within the 1.5 times the planned 60,000 that sign-off allows.
+
+======= ============================== ======== ========= ===============
+level   run                            cells    registers area (um²)
+======= ============================== ======== ========= ===============
+slice   ``slice-place-1``, synthesis   53,050   8,945     11,988
+top     ``top-place-0``, synthesis     44,900   \-        \-
+======= ============================== ======== ========= ===============
+
+Placement adds about 17,000 repair buffers and inverters to the slice,
+which gives the 73,668 placed cells of ``slice-place-1``.
