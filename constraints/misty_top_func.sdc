@@ -109,16 +109,17 @@ set_max_delay 7000 -from $core_test_inputs
 set_max_delay 7000 -to   $core_test_outputs
 
 # The scan enable is held low in this mode, so no path from it is timed
-# at sign-off. The flow frees it, so that repair builds its tree, and it
-# then has the bound of the shift mode, where it settles 3 ns into the
-# 10 ns shift period: 7 ns inside the block.
+# at sign-off. The flow frees it, so that repair builds its tree, and then
+# gives it the whole period.
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_max_delay 7000 -from [get_ports scan_en]
 
+# Chains 16 and 17 of the ctrl_clk flops take the same shift-mode bound.
 set control_test_inputs  [get_ports {scan_in[16] scan_in[17]}]
 set control_test_outputs [get_ports {scan_out[16] scan_out[17]}]
-set_input_delay  {*}$control_outside -max 740 $control_test_inputs
-set_input_delay  {*}$control_outside -min 0   $control_test_inputs
-set_output_delay {*}$control_outside -max 740 $control_test_outputs
-set_output_delay {*}$control_outside -min 0   $control_test_outputs
+set_input_delay  {*}$control_outside -max 0 $control_test_inputs
+set_input_delay  {*}$control_outside -min 0 $control_test_inputs
+set_output_delay {*}$control_outside -max 0 $control_test_outputs
+set_output_delay {*}$control_outside -min 0 $control_test_outputs
+set_max_delay 7000 -from $control_test_inputs
+set_max_delay 7000 -to   $control_test_outputs
