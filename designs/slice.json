@@ -59,7 +59,8 @@
       "+test=reset_xfer +verilator+rand+reset+2",
       "+test=axi",
       "+test=stream",
-      "+test=review"
+      "+test=review",
+      "+test=edges"
     ],
     "timescale": "1ns/1ps"
   },

@@ -192,17 +192,22 @@ module misty_axi_host (
       // Handshakes seen at this edge
       if (busy) begin
         age = age + 1;
+        // Payload inverted after each handshake, as the slave may no longer look at it
         if (awvalid && awready) begin
           address_done = 1'b1;
           awvalid     <= 1'b0;
+          awaddr      <= ~awaddr;
         end
         if (wvalid && wready) begin
           data_done = 1'b1;
           wvalid   <= 1'b0;
+          wdata    <= ~wdata;
+          wstrb    <= ~wstrb;
         end
         if (arvalid && arready) begin
           read_done = 1'b1;
           arvalid  <= 1'b0;
+          araddr   <= ~araddr;
         end
         if (address_done && data_done && !write_accepted[active_id % SLOTS]) begin
           write_accepted[active_id % SLOTS] = 1'b1;

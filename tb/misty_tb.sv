@@ -409,6 +409,25 @@ module misty_tb;
     end
   endtask
 
+  // STATUS while the pass of outcome n runs, and while the build after it runs
+  // The waits place each read well inside the 263 cycles of a pass and the 4,137 of a build.
+  localparam int PASS_SETTLE  = 24;
+  localparam int BUILD_SETTLE = 1500;
+
+  int busy_check_every = 0;
+
+  task automatic check_busy(input int n);
+    phase = $sformatf("pass of outcome %0d", n);
+    wait_shots(n + 1);
+    repeat (PASS_SETTLE) @(posedge clk);
+    expect_register(STATUS, 32'h3 | (u_sequencer.expected_span[n] << 8), "STATUS during a pass");
+    if (u_sequencer.expected_rebuilt[n + 1]) begin
+      phase = $sformatf("build after outcome %0d", n);
+      repeat (BUILD_SETTLE) @(posedge clk);
+      expect_register(STATUS, 32'h5 | (u_sequencer.expected_span[n + 1] << 8), "STATUS during a build");
+    end
+  endtask
+
   // Answers commands first..last-1, checking registers every few shots
   task automatic play(input int first, input int last, input int check_every);
     for (int n = first; n < last; n++) begin
@@ -417,6 +436,8 @@ module misty_tb;
       if (check_every > 0 && n % check_every == 0)
         check_waiting(n);
       u_sequencer.release_limit = n + 1;
+      if (busy_check_every > 0 && (n % busy_check_every == 0 || u_sequencer.expected_rebuilt[n + 1]))
+        check_busy(n);
     end
     phase = $sformatf("waiting for command %0d", last);
     wait_taken(last + 1);
@@ -604,6 +625,7 @@ module misty_tb;
     expect_register(DECISION_MAX, '0, "DECISION_MAX cleared");
     decision_cleared_after = 0;
     u_sequencer.release_limit = 1;
+    busy_check_every = 5;
     play(1, case_shots, 6);
     check_waiting(case_shots);
     stop_run(case_shots);
@@ -822,9 +844,10 @@ module misty_tb;
   // Resets in each cycle of a transfer between the clocks
   // ===========================================================================
 
-  localparam int SWEEP_CORE = 0;
-  localparam int SWEEP_CTRL = 1;
-  localparam int SWEEP_BOTH = 2;
+  localparam int SWEEP_CORE  = 0;
+  localparam int SWEEP_CTRL  = 1;
+  localparam int SWEEP_BOTH  = 2;
+  localparam int SWEEP_CHAIN = 3;
 
   logic [31:0] sweep_row_zero [8];
   logic [31:0] sweep_row_old  [8];
@@ -932,6 +955,71 @@ module misty_tb;
     end
   endtask
 
+  // Control reset shortly after a core reset that dropped a commit in flight
+  localparam int CHAIN_COMMIT_POINT = 2;
+  localparam int CHAIN_POINTS       = 16;
+
+  task automatic chain_point(input int point);
+    int          commit_id;
+    int          write_id;
+    int          assertion_cycle;
+    int          expected;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] value;
+    logic [31:0] dropped;
+    bit          applied;
+
+    phase    = $sformatf("chained resets point %0d", point);
+    new_word = sweep_word(SWEEP_CHAIN, point, 5);
+    old_word = '0;
+    write_okay(ROW_SELECT, SWEEP_ROW);
+
+    // Commit cut by the core reset
+    before_ctrl_edge();
+    commit_id = u_host.post_write(ROW_COMMAND, COMMIT, 4'hF, u_host.cycle + 1);
+    @(posedge ctrl_clk);
+    repeat (CHAIN_COMMIT_POINT) @(posedge clk);
+    drive_resets(1'b0, 1'b1);
+    assertion_cycle = u_host.cycle;
+    mark_core_reset();
+    repeat (RESET_CYCLES) @(posedge clk);
+
+    // Write offered in the last control cycle of the core reset, which clears the staging row
+    before_ctrl_edge();
+    write_id = u_host.post_write(STAGE + 20, new_word, 4'hF, u_host.cycle + 1);
+    @(posedge ctrl_clk);
+    drive_resets(1'b1, 1'b1);
+
+    // Control reset some cycles after the core reset ends
+    repeat (point) @(posedge clk);
+    drive_resets(1'b1, 1'b0);
+    repeat (RESET_CYCLES) @(posedge clk);
+    drive_resets(1'b1, 1'b1);
+    u_host.wait_done(commit_id);
+    u_host.wait_done(write_id);
+
+    // Commit dropped in flight, write carried out or counted
+    if (!u_host.write_accepted[commit_id] || u_host.accept_cycle[commit_id] > assertion_cycle ||
+        u_host.write_response[commit_id] != SLVERR)
+      fail("commit not in flight when the core reset came");
+    read_okay(STAGE + 20, value);
+    applied = (value === new_word);
+    if (!applied && value !== old_word)
+      fail("staging word neither old nor new after the resets");
+    if (u_host.write_answered[write_id] && !applied)
+      fail("write answered before the control reset did not take effect");
+    if (!u_host.write_accepted[write_id] && applied)
+      fail("write not accepted before the control reset took effect");
+    expected = 1 + int'(u_host.write_accepted[write_id] && !u_host.write_answered[write_id] && !applied);
+    read_okay(XFER_DROPPED, dropped);
+    if (dropped != expected)
+      fail($sformatf("XFER_DROPPED %0d after a dropped commit and a write %s, expected %0d", dropped,
+                     applied ? "carried out" : "not carried out", expected));
+    write_okay(XFER_DROPPED, 32'hFFFF_FFFF);
+    stage_known = 1'b0;
+  endtask
+
   task automatic test_reset_xfer();
     int          read_id;
     int          write_id;
@@ -968,6 +1056,8 @@ module misty_tb;
     sweep(SWEEP_CORE);
     sweep(SWEEP_CTRL);
     sweep(SWEEP_BOTH);
+    for (int point = 0; point < CHAIN_POINTS; point++)
+      chain_point(point);
   endtask
 
   // ===========================================================================
@@ -1269,6 +1359,26 @@ module misty_tb;
   endtask
 
   // ===========================================================================
+  // Exponents across the arms and the narrowing threshold
+  // ===========================================================================
+
+  task automatic test_edges();
+    bring_up();
+    u_sink.ready_mode    = u_sink.READY_RANDOM;
+    u_sink.ready_percent = 80;
+
+    // Exponents of the two arms far apart
+    phase = "arms";
+    run_case("arms", 1);
+
+    // Variance just above and just below the threshold
+    phase = "over_threshold";
+    run_case("over_threshold", 1);
+    phase = "under_threshold";
+    run_case("under_threshold", 1);
+  endtask
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
 
@@ -1311,6 +1421,11 @@ module misty_tb;
       "review": begin
         watchdog = 500000;
         test_review();
+      end
+      // Exponents split across the arms, variance at the narrowing threshold
+      "edges": begin
+        watchdog = 200000;
+        test_edges();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

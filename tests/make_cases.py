@@ -24,6 +24,7 @@ Case file layout, 32-bit words read with $readmemh:
 import copy
 import os
 import sys
+from fractions import Fraction
 
 ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -60,6 +61,12 @@ def geometric_row(longest):
 def doubling_table(row):
     """Each span doubles the delays of the previous one, up to six times."""
     return [[min(0xFFFF, delay << min(span, 6)) for delay in row] for span in range(SPANS)]
+
+
+def sparse_table(delays):
+    """Every span with the given delays by candidate and zero for the rest."""
+    row = [delays.get(j, 0) for j in range(model.CANDIDATES)]
+    return [list(row) for _ in range(SPANS)]
 
 
 def staging_words(row):
@@ -267,6 +274,39 @@ def unlikely_runs(runs):
     return choose
 
 
+def mostly(outcome, period):
+    """The given outcome, and the qubit's own on every period-th shot."""
+    def choose(n, estimator, command, qubit):
+        natural = qubit.outcome(command.delay)
+        return natural if n % period == 0 else outcome
+
+    return choose
+
+
+def arm_exponents(estimator, index, outcome):
+    """Largest exponents of the two pair sums that meet at the center.
+
+    Candidates of group A are added north and south of the horizontal arm,
+    those of group B west and east of the vertical arm.
+    """
+    key = "exp0" if outcome == 0 else "exp1"
+    slices = [sums[key][index] for sums in estimator.slice_sums]
+    if index < model.CANDIDATES // 2:
+        return max(slices[0], slices[1]), max(slices[2], slices[3])
+    return max(slices[0], slices[2]), max(slices[1], slices[3])
+
+
+def split_arms(gap):
+    """The outcome whose exponents differ most between the arms, by gap or more."""
+    def choose(n, estimator, command, qubit):
+        natural = qubit.outcome(command.delay)
+        spread = [abs(a - b) for a, b in (arm_exponents(estimator, command.index, o) for o in (0, 1))]
+        widest = 0 if spread[0] >= spread[1] else 1
+        return widest if spread[widest] >= gap else natural
+
+    return choose
+
+
 # ===========================================================================
 # Cases
 # ===========================================================================
@@ -334,7 +374,39 @@ CASES = [
         "choose": from_qubit,
         "minimum_rebuilds": 0,
     },
+    {
+        "name": "arms",
+        "title": "Outcomes that split the exponents of the two arms",
+        "table": doubling_table(WORKLOAD_ROW),
+        "base": 0, "step": 1 << 20, "visibility": 1900, "threshold": 0,
+        "detuning": 0x8B33E968, "seed": 0x1A1AFE87, "shots": 16,
+        "choose": split_arms(3),
+        "minimum_rebuilds": 0,
+    },
+    {
+        "name": "over_threshold",
+        "title": "Variance a fraction above the narrowing threshold",
+        "table": sparse_table({10: 1}),
+        "base": 0, "step": 1 << 20, "visibility": 1900, "threshold": 20544,
+        "detuning": 0x67288581, "seed": 0xF6772033, "shots": 28,
+        "choose": mostly(0, 3),
+        "edge": ("above", 24),
+        "minimum_rebuilds": 1,
+    },
+    {
+        "name": "under_threshold",
+        "title": "Variance a fraction below the narrowing threshold",
+        "table": sparse_table({0: 6, 4: 6, 10: 1, 12: 4}),
+        "base": 0, "step": 1 << 20, "visibility": 1900, "threshold": 1019,
+        "detuning": 0, "seed": 1, "shots": 31,
+        "choose": fixed_sequence([1]),
+        "edge": ("below", 27),
+        "minimum_rebuilds": 1,
+    },
 ]
+
+# Largest distance of the variance from the threshold at a case's edge shot
+EDGE_MARGIN = Fraction(1, 64)
 
 # Each review fault must change the commands of at least one of these
 REVIEW_CASES = ("clamp", "unlikely", "span63")
@@ -460,6 +532,32 @@ def band_visits(setup, spans):
     return visits
 
 
+def update_variance(setup, outcomes, shot):
+    """Variance in squared index units after the update pass of the given shot."""
+    table = copy.deepcopy(setup["table"])
+    estimator = model.Estimator(table, setup["base"], setup["step"], setup["visibility"], 0)
+    estimator.start()
+    for outcome in outcomes[:shot + 1]:
+        estimator.take_outcome(outcome)
+    totals = estimator.totals
+    return Fraction(totals["m2"] * totals["m0"] - totals["m1"] * totals["m1"], totals["m0"] * totals["m0"])
+
+
+def check_edge(setup, shots, last_command):
+    """Checks that the variance meets the threshold at the edge shot, and narrows no earlier."""
+    side, shot = setup["edge"]
+    commands = [s.command for s in shots[1:]] + [last_command]
+    variance = update_variance(setup, [s.outcome for s in shots], shot)
+    distance = variance - setup["threshold"] if side == "above" else setup["threshold"] - variance
+    if not 0 < distance < EDGE_MARGIN:
+        raise AssertionError("%s: variance %s at shot %d is not just %s %d" %
+                             (setup["name"], float(variance), shot, side, setup["threshold"]))
+    if any(command.rebuilt for command in commands[:shot]):
+        raise AssertionError("%s: narrowed before shot %d" % (setup["name"], shot))
+    if commands[shot].rebuilt != (side == "below"):
+        raise AssertionError("%s: shot %d does not follow the threshold" % (setup["name"], shot))
+
+
 def main(arguments):
     check = "--check" in arguments
     built = {}
@@ -480,6 +578,9 @@ def main(arguments):
     new_delays = set(rowwrite[0]["rewrite_rows"][1][1]) - set(rowwrite[0]["table"][1])
     if not any(shot.command.span == 1 and shot.command.delay in new_delays for shot in rowwrite[1]):
         raise AssertionError("rowwrite: no command of span 1 carries a rewritten delay")
+    for setup, shots, spans, last_command, rebuilds in built.values():
+        if "edge" in setup:
+            check_edge(setup, shots, last_command)
     cover = review_cover(built)
 
     stale = []
@@ -497,7 +598,7 @@ def main(arguments):
             os.makedirs(CASES_DIR, exist_ok=True)
             with open(path, "w") as handle:
                 handle.write(text)
-        print("%-9s %4d shots %3d rebuilds %2d spans %6d band entries" %
+        print("%-15s %4d shots %3d rebuilds %2d spans %6d band entries" %
               (name, len(shots), rebuilds, max(spans) + 1, band_visits(setup, spans)))
 
     for fault, (name, shot) in sorted(cover.items()):
