@@ -286,8 +286,9 @@ def mostly(outcome, period):
 def arm_exponents(estimator, index, outcome):
     """Largest exponents of the two pair sums that meet at the center.
 
-    Candidates of group A are added north and south of the horizontal arm,
-    those of group B west and east of the vertical arm.
+    Group A (the lower half of the candidates) is paired across the vertical
+    arm, north and south of the center, and group B across the horizontal
+    arm, west and east of it.
     """
     key = "exp0" if outcome == 0 else "exp1"
     slices = [sums[key][index] for sums in estimator.slice_sums]
