@@ -88,7 +88,8 @@ the reset gate only.
 The decision time of a command is the number of ``clk`` cycles from the
 edge that captures its outcome transfer to the edge at which ``cmd_valid``
 of the next command rises. Outside table builds it is bounded as section 4
-of the specification states.
+of the specification states. It is exactly 290 cycles when no table build
+follows the outcome, and exactly 4,783 cycles when one does.
 
 2.2 AXI4-Lite
 -------------
@@ -191,7 +192,8 @@ and is read two cycles after the outcome is captured, so the difference
 between two records of one run equals the cycles between the captures of
 their outcomes. The decision time of bits 111:96 is that of section 2.1.
 For the first command of a run it counts from the cycle the run started,
-and for a command that follows a table build it includes the build.
+and for a command that follows a table build it includes the build. The
+record of the first shot of a run holds 4,454 in this field.
 
 3.2 Register fields
 -------------------

@@ -19,6 +19,10 @@ module misty_sequencer (
   localparam int SHOTS  = 512;
   localparam int EPOCHS = 16;
 
+  // Decision times without and with a table build
+  localparam int DECISION_CYCLES = 290;
+  localparam int REBUILD_CYCLES  = 4783;
+
   // Ready policies
   localparam int READY_REALISTIC = 0;
   localparam int READY_HIGH      = 1;
@@ -137,8 +141,12 @@ module misty_sequencer (
         fail("command offered after RUN was cleared");
 
       // Decision time from the capture edge to the edge that raised cmd_valid
-      if (cmd_valid && !was_valid && taken > 0 && taken < SHOTS)
+      if (cmd_valid && !was_valid && taken > 0 && taken < SHOTS) begin
         decision[epoch][taken] = cycle - 1 - shot_cycle[epoch][taken - 1];
+        if (decision[epoch][taken] != (expected_rebuilt[taken] ? REBUILD_CYCLES : DECISION_CYCLES))
+          fail($sformatf("decision took %0d cycles, %s", decision[epoch][taken],
+                         expected_rebuilt[taken] ? "after a table build" : "without a build"));
+      end
 
       // Outcome offer rules
       if (shot_ready && !(outstanding && seen_low))

@@ -47,6 +47,7 @@ module misty_tb;
 
   localparam int RESET_CYCLES    = 16;
   localparam int DECISION_BOUND  = 300;
+  localparam int FIRST_DECISION  = 4454;
   localparam int SWEEP_POINTS    = 32;
   localparam int SWEEP_ROW       = 5;
 
@@ -509,7 +510,8 @@ module misty_tb;
         expected_decision = 65535;
       if (record[111:96] !== expected_decision[15:0])
         problem = $sformatf("decision field %0d, measured %0d", record[111:96], expected_decision);
-    end
+    end else if (record[111:96] !== FIRST_DECISION)
+      problem = $sformatf("decision field of the first command %0d, expected %0d", record[111:96], FIRST_DECISION);
     if (problem == "" && epoch == record_epoch && record_count > 0 &&
         int'(record[95:64]) - record_stamp != u_sequencer.shot_cycle[epoch][shot] - u_sequencer.shot_cycle[epoch][record_shot])
       problem = $sformatf("time stamp advanced %0d cycles, outcomes %0d apart", int'(record[95:64]) - record_stamp,
@@ -1359,7 +1361,7 @@ module misty_tb;
   endtask
 
   // ===========================================================================
-  // Exponents across the arms and the narrowing threshold
+  // Exponents of arms and slices, the narrowing threshold, two detunings
   // ===========================================================================
 
   task automatic test_edges();
@@ -1376,6 +1378,14 @@ module misty_tb;
     run_case("over_threshold", 1);
     phase = "under_threshold";
     run_case("under_threshold", 1);
+
+    // Two detunings, slice weight past 2^22 within a pass
+    phase = "two_point";
+    run_case("two_point", 1);
+
+    // Update shift from an exponent that one slice holds alone
+    phase = "lone_exponent";
+    run_case("lone_exponent", 1);
   endtask
 
   // ===========================================================================
@@ -1422,7 +1432,7 @@ module misty_tb;
         watchdog = 500000;
         test_review();
       end
-      // Exponents split across the arms, variance at the narrowing threshold
+      // Split and lone exponents, variance at the narrowing threshold, two detunings
       "edges": begin
         watchdog = 200000;
         test_edges();

@@ -69,6 +69,11 @@ def sparse_table(delays):
     return [list(row) for _ in range(SPANS)]
 
 
+def repeated_table(row):
+    """Every span with the same delays."""
+    return [list(row) for _ in range(SPANS)]
+
+
 def staging_words(row):
     return [row[2 * i] | (row[2 * i + 1] << 16) for i in range(len(row) // 2)]
 
@@ -314,6 +319,24 @@ def split_arms(gap):
 
 WORKLOAD_ROW = geometric_row(1024)
 
+# With a step of half a turn the grid holds two detunings, and an odd delay
+# puts them in opposite phase, so candidate 0 sees L0 = 4094 on even points
+# and 1 on odd ones. The outcomes leave the even words just under 5 * 2^16
+# before shot 24, where the largest product is then below 2^14. That update
+# takes no shift and lifts every even word above 2^30, so a slice's M0
+# passes 2^22 before its last point, which an ordinary posterior never does.
+# Candidate 12 of the lone exponent case sits near the bottom of its cosine
+# over the whole grid. Its L0 rises from 1 in the south to 31 at the west
+# edge of the northwest slice, the only slice where it passes 15, so after
+# zero outcomes the outcome-zero exponent is 18 in the northwest alone and
+# the update shift comes from one slice. The threshold lies between the
+# variance after the third update and the same variance with that update
+# shifted one bit less.
+
+ODD_ROW = [1, 5, 7, 9, 11, 15, 21, 31, 45, 63, 91, 127, 181, 201, 229, 255]
+TWO_POINT_OUTCOMES = [0, 0, 1, 0, 1, 0, 1, 0, 1, 1, 1, 1, 1, 0, 1, 0, 0, 0, 0, 1, 0, 1, 1, 1, 0,
+                      0, 1, 0, 1]
+
 CASES = [
     {
         "name": "workload",
@@ -402,6 +425,26 @@ CASES = [
         "detuning": 0, "seed": 1, "shots": 31,
         "choose": fixed_sequence([1]),
         "edge": ("below", 27),
+        "minimum_rebuilds": 1,
+    },
+    {
+        "name": "two_point",
+        "title": "Two detunings at full contrast, slice weight past 2^22",
+        "table": repeated_table(ODD_ROW),
+        "base": 1 << 22, "step": 1 << 31, "visibility": 2047, "threshold": 65535,
+        "detuning": 0, "seed": 1, "shots": len(TWO_POINT_OUTCOMES),
+        "choose": fixed_sequence(TWO_POINT_OUTCOMES),
+        "heavy_shot": 24,
+        "minimum_rebuilds": 0,
+    },
+    {
+        "name": "lone_exponent",
+        "title": "Unlikely outcomes at a low exponent held by one slice",
+        "table": sparse_table({12: 1}),
+        "base": 540 << 22, "step": (1 << 32) - 146800, "visibility": 2047, "threshold": 9323,
+        "detuning": 0, "seed": 1, "shots": 10,
+        "choose": fixed_sequence([0, 0, 0, 0, 1, 0, 1, 1, 0, 1]),
+        "lone_shot": (2, 18),
         "minimum_rebuilds": 1,
     },
 ]
@@ -559,6 +602,45 @@ def check_edge(setup, shots, last_command):
         raise AssertionError("%s: shot %d does not follow the threshold" % (setup["name"], shot))
 
 
+def running_weight(setup, outcomes, shot):
+    """Largest M0 of a slice over all points but its last, after the update of the given shot."""
+    table = copy.deepcopy(setup["table"])
+    estimator = model.Estimator(table, setup["base"], setup["step"], setup["visibility"], setup["threshold"])
+    estimator.start()
+    for outcome in outcomes[:shot + 1]:
+        estimator.take_outcome(outcome)
+    return max(sum(word >> 16 for word in words[:-1]) for words in estimator.posterior)
+
+
+def check_heavy(setup, shots):
+    """Checks that a slice's running M0 reaches 2^22 before its last point at the heavy shot."""
+    shot = setup["heavy_shot"]
+    weight = running_weight(setup, [s.outcome for s in shots], shot)
+    if weight < 1 << 22:
+        raise AssertionError("%s: M0 before the last point is %d at shot %d, below 2^22" %
+                             (setup["name"], weight, shot))
+    if any(s.command.rebuilt or s.command.narrowed for s in shots[1:]):
+        raise AssertionError("%s: the posterior narrowed" % setup["name"])
+
+
+def check_lone(setup, shots):
+    """Checks that the shift of the lone shot comes from one slice alone, and that it narrows."""
+    shot, exponent = setup["lone_shot"]
+    table = copy.deepcopy(setup["table"])
+    estimator = model.Estimator(table, setup["base"], setup["step"], setup["visibility"], setup["threshold"])
+    estimator.start()
+    for s in shots[:shot]:
+        estimator.take_outcome(s.outcome)
+    index = shots[shot].command.index
+    key = "exp0" if shots[shot].outcome == 0 else "exp1"
+    exponents = [sums[key][index] for sums in estimator.slice_sums]
+    if exponents.count(exponent) != 1 or max(exponents) != exponent:
+        raise AssertionError("%s: exponents %s at shot %d" % (setup["name"], exponents, shot))
+    commands = [s.command for s in shots[1:]]
+    if any(c.rebuilt for c in commands[:shot]) or not commands[shot].rebuilt:
+        raise AssertionError("%s: shot %d is not the first to narrow" % (setup["name"], shot))
+
+
 def main(arguments):
     check = "--check" in arguments
     built = {}
@@ -582,6 +664,10 @@ def main(arguments):
     for setup, shots, spans, last_command, rebuilds in built.values():
         if "edge" in setup:
             check_edge(setup, shots, last_command)
+        if "heavy_shot" in setup:
+            check_heavy(setup, shots)
+        if "lone_shot" in setup:
+            check_lone(setup, shots)
     cover = review_cover(built)
 
     stale = []
