@@ -316,6 +316,7 @@ module misty_axi_regs
   logic        selected;
   logic [31:0] stage_word;
   logic [31:0] readback_word;
+  logic [2:0]  row_word;
   logic        execute;
   logic        access_write;
   logic [9:0]  access_address;
@@ -327,6 +328,12 @@ module misty_axi_regs
   logic [31:0] write_mask;
   logic [31:0] clear_mask;
   logic [31:0] read_value;
+  logic [31:0] register_word;
+  logic        register_listed;
+  logic [31:0] register_value;
+  logic        register_hit;
+  logic        stage_selected;
+  logic        readback_selected;
   logic [31:0] grid_base_write;
   logic [31:0] grid_step_write;
   logic [10:0] visibility_write;
@@ -375,35 +382,42 @@ module misty_axi_regs
 
   // Register map
   always_comb begin
-    address_listed = 1'b1;
-    read_value     = '0;
+    register_listed = 1'b1;
+    register_word   = '0;
     case (access_address)
-      ADDR_ID:               read_value = DESIGN_ID;
-      ADDR_CONTROL:          read_value = {30'd0, log_enable, run};
-      ADDR_STATUS:           read_value = {18'd0, span, 4'd0, command_offered, building, pass_active, running};
-      ADDR_SHOT_COUNT:       read_value = shot_count;
-      ADDR_GRID_BASE:        read_value = grid_base;
-      ADDR_GRID_STEP:        read_value = grid_step;
-      ADDR_VISIBILITY:       read_value = {21'd0, visibility};
-      ADDR_NARROW_THRESHOLD: read_value = {16'd0, narrow_threshold};
-      ADDR_SPAN_BASE:        read_value = span_base;
-      ADDR_SPAN_STEP:        read_value = span_step;
-      ADDR_LAST_COMMAND:     read_value = {12'd0, last_index, last_delay};
-      ADDR_DECISION_MAX:     read_value = {16'd0, decision_max};
-      ADDR_XFER_DROPPED:     read_value = xfer_dropped_count;
-      ADDR_LOG_DROPPED:      read_value = log_dropped_count;
-      ADDR_ROW_SELECT:       read_value = {26'd0, row_select};
-      ADDR_ROW_COMMAND:      read_value = '0;
-      default: begin
-        if (access_address[9:3] == ADDR_STAGE[9:3])
-          read_value = stage_word;
-        else if (access_address[9:3] == ADDR_READBACK[9:3])
-          read_value = readback_word;
-        else
-          address_listed = 1'b0;
-      end
+      ADDR_ID:               register_word = DESIGN_ID;
+      ADDR_CONTROL:          register_word = {30'd0, log_enable, run};
+      ADDR_STATUS:           register_word = {18'd0, span, 4'd0, command_offered, building, pass_active, running};
+      ADDR_SHOT_COUNT:       register_word = shot_count;
+      ADDR_GRID_BASE:        register_word = grid_base;
+      ADDR_GRID_STEP:        register_word = grid_step;
+      ADDR_VISIBILITY:       register_word = {21'd0, visibility};
+      ADDR_NARROW_THRESHOLD: register_word = {16'd0, narrow_threshold};
+      ADDR_SPAN_BASE:        register_word = span_base;
+      ADDR_SPAN_STEP:        register_word = span_step;
+      ADDR_LAST_COMMAND:     register_word = {12'd0, last_index, last_delay};
+      ADDR_DECISION_MAX:     register_word = {16'd0, decision_max};
+      ADDR_XFER_DROPPED:     register_word = xfer_dropped_count;
+      ADDR_LOG_DROPPED:      register_word = log_dropped_count;
+      ADDR_ROW_SELECT:       register_word = {26'd0, row_select};
+      ADDR_ROW_COMMAND:      register_word = '0;
+      default:               register_listed = 1'b0;
     endcase
   end
+
+  // The register word and the kind of address are decoded in the cycle
+  // before the access is carried out, beside the registers, while the row
+  // word is selected beside the delay table. A read thus returns the
+  // registers as they stood one cycle before the access.
+  always_ff @(posedge clk) begin
+    register_value    <= register_word;
+    register_hit      <= register_listed;
+    stage_selected    <= access_address[9:3] == ADDR_STAGE[9:3];
+    readback_selected <= access_address[9:3] == ADDR_READBACK[9:3];
+  end
+
+  assign address_listed = register_hit | stage_selected | readback_selected;
+  assign read_value     = stage_selected ? stage_word : readback_selected ? readback_word : register_value;
 
   // Each register merges a partial write with its own value rather than
   // with the read multiplexer, which also selects words of the delay table
@@ -432,9 +446,19 @@ module misty_axi_regs
   // own, beside the delay table, which stands at the far end of the arm.
   // The rows cannot change between capture and execute, because a request
   // is captured only while the rows are idle.
+  //
+  // The select has its own copy of the word address, loaded while the
+  // request is pending, so that it can stand at the table while the
+  // access address stays beside the registers. Loaded on the capture
+  // alone, synthesis would merge it with the access address.
   always_ff @(posedge clk) begin
-    stage_word    <= stage_row[access_address[2:0]*32 +: 32];
-    readback_word <= readback_row[access_address[2:0]*32 +: 32];
+    if (pending)
+      row_word <= request_address[2:0];
+  end
+
+  always_ff @(posedge clk) begin
+    stage_word    <= stage_row[row_word*32 +: 32];
+    readback_word <= readback_row[row_word*32 +: 32];
   end
 
   // Transfer end and response
