@@ -82,11 +82,14 @@ export PLACE_DENSITY := 0.62
 # Content stamps
 # ---------------------------------------------------------------------------
 # A stage runs again only when the content of its inputs or settings has
-# changed: its stamp file is rewritten only then.
+# changed: its stamp file is rewritten only then. Paths are written from
+# the checkout and build folders, so that a stamp does not depend on where
+# they stand.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) | sed 's|  $(ROOT)/|  |'; \
-	   $(foreach name,$(1),echo '$(name)=$($(name))';) } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); \
+	   $(foreach name,$(1),echo '$(name)=$($(name))';) } \
+	  | sed 's|$(ROOT)/||g; s|$(BUILD_DIR)/||g' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -194,16 +197,16 @@ $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 # ---------------------------------------------------------------------------
 # Slice views for the top
 # ---------------------------------------------------------------------------
-# The top takes the slice as a macro: its abstract, and a timing view of
-# each corner written in a session of its own.
+# The top takes the routed slice as a macro: its abstract, and a timing
+# view of each corner written in a session of its own.
 slice_VIEWS := $(slice_DIR)/views
 
 $(slice_VIEWS)/%: export VIEW_DIR      = $(slice_VIEWS)
-$(slice_VIEWS)/%: export VIEW_DATABASE = $(slice_DIR)/7_place.odb
+$(slice_VIEWS)/%: export VIEW_DATABASE = $(slice_DIR)/10_detail_route.odb
 
-$(slice_VIEWS)/misty_slice.lef: $(slice_DIR)/7_place.odb $(ROOT)/flow/slice_views.tcl
+$(slice_VIEWS)/misty_slice.lef: $(slice_DIR)/10_detail_route.odb $(ROOT)/flow/slice_views.tcl
 	$(call run,$(LAYOUT) $(ROOT)/flow/slice_views.tcl)
-$(slice_VIEWS)/misty_slice_%.lib: $(slice_DIR)/7_place.odb $(ROOT)/flow/slice_views.tcl
+$(slice_VIEWS)/misty_slice_%.lib: $(slice_DIR)/10_detail_route.odb $(ROOT)/flow/slice_views.tcl
 	$(call run,env VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" $(LAYOUT) $(ROOT)/flow/slice_views.tcl)
 
 top_VIEWS := $(slice_VIEWS)/misty_slice.lef $(foreach corner,SS TT FF,$(slice_VIEWS)/misty_slice_$(corner).lib)

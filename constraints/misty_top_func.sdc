@@ -109,8 +109,8 @@ set_max_delay 7000 -from $core_test_inputs
 set_max_delay 7000 -to   $core_test_outputs
 
 # The scan enable is held low in this mode, so no path from it is timed
-# at sign-off. The flow frees it, so that repair builds its tree, and then
-# gives it the whole period.
+# at sign-off. The flow frees it, so that repair builds its tree, and
+# bounds its paths as the shift mode does.
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 

@@ -16,6 +16,7 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 
 # The scan enable stays free in the flow, as in placement.
 unset_case_analysis [get_ports scan_en]
+set_max_delay 7000 -from [get_ports scan_en]
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -94,8 +95,115 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+set_max_delay 7000 -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------------------
+# Clock delay padding
+# ---------------------------------------------------------------------------
+# The register tree of clk is as late as the hardened blocks' own trees
+# below their clock pins, while the SRAM branch and the tree of a second
+# clock port end far earlier. Their sinks would launch and capture against
+# the registers with the difference as skew, so each SRAM clock pin and
+# the root of every other clock get a chain of buffers until their mean
+# arrival meets the mean register arrival of clk.
+set pad_buffer [$db findMaster [lindex $clock_buffers 0]]
+
+proc is_register_pin {pin} {
+  set cell [$pin instance]
+  expr {![get_property $cell is_memory] && [get_property $cell is_sequential]
+        && ![[[$::block findInst [get_full_name $cell]] getMaster] isBlock]}
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc register_pins {clock} {
+  lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![is_register_pin $pin]} continue
+    set pin
+  }
+}
+
+# One buffer between a net's driver and all its loads, at the driver
+set pad_count 0
+proc pad_net {net} {
+  global block pad_buffer pad_count
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver ne ""} {
+    lassign [$driver getLocation] x y
+  } else {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set name clock_pad_$pad_count
+  incr pad_count
+  set buffer [odb::dbInst_create $block $pad_buffer $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Pads the net until the mean arrival at the pins reaches the target
+proc pad_to {net pins target} {
+  set step 0.0
+  while {1} {
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+    if {$target - $mean <= $step / 2} break
+    set before $mean
+    set net [pad_net $net]
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival $pins] - $before}]
+    if {$step <= 0} { error "clock padding adds no delay on [$net getName]" }
+  }
+  return [format "%.1f ps (target %.1f ps)" [mean_arrival $pins] $target]
+}
+
+set registers [register_pins clk]
+set target    [mean_arrival $registers]
+puts [format "Mean register arrival of clk: %.1f ps over %d registers" $target [llength $registers]]
+
+foreach sram $srams {
+  set pin [get_pins [$sram getName]/clk]
+  set net [[$sram findITerm clk] getNet]
+  puts "Padded [$sram getName]: [pad_to $net [list $pin] $target]"
+}
+
+foreach clock [all_clocks] {
+  if {[get_name $clock] eq "clk"} continue
+  set pins [register_pins $clock]
+  set port [lindex [get_property $clock sources] 0]
+  set net  [[$block findBTerm [get_full_name $port]] getNet]
+  puts "Padded [get_name $clock]: [pad_to $net $pins $target]"
+}
+puts "Clock padding: $pad_count buffers"
+
+detailed_placement
 estimate_parasitics -placement
 
 report_worst_slack -max

@@ -17,6 +17,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The scan enable stays free in the flow, as in placement.
 unset_case_analysis [get_ports scan_en]
+set_max_delay 7000 -from [get_ports scan_en]
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)

@@ -9,8 +9,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The scan enable is left free in the flow, so that repair buffers it and
-# later hold repair sees the shift paths. Sign-off holds it per mode.
+# later hold repair sees the shift paths. Sign-off holds it per mode. It
+# switches only while shifting, so its paths take the shift mode's bound
+# (7 ns) rather than the core period, which no tree across the top meets.
 unset_case_analysis [get_ports scan_en]
+set_max_delay 7000 -from [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Placement

@@ -18,6 +18,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # The scan enable stays free in the flow, as in placement.
 unset_case_analysis [get_ports scan_en]
+set_max_delay 7000 -from [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Global route
@@ -35,7 +36,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-global_route -verbose -congestion_report_file $reports/9_global_route_congestion.rpt
+# A few crowded gcell edges at the slices' inner corners are left to the
+# detailed router, whose violation count then judges the route.
+global_route -verbose -allow_congestion -congestion_report_file $reports/9_global_route_congestion.rpt
 
 # ---------------------------------------------------------------------------
 # Repair on routed wires

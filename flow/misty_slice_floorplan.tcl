@@ -82,7 +82,15 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set rows      [expr {int(ceil(($column_height + $south_strip) / $row_height))}]
+# The top mirrors the slice about both axes, and a mirrored pin stays on
+# the M4 tracks (pitch 48 nm, offset 12 nm) only if the die height, in nm,
+# is 24 more than a multiple of 48.
+set rows [expr {int(ceil(($column_height + $south_strip) / $row_height))}]
+set row_nm    [expr {round($row_height * 1000)}]
+set margin_nm [expr {round($::env(CORE_MARGIN) * 1000)}]
+while {($rows * $row_nm + 2 * $margin_nm) % 48 != 24} {
+  incr rows
+}
 set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 set sites     [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites -core_space $::env(CORE_MARGIN)
@@ -207,11 +215,11 @@ set core_end [expr {double([$core xMax]) / $dbu}]
 set track 0.048
 set corner_top [expr {$core_low + [llength $corner_east] * 4 * $track}]
 place_pin_row $corner_east {M4} east $core_low $corner_top
-place_pin_row $group_a {M4 M6} east [expr {$corner_top + 1.0}] $core_top
+place_pin_row $group_a {M4} east [expr {$corner_top + 1.0}] $core_top
 
 set corner_west [expr {$core_end - [llength $corner_south] * 4 * $track}]
 place_pin_row $corner_south {M5} south $core_end $corner_west
-place_pin_row $group_b {M5 M3} south [expr {$corner_west - 1.0}] [expr {double([$core xMin]) / $dbu}]
+place_pin_row $group_b {M5} south [expr {$corner_west - 1.0}] [expr {double([$core xMin]) / $dbu}]
 
 # ---------------------------------------------------------------------------
 # Result

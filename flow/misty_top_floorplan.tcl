@@ -37,10 +37,7 @@ proc find_macro {pattern} {
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The four slices meet at a cross of top logic. The arms are whole sites
-# and rows wide, so the slices, the rows and the die edge share one grid,
-# and the core is the die, so no narrow rows are left along the outer
-# edges of the slices.
+# The four slices meet at a cross of top logic.
 set slice_orientations {
   u_slice_nw R0
   u_slice_ne MY
@@ -57,8 +54,90 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-set vertical_arm   [expr {round(40.0 / $site_width) * $site_width}]
-set horizontal_arm [expr {round(30.0 / $row_height) * $row_height}]
+# Track grids of the slice's pin layers, read from a first outline. The
+# grids start at the die origin, so they hold for the final outline too.
+set outline [list 0 0 [expr {2 * $slice_width + 50}] [expr {2 * $slice_height + 50}]]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $outline -core_area $outline
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set tech [$db getTech]
+set track_grids [dict create]
+foreach layer_name {M3 M4 M5 M6} {
+  set layer [$tech findLayer $layer_name]
+  set grid  [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  dict set track_grids $layer_name [list [$layer getDirection] $origin $step]
+}
+
+# Whether every signal pin of a slice placed at x0, y0 (in dbu) with the
+# given orientation lies on a track of its layer
+proc pins_on_tracks {x0 y0 orientation} {
+  global slice_master track_grids
+  set width  [$slice_master getWidth]
+  set height [$slice_master getHeight]
+  foreach mterm [$slice_master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer_name [[$box getTechLayer] getName]
+        if {![dict exists $track_grids $layer_name]} continue
+        lassign [dict get $track_grids $layer_name] direction origin step
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$orientation in {MY R180}} { set x [expr {$width - $x}] }
+        if {$orientation in {MX R180}} { set y [expr {$height - $y}] }
+        set position [expr {$direction eq "VERTICAL" ? $x0 + $x : $y0 + $y}]
+        if {($position - $origin) % $step != 0} { return 0 }
+      }
+    }
+  }
+  return 1
+}
+
+# The arm nearest to its planned width, in whole steps, that puts the pins
+# of the slices beyond it on tracks
+proc arm_on_tracks {planned step test} {
+  set first [expr {round($planned / $step)}]
+  for {set offset 0} {$offset < 64} {incr offset} {
+    foreach count [list [expr {$first + $offset}] [expr {$first - $offset}]] {
+      set arm [expr {$count * $step}]
+      if {[{*}$test $arm]} { return $arm }
+    }
+  }
+  error "no arm near $planned um puts the slice pins on tracks"
+}
+
+set width_dbu  [$slice_master getWidth]
+set height_dbu [$slice_master getHeight]
+
+if {![pins_on_tracks 0 0 R0] || ![pins_on_tracks 0 0 MX]} {
+  error "the slice pins leave the tracks at the die origin"
+}
+
+# The arms are whole sites and rows wide, so that the slices, the rows and
+# the die edge share one grid, and are chosen near 42 and 35 um so that
+# the pins of the mirrored copies stay on tracks. The horizontal arm
+# carries the pair sums of both its halves into the crossing on horizontal
+# tracks alone. At 30 um its tracks at the crossing fell about 15% short
+# of the wires through it, and global routing detoured over the slices.
+# The core is the die, so no narrow rows are left along the outer edges
+# of the slices.
+proc vertical_fits {arm} {
+  global width_dbu dbu
+  set x0 [expr {$width_dbu + round($arm * $dbu)}]
+  expr {[pins_on_tracks $x0 0 R180] && [pins_on_tracks $x0 0 MY]}
+}
+proc horizontal_fits {arm} {
+  global height_dbu dbu
+  set y0 [expr {$height_dbu + round($arm * $dbu)}]
+  pins_on_tracks 0 $y0 R0
+}
+set vertical_arm   [arm_on_tracks 42.0 $site_width vertical_fits]
+set horizontal_arm [arm_on_tracks 35.0 $row_height horizontal_fits]
 
 set die_width  [expr {2 * $slice_width + $vertical_arm}]
 set die_height [expr {2 * $slice_height + $horizontal_arm}]
@@ -88,7 +167,7 @@ set slice_origins [dict create \
   u_slice_se [list $arm_east 0]]
 
 dict for {name orientation} $slice_orientations {
-  place_macro -macro_name $name -location [dict get $slice_origins $name] -orientation $orientation -exact
+  place_macro -macro_name $name -location [dict get $slice_origins $name] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -112,7 +191,7 @@ set delay_table [find_macro u_delay_table.*]
 set master      [$delay_table getMaster]
 set x [expr {$arm_east - $halo - [microns [$master getWidth]]}]
 set y 0.0
-place_macro -macro_name [$delay_table getName] -location [list $x $y] -orientation R0 -exact
+place_macro -macro_name [$delay_table getName] -location [list $x $y] -orientation R0
 $delay_table setPlacementStatus FIRM
 
 set y [expr {$die_height - $north_strip}]
@@ -121,7 +200,7 @@ foreach pattern {u_shot_log.u_bank_high.* u_shot_log.u_bank_low.*} {
   set master [$bank getMaster]
   set x [expr {$arm_east - $halo - [microns [$master getWidth]]}]
   set y [expr {$y - [microns [$master getHeight]]}]
-  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0
   $bank setPlacementStatus FIRM
   set y [expr {$y - $halo}]
 }
@@ -250,22 +329,28 @@ foreach pair {pair_a_north pair_a_south pair_b_west pair_b_east} {
   dict set pairs $pair [group_members [list u_reduce.${pair}_* u_reduce.u_gate_${pair}.*]]
 }
 
-# The crossing and the first 14 um of each arm face the slices' control
-# corners and hold no result pins. They take the center sums, whose adders
-# then stand together beside their registers while only the pair sums run
-# along the arms, and the shot controller, which drives the slices'
-# control pins. The decision unit's candidate select stands there as well,
-# so that two candidates' totals (152 bits) leave the crossing instead of
-# all sixteen (1,216 bits). The core reset synchronizer stands there too,
-# so that its reset reaches every unit within about 200 um.
+# The crossing and the first 26 um of the vertical arm on both sides face
+# the slices' control corners and hold no result pins. They take the center
+# sums, whose adders then stand together beside their registers while only
+# the pair sums run along the arms, and the shot controller, which drives
+# the slices' control pins. The decision unit's candidate select stands
+# there as well, so that two candidates' totals (152 bits) leave the
+# crossing instead of all sixteen (1,216 bits). The core reset synchronizer
+# stands there too, so that its reset reaches every unit within about
+# 200 um.
+#
+# The center takes none of the horizontal arm. When it reached 14 um into
+# both arms, the wires across the horizontal arm rose from 1,365 to 2,210
+# within those 14 um, against about 1,900 horizontal tracks, and global
+# routing overflowed there.
 set crossing [group_members {u_reduce.total_* u_reduce.m?_total* u_reduce.u_gate_total_*
   u_decide.probability_selected* u_decide.entropy_selected* u_decide.selected_pair*
   u_shot_ctrl.* u_clk_rst.slice_reset_n* u_clk_rst.u_core_sync.*}]
-set crossing_reach 14.0
+set crossing_reach 26.0
 set crossing_north [expr {$arm_north + $crossing_reach}]
 set crossing_south [expr {$arm_south - $crossing_reach}]
-set crossing_west  [expr {$arm_west - $crossing_reach}]
-set crossing_east  [expr {$arm_east + $crossing_reach}]
+set crossing_west  $arm_west
+set crossing_east  $arm_east
 
 # Each pair strip runs from there to the end of its half arm, and is widened
 # until its rows hold its pair at half their area, which leaves room for
@@ -314,11 +399,7 @@ add_region pair_b_west  [list [list 0              $strip_south $crossing_west $
 add_region pair_b_east  [list [list $crossing_east $strip_south $die_width $strip_north]] \
   [dict get $pairs pair_b_east]
 
-add_region crossing [list \
-  [list $arm_west      $crossing_south $arm_east      $crossing_north] \
-  [list $crossing_west $arm_south      $arm_west      $arm_north] \
-  [list $arm_east      $arm_south      $crossing_east $arm_north]] \
-  $crossing
+add_region crossing [list [list $arm_west $crossing_south $arm_east $crossing_north]] $crossing
 
 # The rest of the center reaches 110 um along the vertical arm beyond the
 # crossing, and leaves the horizontal arm to the group B pair adders. The
@@ -343,7 +424,7 @@ add_region west_port [list \
 # registers, stands with the table. In the north port it drew both rows,
 # 512 wires, the whole length of the vertical arm, and their repeaters
 # spilled the arm's tracks into the slices.
-set table_select [group_members {u_axi_regs.stage_word* u_axi_regs.readback_word*}]
+set table_select [group_members {u_axi_regs.stage_word* u_axi_regs.readback_word* u_axi_regs.row_word*}]
 
 # North port: the AXI registers, the shot log and the control reset
 # synchronizer stand beyond the center on both sides of the strip, beside

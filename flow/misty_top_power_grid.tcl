@@ -23,8 +23,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # ---------------------------------------------------------------------------
 # Rails on M1 and M2 follow the rows of the arms and join the M7 straps
-# through a via stack. M7 straps, 5.4 um apart and alternating, cross the
-# slices' M6 pins and the SRAMs. M8 carries the supply across to the M9
+# through a via stack. M7 straps, 10.8 um apart and alternating, cross the
+# slices' M6 pins and the SRAMs. Each via stack closes M3 to M6 under its
+# strap in every row, and at a 5.4 um spacing the stacks took so many
+# tracks that global routing lacked 6,849 of them; at 10.8 um it lacked
+# 3,259 on the same placement. M8 carries the supply across to the M9
 # straps under the bumps.
 #
 # The vias above M6 are spread to the deck's cut spacing (45 nm on V6 and
@@ -33,7 +36,7 @@ define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.428
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 2.428
 add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 4.650 -pitch 12.5 -offset 2.325
 
 # Bumps are 16 um pads, and each rail's pads stand on a 50 um pitch, with

@@ -11,6 +11,7 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 
 # The scan enable stays free in the flow, as in global placement.
 unset_case_analysis [get_ports scan_en]
+set_max_delay 7000 -from [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Repair
