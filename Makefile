@@ -176,9 +176,10 @@ $$($(1)_DIR)/7_place.odb: $$($(1)_DIR)/7_place.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/place.tcl)
 $$($(1)_DIR)/7_place.v $$($(1)_DIR)/7_place.def: $$($(1)_DIR)/7_place.odb ;
 
-# Picture of the placed level, cut to eight colours to keep it small
+# Pictures of the placed and the routed level, cut to eight colours to
+# keep them small
 $$($(1)_DIR)/7_place.png: $$($(1)_DIR)/7_place.odb $(ROOT)/flow/picture.tcl
-	$$(call run,env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(ROOT)/flow/picture.tcl)
+	$$(call run,env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=7_place openroad -no_splash -exit $(ROOT)/flow/picture.tcl)
 	magick $$@ -colors 8 $$@
 $(ROOT)/runs/$$($(1)_DESIGN)_place.png: $$($(1)_DIR)/7_place.png
 	cp $$< $$@
@@ -279,6 +280,12 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/10_detail_route.odb $(ROOT)/flow/stream_gds
 	  -rd black_boxes="$$($(1)_MACROS)" \
 	  -r $(ROOT)/flow/stream_gds.py)
 
+$$($(1)_DIR)/final.png: $$($(1)_DIR)/10_detail_route.odb $(ROOT)/flow/picture.tcl
+	$$(call run,env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_splash -exit $(ROOT)/flow/picture.tcl)
+	magick $$@ -colors 8 $$@
+$(ROOT)/runs/$$($(1)_DESIGN)_route.png: $$($(1)_DIR)/final.png
+	cp $$< $$@
+
 .PHONY: $(1)-route $(1)-gds
 $(1)-route: $$($(1)_DIR)/10_detail_route.odb
 $(1)-gds:   $$($(1)_DIR)/final.gds
@@ -317,10 +324,32 @@ floorplan-%: $(BUILD_DIR)/%/7_place.odb FORCE
 	  MAX_ROUTING_LAYER=$($*_MAX_ROUTING_LAYER) \
 	  $(LAYOUT) $(ROOT)/flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/$*/floorplan_check.log
 
-# Continuous integration
+# Routed levels against their pending lists: router DRC and slack
+routed-%: $(BUILD_DIR)/%/10_detail_route.odb FORCE
+	CHECK_LEVEL=$* CHECK_LOG=$(BUILD_DIR)/$*/logs/10_detail_route.odb.log \
+	  CHECK_PENDING=$(ROOT)/signoff/pending \
+	  $(LAYOUT) $(ROOT)/checks/routed_result.tcl 2>&1 | tee $(BUILD_DIR)/$*/routed_check.log
+
+# Continuous integration, through detailed routing at both levels
 .PHONY: ci
 ci: model-check function-slice function-top slice-place floorplan-slice early-slice \
-    top-place floorplan-top early-top equiv-slice equiv-top
+    top-place floorplan-top early-top slice-route top-route routed-slice routed-top
+	$(MAKE) EQUIV_STAGE=final equiv-slice equiv-top
+
+# The top's bump feed points, written by its power grid stage, stand
+# committed beside its sign-off configuration.
+$(ROOT)/signoff/top_bumps.toml: $(top_DIR)/3_power_grid.odb
+	cp $(top_DIR)/bump_sources.toml $@
+
+# Sign-off of both levels, rebuilt to GDS, then the own checks. Every part
+# runs, and the target fails at the end if any part failed.
+.PHONY: signoff
+signoff: slice-gds slice-views top-gds $(ROOT)/signoff/top_bumps.toml
+	status=0; \
+	cd $(ROOT) && signoff run signoff/slice.toml --out $(SIGNOFF_DIR)/slice || status=1; \
+	cd $(ROOT) && signoff run signoff/top.toml --out $(SIGNOFF_DIR)/top || status=1; \
+	$(MAKE) -k check-flat check-skew check-cells check-b0 check-scan xcheck || status=1; \
+	exit $$status
 
 # Own checks of what sign-off does not measure
 include $(ROOT)/checks/checks.mk

@@ -438,23 +438,35 @@ between them. The control, status and scan pins are at the inner corner.
 Inside the slice the data flows from the outer edge to the inner ones.
 The six SRAMs stand in columns on the west edge, mirrored so that their
 pins face the lanes. The slice's core is sized for 63% standard-cell
-utilization from its synthesized area, and it routes on M1 to M6. The
-first placement at full size gave a die of 115.2 x 181.2 um.
+utilization from its synthesized area, and it routes on M1 to M6. Group A
+pins are all on M4 and group B pins on M5, and the die height is 24 nm
+more than a multiple of 48 nm. Pins on two layers of one edge cannot all
+stay on their tracks in a mirrored copy, and the top's router then finds
+no access to them. The die is 114.3 x 182.5 um.
 
-The vertical arm is 40 um wide and holds the AXI logic and both log
+The vertical arm is 55.8 um wide and holds the AXI logic and both log
 SRAMs at its north end and the delay table at its south end. The
-horizontal arm is 30 um wide and holds the shot interface at its west
-end. The pair adders run in a strip down the middle of each half-arm. The
+horizontal arm is 35.6 um wide and holds the shot interface at its west
+end. Both arms are wider than the first plan (about 40 and 30 um). At
+every point the vertical arm carries about 2,500 vertical wires (the pair
+sums, the table rows and the decision unit's buses), which at 42 um filled
+95% of its M3, M5 and M7 tracks, and detailed routing did not close. The
+horizontal arm carries the pair sums of both its halves into the crossing
+on horizontal tracks alone, and at 30 um it lacked about 15% of them. Each
+arm width is the nearest to its target that keeps every pin of the four
+mirrored slice copies on a routing track.
+
+The pair adders run in a strip down the middle of each half-arm. The
 center sums, the shot controller and the decision unit's candidate select
-fill the crossing, and the decision unit and the grid controller the inner
-part of the vertical arm, because the crossing itself (40 x 30 um) holds
-far less than their area. They stay out of the horizontal arm, because
+fill the crossing and the first 26 um of the vertical arm on both sides,
+and the decision unit and the grid controller the inner part of the
+vertical arm beyond them. They stay out of the horizontal arm, because
 above M6 it has no horizontal signal layer (M7 runs vertically and M8
 carries power). The delay table stands at the south end rather than beside
 the crossing, where its pins overflowed the routing at the southern
 slices' control corners. A channel between slices that holds no logic is
-at most 10 um wide. The top routes signals on M1 to M7. The first
-placement at full size gave a die of 269.6 x 393.4 um.
+at most 10 um wide. The top routes signals on M1 to M7, and its die is
+284.5 x 400.7 um.
 
 9 Power
 =======

@@ -150,10 +150,9 @@ proc pad_net {net} {
     set x [$box xMin]
     set y [$box yMin]
   }
-  set name clock_pad_$pad_count
+  set buffer [odb::dbInst_create $block $pad_buffer clock_pad_$pad_count]
+  set output [odb::dbNet_create $block clock_padded_$pad_count]
   incr pad_count
-  set buffer [odb::dbInst_create $block $pad_buffer $name]
-  set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {

@@ -119,13 +119,17 @@ if {![pins_on_tracks 0 0 R0] || ![pins_on_tracks 0 0 MX]} {
 }
 
 # The arms are whole sites and rows wide, so that the slices, the rows and
-# the die edge share one grid, and are chosen near 42 and 35 um so that
-# the pins of the mirrored copies stay on tracks. The horizontal arm
-# carries the pair sums of both its halves into the crossing on horizontal
-# tracks alone. At 30 um its tracks at the crossing fell about 15% short
-# of the wires through it, and global routing detoured over the slices.
-# The core is the die, so no narrow rows are left along the outer edges
-# of the slices.
+# the die edge share one grid, and are chosen near 56 and 35 um so that
+# the pins of the mirrored copies stay on tracks. The core is the die, so
+# no narrow rows are left along the outer edges of the slices.
+#
+# The vertical arm carries about 2,500 vertical wires past each point (the
+# pair sums, the table rows and the decision unit's buses). At 42 um they
+# took 95% of its M3, M5 and M7 tracks, and detailed routing left 53,919
+# violations. The horizontal arm carries the pair sums of both its halves
+# into the crossing on horizontal tracks alone. At 30 um its tracks at the
+# crossing fell about 15% short, and global routing detoured over the
+# slices.
 proc vertical_fits {arm} {
   global width_dbu dbu
   set x0 [expr {$width_dbu + round($arm * $dbu)}]
@@ -136,7 +140,7 @@ proc horizontal_fits {arm} {
   set y0 [expr {$height_dbu + round($arm * $dbu)}]
   pins_on_tracks 0 $y0 R0
 }
-set vertical_arm   [arm_on_tracks 42.0 $site_width vertical_fits]
+set vertical_arm   [arm_on_tracks 56.0 $site_width vertical_fits]
 set horizontal_arm [arm_on_tracks 35.0 $row_height horizontal_fits]
 
 set die_width  [expr {2 * $slice_width + $vertical_arm}]

@@ -1,7 +1,7 @@
 # ===========================================================================
 # top.toml  Sign-off configuration of the top level, A0
 # ===========================================================================
-include        = "signoff/top.limits.toml"
+include        = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
 design         = "designs/top.json"
 related_clocks = [["clk", "ctrl_clk"]]
 
