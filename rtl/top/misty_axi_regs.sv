@@ -447,13 +447,14 @@ module misty_axi_regs
   // The rows cannot change between capture and execute, because a request
   // is captured only while the rows are idle.
   //
-  // The select has its own copy of the word address, loaded while the
-  // request is pending, so that it can stand at the table while the
-  // access address stays beside the registers. Loaded on the capture
-  // alone, synthesis would merge it with the access address.
+  // The select has its own copy of the word address, so that it can stand
+  // at the table while the access address stays beside the registers. The
+  // copy is loaded in every cycle, because the request address holds from
+  // before the capture until the access is carried out. Loaded on the
+  // capture, synthesis would merge it with the access address, and loaded
+  // while the request is pending, it drew the request toggle to the table.
   always_ff @(posedge clk) begin
-    if (pending)
-      row_word <= request_address[2:0];
+    row_word <= request_address[2:0];
   end
 
   always_ff @(posedge clk) begin
