@@ -63,6 +63,11 @@ set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 3000 $core_outputs
 set_output_delay {*}$core_outside -min 0    $core_outputs
 
+# Both resets are asserted asynchronously and released through their
+# synchronizers, as in functional mode, so their release takes no hold
+# check at the synchronizers' first stages.
+set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
+
 # ---------------------------------------------------------------------------
 # Control ports on ctrl_clk
 # ---------------------------------------------------------------------------

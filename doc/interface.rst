@@ -108,7 +108,9 @@ the cycle after the read address is taken until the read data has been
 taken. Every ready and valid output is registered, so none depends on an
 input in the same cycle.
 
-The responses follow these rules.
+Every register is a 32-bit word, so address bits 1:0 are ignored, and an
+access always covers the whole word under its write strobes. The
+responses follow these rules.
 
 * An access to a listed register ends with OKAY. An access to an address
   not listed ends with SLVERR and changes nothing.

@@ -35,6 +35,10 @@ The sizing parameter ``CANDIDATES`` is a constant of the package
 ``misty_pkg``. It is 16 in this design, and values from 8 to 16 are
 accepted. In what follows, C stands for ``CANDIDATES``.
 
+The RTL of revision A0 is frozen at commit 9811868, after both levels had
+been routed, streamed to GDS and taken through the whole sign-off. Later
+changes of revision A0 are made in the layout alone.
+
 2 Operation
 ===========
 

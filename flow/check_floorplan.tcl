@@ -28,9 +28,14 @@ set die   [$block getDieArea]
 # together, which fills the rows to about 56% before repair, and repair
 # then adds buffers and larger cells. Above 75% the whitespace kept for
 # the B0 ECO and for detailed routing is gone, and below 55% the outline
-# is larger than the start figure asks for.
-set utilization_low  55.0
-set utilization_high 75.0
+# is larger than the start figure asks for. The top's arms are sized by
+# the wires that run along them (specification section 8), which leaves
+# their rows about 40% full, so the top's band starts at 35%.
+set utilization_bands {
+  slice {55.0 75.0}
+  top   {35.0 75.0}
+}
+lassign [dict get $utilization_bands $level] utilization_low utilization_high
 
 # SRAMs of each level, by macro
 set sram_targets {
@@ -71,9 +76,10 @@ set slice_orientations {
   u_slice_se R180
 }
 
+# Arm widths of the specification, section 8
 set arm_widths {
-  vertical   40.0
-  horizontal 30.0
+  vertical   55.8
+  horizontal 35.6
 }
 set arm_tolerance 0.25
 

@@ -12,3 +12,17 @@ slice,setup_slack_ns,0.015662
 slice,synth_cells,53044
 slice,timed_endpoints,39664
 slice,wire_length_um,297483
+top,bench_decision_cycles,290
+top,cell_area_um2,10002.6
+top,core_area_um2,113982
+top,die_area_um2,113982
+top,excepted_endpoints,1025
+top,exceptions,11
+top,hold_slack_ns,-0.051175
+top,max_delays_ns,9.22222
+top,period_ns,0.740741
+top,power_mw,253.218
+top,setup_slack_ns,-0.005727
+top,synth_cells,45635
+top,timed_endpoints,39686
+top,wire_length_um,1.03086e+06

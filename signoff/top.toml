@@ -41,6 +41,13 @@ sdc  = ["constraints/misty_top_shift.sdc"]
 
 # Resets
 [[crossing]]
+scheme = "other"
+from   = ["ctrl_rst_n"]
+to     = ["u_axi_regs.ctrl_down_q", "u_shot_log.ctrl_down_q"]
+modes  = ["func"]
+reason = "each copies the control reset after its two ctrl_clk synchronizer stages into clk, which is related; the port reaches it directly only through the synchronizer's test-mode bypass, which synthesis merged into the gate at its input and which test_mode holds off in this mode"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ctrl_rst_n"]
 modes  = ["func"]
@@ -49,6 +56,16 @@ reason = "asynchronously asserted resets, released through two-flop synchronizer
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by location after synthesis"
+reason = "scan flops are swapped in and stitched by location after synthesis, through the chains of the four slices"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only (interface section 2.2), so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, and address bits 1:0 are ignored (interface section 2.2)"
