@@ -52,7 +52,7 @@ set control_outside [at_mean_arrival ctrl_clk]
 # ---------------------------------------------------------------------------
 # Core ports on clk
 # ---------------------------------------------------------------------------
-set core_inputs [get_ports {rst_n scan_en test_mode shot_valid shot_outcome cmd_ready
+set core_inputs [get_ports {scan_en test_mode shot_valid shot_outcome cmd_ready
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_outputs [get_ports {shot_ready cmd_valid cmd_delay* cmd_index*
@@ -64,14 +64,15 @@ set_output_delay {*}$core_outside -max 3000 $core_outputs
 set_output_delay {*}$core_outside -min 0    $core_outputs
 
 # Both resets are asserted asynchronously and released through their
-# synchronizers, as in functional mode, so their release takes no hold
-# check at the synchronizers' first stages.
+# synchronizers, as in functional mode. They are bounded by the shift
+# mode's 7 ns inside the block, with no hold check.
+set_max_delay 7000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
 
 # ---------------------------------------------------------------------------
 # Control ports on ctrl_clk
 # ---------------------------------------------------------------------------
-set control_inputs [concat [get_ports {ctrl_rst_n scan_in[16] scan_in[17]}] \
+set control_inputs [concat [get_ports {scan_in[16] scan_in[17]}] \
   [get_ports -filter "direction == input" {s_axi_* m_axis_log_*}]]
 set control_outputs [concat [get_ports {scan_out[16] scan_out[17]}] \
   [get_ports -filter "direction == output" {s_axi_* m_axis_log_*}]]

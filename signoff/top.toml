@@ -41,13 +41,6 @@ sdc  = ["constraints/misty_top_shift.sdc"]
 
 # Resets
 [[crossing]]
-scheme = "other"
-from   = ["ctrl_rst_n"]
-to     = ["u_axi_regs.ctrl_down_q", "u_shot_log.ctrl_down_q"]
-modes  = ["func"]
-reason = "each copies the control reset after its two ctrl_clk synchronizer stages into clk, which is related; the port reaches it directly only through the synchronizer's test-mode bypass, which synthesis merged into the gate at its input and which test_mode holds off in this mode"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ctrl_rst_n"]
 modes  = ["func"]
@@ -56,7 +49,7 @@ reason = "asynchronously asserted resets, released through two-flop synchronizer
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis, through the chains of the four slices"
 
