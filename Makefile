@@ -4,7 +4,9 @@
 
 ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR ?= $(ROOT)/build
-THREADS   ?= 4
+# The detailed router's path to a clean route depends on its thread
+# count, so the count of the recorded runs is the default.
+THREADS   ?= 12
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c

@@ -173,3 +173,42 @@ top     ``top-place-0``, synthesis     44,900   \-        \-
 
 Placement adds about 17,000 repair buffers and inverters to the slice,
 which gives the 73,668 placed cells of ``slice-place-1``.
+
+6 Routed Levels
+===============
+
+Each run below built its level from synthesis to GDS with ``make
+slice-gds slice-views top-gds``. The figures are the flow's own, taken as
+in section 1, with the top's area counting the four slices as blocks. The
+slice rows are the build that ``slice-signoff-2`` and ``slice-signoff-3``
+judged (3333c40 with the clock pad naming of c1070d1), and the top rows
+the build of 9811868 (``top-route-3``), which ``top-signoff-1`` to
+``top-signoff-3`` judged. The record of the top's runs is
+``top_route.rst``.
+
+===== ================= =================== ======== ======== ======== ====== ======
+level run               stage               setup    TNS      hold WNS router area
+                                            WNS (ps) (ps)     (ps)     DRC    (um²)
+===== ================= =================== ======== ======== ======== ====== ======
+slice ``slice-route-3`` ``7_place``         +43.5    0        \-       \-     14,076
+slice ``slice-route-3`` ``8_clock_tree``    +20.0    0        +15.9    \-     14,431
+slice ``slice-route-3`` ``9_global_route``  +12.0    0        +16.0    \-     14,476
+slice ``slice-route-3`` ``10_detail_route`` +12.3    0        +13.0    0      14,476
+top   ``top-route-3``   ``7_place``         +44.8    0        \-       \-     95,999
+top   ``top-route-3``   ``8_clock_tree``    +2.3     0        +14.6    \-     96,124
+top   ``top-route-3``   ``9_global_route``  -15.4    -16.6    +16.0    \-     96,560
+top   ``top-route-3``   ``10_detail_route`` -26.9    -45.9    +2.5     0      96,560
+===== ================= =================== ======== ======== ======== ====== ======
+
+The sign-off runs on these builds are listed below. Their figures for the
+slice are in ``signoff.csv``.
+
+===================== ======= ================================================
+run                   commit  verdict
+===================== ======= ================================================
+``slice-signoff-2``   c1070d1 SIGNOFF PASS, 27 checks
+``slice-signoff-3``   37a91f7 SIGNOFF PASS, 27 checks
+``top-signoff-1``     9811868 SIGNOFF FAIL, 21 passed
+``top-signoff-2``     2192205 SIGNOFF FAIL, 22 passed, 3 open
+``top-signoff-3``     37a91f7 SIGNOFF OPEN, 23 passed, 6 open
+===================== ======= ================================================

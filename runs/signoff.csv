@@ -16,9 +16,9 @@ top,bench_decision_cycles,290
 top,cell_area_um2,10002.6
 top,core_area_um2,113982
 top,die_area_um2,113982
-top,excepted_endpoints,1025
-top,exceptions,11
-top,hold_slack_ns,-0.051175
+top,excepted_endpoints,1721
+top,exceptions,13
+top,hold_slack_ns,0.002579
 top,max_delays_ns,9.22222
 top,period_ns,0.740741
 top,power_mw,253.218

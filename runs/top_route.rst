@@ -112,3 +112,24 @@ below.
 * Drop, slew and the setup miss stand in ``signoff/pending``. Freeing the
   test mode in the flow, so that repair sizes its net, left 27 router
   violations, and M7 straps at 10.8 um left 3,716, so both were set back.
+
+5 Final Whole Sign-off
+======================
+
+Run ``top-signoff-3`` judged the same build on 37a91f7, right after
+``slice-signoff-3`` (SIGNOFF PASS) of the slice. Its verdict lines are
+these.
+
+.. code-block:: text
+
+   OPEN  crossings    2 of 3 items passed
+   OPEN  equiv        5 of 6 items passed
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        41 of 42 items passed
+   OPEN  rtl          4 of 6 items passed
+   OPEN  ir           0 of 2 items passed
+   SIGNOFF OPEN top (not signed off): 23 passed; open: equiv, rtl, crossings,
+   ir, slack, electrical
+
+Every other check passed, DRC, LVS, routing, gatesim, coverage and
+mutants among them, and every miss stands in ``signoff/pending``.
