@@ -212,3 +212,11 @@ run                   commit  verdict
 ``top-signoff-2``     2192205 SIGNOFF FAIL, 22 passed, 3 open
 ``top-signoff-3``     37a91f7 SIGNOFF OPEN, 23 passed, 6 open
 ===================== ======= ================================================
+
+Run ``signoff-all-1`` was one ``make signoff`` on 1f3865c in a build
+folder that was already up to date, so it rebuilt nothing (36 minutes).
+The slice gave SIGNOFF PASS with 28 checks, record included, and the top
+SIGNOFF OPEN with 24 passed and equiv, rtl, crossings, ir, slack and
+electrical open under ``signoff/pending``. Of the own checks only the flat
+setup check failed, at -26.9 ps at SS on the pending ``top:slack`` path,
+so the target ended with an error.
