@@ -51,8 +51,13 @@ if {$margin > 0} {
   }
 }
 
-# Clock gates stay as instantiated, also where an enable is constant.
-set_dont_touch [get_cells -hierarchical *u_icg]
+# Clock gates stay as instantiated, also where an enable is constant, and
+# so do the reset synchronizers' test bypass cells.
+# The slice has no reset synchronizer.
+foreach pattern {*u_icg *u_bypass *u_bypass_select} {
+  set kept [get_cells -hierarchical $pattern]
+  if {[llength $kept] > 0} { set_dont_touch $kept }
+}
 
 # ---------------------------------------------------------------------------
 # Synthesis

@@ -15,13 +15,14 @@ XCHECK_RTL    ?= $(ROOT)/rtl/common/misty_pkg.sv \
 XCHECK_MODELS := $(ROOT)/tb/macros/fakeram7_64x256.v \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/verilog/$(macro).v)
 
-# Clock gate cell
-XCHECK_CELLS  := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# Kit cells of the RTL: the clock gate and the reset bypass
+XCHECK_CELLS  := $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,\
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
 
 .PHONY: xcheck
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	set -o pipefail; cd $(XCHECK_DIR) && \
-	  poppy sim $(XCHECK_RTL) $(XCHECK_MODELS) -v $(XCHECK_CELLS) $(XCHECK_BENCH) \
+	  poppy sim $(XCHECK_RTL) $(XCHECK_MODELS) $(addprefix -v ,$(XCHECK_CELLS)) $(XCHECK_BENCH) \
 	    --top misty_xcheck_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS) \
 	  2>&1 | tee $(XCHECK_DIR)/xcheck.log
