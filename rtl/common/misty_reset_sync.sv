@@ -29,12 +29,29 @@ module misty_reset_sync #(
 
     assign reset_out_n = stages[1];
   end else begin : g_sync_assert
+    logic test_mode_n;
+
     always_ff @(posedge clk) begin
       stages <= {stages[0], reset_in_n};
     end
 
-    // Test bypass
-    assign reset_out_n = test_mode ? reset_in_n : stages[1];
+    // Test bypass, as cells of its own: reset_out_n = test_mode ? reset_in_n
+    // : stages[1]. Written as logic, it was merged by synthesis into the
+    // gates of the registers that the output resets, where a held test_mode
+    // no longer cut the raw reset's path to them. Here test_mode at 0 holds
+    // the AND term of reset_in_n at 0 in functional mode.
+    INVx1_ASAP7_75t_R u_bypass_select (
+      .A (test_mode),
+      .Y (test_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+      .A1 (test_mode),
+      .A2 (reset_in_n),
+      .B1 (test_mode_n),
+      .B2 (stages[1]),
+      .Y  (reset_out_n)
+    );
   end
   /* verilator lint_on SYNCASYNCNET */
 
