@@ -1383,9 +1383,15 @@ module misty_tb;
     phase = "two_point";
     run_case("two_point", 1);
 
-    // Update shift from an exponent that one slice holds alone
+    // Update shift from an exponent that one slice holds alone, in each group
     phase = "lone_exponent";
     run_case("lone_exponent", 1);
+    phase = "lone_exponent_a";
+    run_case("lone_exponent_a", 1);
+
+    // Update shift of 2, from an exponent of 15 just above the shift floor
+    phase = "floor_exponent";
+    run_case("floor_exponent", 1);
   endtask
 
   // ===========================================================================
@@ -1432,7 +1438,7 @@ module misty_tb;
         watchdog = 500000;
         test_review();
       end
-      // Split and lone exponents, variance at the narrowing threshold, two detunings
+      // Split, lone and floor exponents, variance at the narrowing threshold, two detunings
       "edges": begin
         watchdog = 200000;
         test_edges();

@@ -331,7 +331,13 @@ WORKLOAD_ROW = geometric_row(1024)
 # zero outcomes the outcome-zero exponent is 18 in the northwest alone and
 # the update shift comes from one slice. The threshold lies between the
 # variance after the third update and the same variance with that update
-# shifted one bit less.
+# shifted one bit less. The group A copy of that case moves the delay to
+# candidate 4, whose exponents are paired across the vertical arm instead.
+# Candidate 4 of the floor exponent case sees L0 from 5 in the northwest
+# down to 1 in the southeast, so up to the narrowing the outcome-zero
+# exponent is 15 or 16 and the shift 2 or 3. The threshold lies above the
+# variance after the third update, and below the same variance with that
+# update shifted one or two bits less.
 
 ODD_ROW = [1, 5, 7, 9, 11, 15, 21, 31, 45, 63, 91, 127, 181, 201, 229, 255]
 TWO_POINT_OUTCOMES = [0, 0, 1, 0, 1, 0, 1, 0, 1, 1, 1, 1, 1, 0, 1, 0, 0, 0, 0, 1, 0, 1, 1, 1, 0,
@@ -445,6 +451,26 @@ CASES = [
         "detuning": 0, "seed": 1, "shots": 10,
         "choose": fixed_sequence([0, 0, 0, 0, 1, 0, 1, 1, 0, 1]),
         "lone_shot": (2, 18),
+        "minimum_rebuilds": 1,
+    },
+    {
+        "name": "lone_exponent_a",
+        "title": "The lone exponent case on candidate 4 of group A",
+        "table": sparse_table({4: 1}),
+        "base": 540 << 22, "step": (1 << 32) - 146800, "visibility": 2047, "threshold": 9323,
+        "detuning": 0, "seed": 1, "shots": 10,
+        "choose": fixed_sequence([0, 0, 0, 0, 1, 0, 1, 1, 0, 1]),
+        "lone_shot": (2, 18),
+        "minimum_rebuilds": 1,
+    },
+    {
+        "name": "floor_exponent",
+        "title": "Outcome-zero exponent of 15 near the likelihood floor",
+        "table": sparse_table({4: 1}),
+        "base": 502 << 22, "step": 49152, "visibility": 2047, "threshold": 51379,
+        "detuning": 0, "seed": 1, "shots": 6,
+        "choose": fixed_sequence([0, 1]),
+        "floor_shot": (2, 15),
         "minimum_rebuilds": 1,
     },
 ]
@@ -576,13 +602,30 @@ def band_visits(setup, spans):
     return visits
 
 
-def update_variance(setup, outcomes, shot):
-    """Variance in squared index units after the update pass of the given shot."""
+def update_variance(setup, outcomes, shot, shift_change=0):
+    """Variance in squared index units after the update pass of the given shot.
+
+    shift_change is added to the update shift of that shot alone.
+    """
     table = copy.deepcopy(setup["table"])
     estimator = model.Estimator(table, setup["base"], setup["step"], setup["visibility"], 0)
     estimator.start()
-    for outcome in outcomes[:shot + 1]:
-        estimator.take_outcome(outcome)
+    saved = model.update_shift
+    passes = {"count": 0}
+
+    def shift(totals, index, outcome):
+        value = saved(totals, index, outcome)
+        if passes["count"] == shot:
+            value = max(0, value + shift_change)
+        passes["count"] += 1
+        return value
+
+    model.update_shift = shift
+    try:
+        for outcome in outcomes[:shot + 1]:
+            estimator.take_outcome(outcome)
+    finally:
+        model.update_shift = saved
     totals = estimator.totals
     return Fraction(totals["m2"] * totals["m0"] - totals["m1"] * totals["m1"], totals["m0"] * totals["m0"])
 
@@ -641,6 +684,28 @@ def check_lone(setup, shots):
         raise AssertionError("%s: shot %d is not the first to narrow" % (setup["name"], shot))
 
 
+def check_floor(setup, shots):
+    """Checks the exponent of the floor shot, that its update is the first to narrow, and that
+    it would not narrow with a shift one or two bits less."""
+    shot, exponent = setup["floor_shot"]
+    outcomes = [s.outcome for s in shots]
+    table = copy.deepcopy(setup["table"])
+    estimator = model.Estimator(table, setup["base"], setup["step"], setup["visibility"], setup["threshold"])
+    estimator.start()
+    for outcome in outcomes[:shot]:
+        estimator.take_outcome(outcome)
+    index = shots[shot].command.index
+    key = "f0" if outcomes[shot] == 0 else "f1"
+    if estimator.totals[key][index] != exponent:
+        raise AssertionError("%s: exponent %d at shot %d" % (setup["name"], estimator.totals[key][index], shot))
+    commands = [s.command for s in shots[1:]]
+    if any(c.rebuilt for c in commands[:shot]) or not commands[shot].rebuilt:
+        raise AssertionError("%s: shot %d is not the first to narrow" % (setup["name"], shot))
+    for change in (-1, -2):
+        if update_variance(setup, outcomes, shot, change) < setup["threshold"]:
+            raise AssertionError("%s: shot %d narrows with its shift %d less" % (setup["name"], shot, -change))
+
+
 def main(arguments):
     check = "--check" in arguments
     built = {}
@@ -668,6 +733,8 @@ def main(arguments):
             check_heavy(setup, shots)
         if "lone_shot" in setup:
             check_lone(setup, shots)
+        if "floor_shot" in setup:
+            check_floor(setup, shots)
     cover = review_cover(built)
 
     stale = []
