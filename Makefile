@@ -205,11 +205,11 @@ $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 slice_VIEWS := $(slice_DIR)/views
 
 $(slice_VIEWS)/%: export VIEW_DIR      = $(slice_VIEWS)
-$(slice_VIEWS)/%: export VIEW_DATABASE = $(slice_DIR)/10_detail_route.odb
+$(slice_VIEWS)/%: export VIEW_DATABASE = $(call final_odb,slice)
 
-$(slice_VIEWS)/misty_slice.lef: $(slice_DIR)/10_detail_route.odb $(ROOT)/flow/slice_views.tcl
+$(slice_VIEWS)/misty_slice.lef: $(call final_odb,slice) $(ROOT)/flow/slice_views.tcl
 	$(call run,$(LAYOUT) $(ROOT)/flow/slice_views.tcl)
-$(slice_VIEWS)/misty_slice_%.lib: $(slice_DIR)/10_detail_route.odb $(ROOT)/flow/slice_views.tcl
+$(slice_VIEWS)/misty_slice_%.lib: $(call final_odb,slice) $(ROOT)/flow/slice_views.tcl
 	$(call run,env VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" $(LAYOUT) $(ROOT)/flow/slice_views.tcl)
 
 top_VIEWS := $(slice_VIEWS)/misty_slice.lef $(foreach corner,SS TT FF,$(slice_VIEWS)/misty_slice_$(corner).lib)
@@ -245,6 +245,12 @@ top_MAX_ROUTING_LAYER   := M7
 slice_GDS :=
 top_GDS   := $(slice_DIR)/final.gds
 
+# A level whose routed database still misses a limit gets the ECO stage,
+# and its final database is then the ECO's.
+slice_ECO := 0
+top_ECO   := 1
+final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_DIR)/11_eco.odb,$($(1)_DIR)/10_detail_route.odb)
+
 ROUTE_SETTINGS := $(LAYOUT_SETTINGS) FAST_LIB_FILES CTS_BUF_LIST FILL_CELLS HOLD_SLACK_MARGIN \
   MAX_ROUTING_LAYER SRAM_MASTERS
 
@@ -271,8 +277,18 @@ $$($(1)_DIR)/10_detail_route.stamp: $$($(1)_DIR)/9_global_route.odb $(ROOT)/flow
 $$($(1)_DIR)/10_detail_route.odb: $$($(1)_DIR)/10_detail_route.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/detail_route.tcl)
 
+# Repair of the last violations on the routed database, where the level
+# has it
+$$($(1)_DIR)/11_eco.odb: export ECO_START       = $$($(1)_DIR)/10_detail_route.odb
+$$($(1)_DIR)/11_eco.odb: export ECO_NAME        = 11_eco
+$$($(1)_DIR)/11_eco.odb: export ECO_HOLD_MARGIN = $$(HOLD_SLACK_MARGIN)
+$$($(1)_DIR)/11_eco.stamp: $$($(1)_DIR)/10_detail_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
+	$$(call stamp,$$(ROUTE_SETTINGS))
+$$($(1)_DIR)/11_eco.odb: $$($(1)_DIR)/11_eco.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/eco.tcl)
+
 # GDS
-$$($(1)_DIR)/final.gds: $$($(1)_DIR)/10_detail_route.odb $(ROOT)/flow/stream_gds.py $$($(1)_GDS)
+$$($(1)_DIR)/final.gds: $$(call final_odb,$(1)) $(ROOT)/flow/stream_gds.py $$($(1)_GDS)
 	$$(call run,klayout -zz \
 	  -rd def_file=$$(@D)/final.def \
 	  -rd gds_file=$$@ \
@@ -282,19 +298,96 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/10_detail_route.odb $(ROOT)/flow/stream_gds
 	  -rd black_boxes="$$($(1)_MACROS)" \
 	  -r $(ROOT)/flow/stream_gds.py)
 
-$$($(1)_DIR)/final.png: $$($(1)_DIR)/10_detail_route.odb $(ROOT)/flow/picture.tcl
+$$($(1)_DIR)/final.png: $$(call final_odb,$(1)) $(ROOT)/flow/picture.tcl
 	$$(call run,env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_splash -exit $(ROOT)/flow/picture.tcl)
 	magick $$@ -colors 8 $$@
 $(ROOT)/runs/$$($(1)_DESIGN)_route.png: $$($(1)_DIR)/final.png
 	cp $$< $$@
 
 .PHONY: $(1)-route $(1)-gds
-$(1)-route: $$($(1)_DIR)/10_detail_route.odb
+$(1)-route: $$(call final_odb,$(1))
 $(1)-gds:   $$($(1)_DIR)/final.gds
 
 endef
 
 $(foreach name,$(LEVELS),$(eval $(call route_stages,$(name))))
+
+# ---------------------------------------------------------------------------
+# Revision B0
+# ---------------------------------------------------------------------------
+# B0 is the ECO of flow/eco.tcl on each level's final A0 database, against
+# the B0 constraints: hold uncertainty 10 ps and data transitions 90 ps.
+# It changes no function, clock tree, macro, grid or pin, and its change
+# count stands in its report. The top's B0 is timed with the B0 slice's
+# views. Flat timing reads hold inside the slice up to 6 ps worse than the
+# slice alone, so hold is repaired with 8 ps in hand.
+B0_HOLD_MARGIN := 8
+
+define b0_stages
+
+$(1)_b0_DIR := $(BUILD_DIR)/$(1)_b0
+
+$$($(1)_b0_DIR)/%: export DESIGN_NAME       = $$($(1)_DESIGN)
+$$($(1)_b0_DIR)/%: export SDC_FILE          = $(ROOT)/constraints/$$($(1)_DESIGN)_func_b0.sdc
+$$($(1)_b0_DIR)/%: export ADDITIONAL_LIBS   = $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib)
+$$($(1)_b0_DIR)/%: export ADDITIONAL_LEFS   = $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(m).lef)
+$$($(1)_b0_DIR)/%: export RESULTS_DIR       = $$($(1)_b0_DIR)
+$$($(1)_b0_DIR)/%: export REPORTS_DIR       = $$($(1)_b0_DIR)/reports
+$$($(1)_b0_DIR)/%: export MAX_ROUTING_LAYER = $$($(1)_MAX_ROUTING_LAYER)
+$$($(1)_b0_DIR)/%: export SRAM_MASTERS      = $$($(1)_MACROS)
+$$($(1)_b0_DIR)/%: export ECO_START         = $$(call final_odb,$(1))
+$$($(1)_b0_DIR)/%: export ECO_NAME          = 1_eco
+$$($(1)_b0_DIR)/%: export ECO_HOLD_MARGIN   = $(B0_HOLD_MARGIN)
+
+$$($(1)_b0_DIR)/1_eco.stamp: $$(call final_odb,$(1)) $(ROOT)/flow/eco.tcl \
+    $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc $(ROOT)/constraints/$$($(1)_DESIGN)_func_b0.sdc FORCE
+	$$(call stamp,$$(ROUTE_SETTINGS) ECO_HOLD_MARGIN)
+$$($(1)_b0_DIR)/1_eco.odb: $$($(1)_b0_DIR)/1_eco.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/eco.tcl)
+
+$$($(1)_b0_DIR)/final.gds: $$($(1)_b0_DIR)/1_eco.odb $(ROOT)/flow/stream_gds.py $$($(1)_b0_GDS)
+	$$(call run,klayout -zz \
+	  -rd def_file=$$(@D)/final.def \
+	  -rd gds_file=$$@ \
+	  -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)" \
+	  -rd cell_gds_files="$(CELL_GDS) $$($(1)_b0_GDS)" \
+	  -rd black_boxes="$$($(1)_MACROS)" \
+	  -r $(ROOT)/flow/stream_gds.py)
+
+.PHONY: $(1)-b0 $(1)-b0-gds
+$(1)-b0:     $$($(1)_b0_DIR)/1_eco.odb
+$(1)-b0-gds: $$($(1)_b0_DIR)/final.gds
+
+endef
+
+slice_b0_GDS :=
+top_b0_GDS   := $(BUILD_DIR)/slice_b0/final.gds
+
+$(foreach name,$(LEVELS),$(eval $(call b0_stages,$(name))))
+
+# B0 slice views, one corner a session, for the B0 top. The views take
+# the functional constraints of A0, whose port budgets B0 keeps.
+slice_b0_VIEWS := $(slice_b0_DIR)/views
+
+$(slice_b0_VIEWS)/%: export VIEW_DIR      = $(slice_b0_VIEWS)
+$(slice_b0_VIEWS)/%: export VIEW_DATABASE = $(slice_b0_DIR)/1_eco.odb
+$(slice_b0_VIEWS)/%: export SDC_FILE      = $(ROOT)/constraints/misty_slice_func.sdc
+
+$(slice_b0_VIEWS)/misty_slice.lef: $(slice_b0_DIR)/1_eco.odb $(ROOT)/flow/slice_views.tcl
+	$(call run,$(LAYOUT) $(ROOT)/flow/slice_views.tcl)
+$(slice_b0_VIEWS)/misty_slice_%.lib: $(slice_b0_DIR)/1_eco.odb $(ROOT)/flow/slice_views.tcl
+	$(call run,env VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" $(LAYOUT) $(ROOT)/flow/slice_views.tcl)
+
+top_b0_VIEWS := $(slice_b0_VIEWS)/misty_slice.lef $(foreach corner,SS TT FF,$(slice_b0_VIEWS)/misty_slice_$(corner).lib)
+
+$(top_b0_DIR)/%: export ADDITIONAL_LIBS += $(slice_b0_VIEWS)/misty_slice_SS.lib
+$(top_b0_DIR)/%: export ADDITIONAL_LEFS += $(slice_b0_VIEWS)/misty_slice.lef
+$(top_b0_DIR)/1_eco.stamp: $(top_b0_VIEWS)
+
+.PHONY: slice-b0-views b0
+slice-b0-views: $(top_b0_VIEWS)
+b0: slice-b0-gds slice-b0-views top-b0-gds
 
 .PHONY: versions
 versions:
@@ -327,8 +420,10 @@ floorplan-%: $(BUILD_DIR)/%/7_place.odb FORCE
 	  $(LAYOUT) $(ROOT)/flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/$*/floorplan_check.log
 
 # Routed levels against their pending lists: router DRC and slack
-routed-%: $(BUILD_DIR)/%/10_detail_route.odb FORCE
-	CHECK_LEVEL=$* CHECK_LOG=$(BUILD_DIR)/$*/logs/10_detail_route.odb.log \
+routed-%: FORCE
+	$(MAKE) $(call final_odb,$*)
+	CHECK_LEVEL=$* CHECK_DATABASE=$(call final_odb,$*) \
+	  CHECK_LOG=$(BUILD_DIR)/$*/logs/$(notdir $(call final_odb,$*)).log \
 	  CHECK_PENDING=$(ROOT)/signoff/pending \
 	  $(LAYOUT) $(ROOT)/checks/routed_result.tcl 2>&1 | tee $(BUILD_DIR)/$*/routed_check.log
 
@@ -343,14 +438,22 @@ ci: model-check function-slice function-top slice-place floorplan-slice early-sl
 $(ROOT)/signoff/top_bumps.toml: $(top_DIR)/3_power_grid.odb
 	cp $(top_DIR)/bump_sources.toml $@
 
-# Sign-off of both levels, rebuilt to GDS, then the own checks. Every part
+# Sign-off of both levels in both revisions, rebuilt to GDS, then the own
+# checks. Each top runs after its slice, whose run it reads. Every part
 # runs, and the target fails at the end if any part failed.
+B0_CHECK_SETTINGS := CHECK_REVISION=_b0 CHECK_DIR=$(BUILD_DIR)/checks_b0 \
+  CHECK_SLICE_DIR=$(BUILD_DIR)/slice_b0 CHECK_TOP_DIR=$(BUILD_DIR)/top_b0 \
+  CHECK_SLICE_LEF=$(slice_b0_VIEWS)/misty_slice.lef
+
 .PHONY: signoff
-signoff: slice-gds slice-views top-gds $(ROOT)/signoff/top_bumps.toml
+signoff: slice-gds slice-views top-gds $(ROOT)/signoff/top_bumps.toml b0
 	status=0; \
 	cd $(ROOT) && signoff run signoff/slice.toml --out $(SIGNOFF_DIR)/slice || status=1; \
 	cd $(ROOT) && signoff run signoff/top.toml --out $(SIGNOFF_DIR)/top || status=1; \
+	cd $(ROOT) && signoff run signoff/slice_b0.toml --out $(SIGNOFF_DIR)/slice_b0 || status=1; \
+	cd $(ROOT) && signoff run signoff/top_b0.toml --out $(SIGNOFF_DIR)/top_b0 || status=1; \
 	$(MAKE) -k check-flat check-skew check-cells check-b0 check-scan xcheck || status=1; \
+	$(MAKE) -k check-flat check-skew check-cells check-scan $(B0_CHECK_SETTINGS) || status=1; \
 	exit $$status
 
 # Own checks of what sign-off does not measure

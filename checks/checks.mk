@@ -7,6 +7,10 @@ CHECK_TOP_DIR   ?= $(top_DIR)
 CHECK_DIR       ?= $(BUILD_DIR)/checks
 
 CHECK_MODES   := func shift
+
+# Revision B0 is checked with its own constraints: CHECK_REVISION=_b0,
+# with the B0 folders in CHECK_SLICE_DIR, CHECK_TOP_DIR and CHECK_DIR.
+CHECK_REVISION ?=
 CHECK_CORNERS := SS FF
 
 # ---------------------------------------------------------------------------
@@ -53,7 +57,7 @@ check-flat:
 	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
 	  $(call check_session,env CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
 	    CHECK_LIBS="$(call check_libs,$(corner))" \
-	    CHECK_SDC=$(ROOT)/constraints/misty_top_$(mode).sdc \
+	    CHECK_SDC=$(ROOT)/constraints/misty_top_$(mode)$(CHECK_REVISION).sdc \
 	    CHECK_HOLD_LIST=$(CHECK_DIR)/hold_$(mode)_$(corner).txt, \
 	    flat_timing.tcl,flat_$(mode)_$(corner)))) \
 	exit $$status
@@ -68,12 +72,12 @@ check-skew:
 	$(foreach corner,$(CHECK_CORNERS), \
 	  $(call check_session,env CHECK_SCOPE=slice CHECK_CORNER=$(corner) \
 	    CHECK_LIBS="$(call check_libs,$(corner))" \
-	    CHECK_SDC=$(ROOT)/constraints/misty_slice_func.sdc, \
+	    CHECK_SDC=$(ROOT)/constraints/misty_slice_func$(CHECK_REVISION).sdc, \
 	    clock_skew.tcl,skew_slice_$(corner))) \
 	$(foreach corner,$(CHECK_CORNERS), \
 	  $(call check_session,env CHECK_SCOPE=flat CHECK_MODE=func CHECK_CORNER=$(corner) \
 	    CHECK_LIBS="$(call check_libs,$(corner))" \
-	    CHECK_SDC=$(ROOT)/constraints/misty_top_func.sdc, \
+	    CHECK_SDC=$(ROOT)/constraints/misty_top_func$(CHECK_REVISION).sdc, \
 	    clock_skew.tcl,skew_flat_$(corner))) \
 	exit $$status
 

@@ -7,7 +7,7 @@ source $check_dir/check_report.tcl
 
 set level    $::env(CHECK_LEVEL)
 set log_file $::env(CHECK_LOG)
-set database [file join [file dirname [file dirname $log_file]] 10_detail_route.odb]
+set database $::env(CHECK_DATABASE)
 
 # ---------------------------------------------------------------------------
 # Pending rows of this level
