@@ -78,8 +78,8 @@ set slice_orientations {
 
 # Arm widths of the specification, section 8
 set arm_widths {
-  vertical   55.8
-  horizontal 35.6
+  vertical   58.9
+  horizontal 37.8
 }
 set arm_tolerance 0.25
 

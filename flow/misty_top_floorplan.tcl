@@ -119,7 +119,7 @@ if {![pins_on_tracks 0 0 R0] || ![pins_on_tracks 0 0 MX]} {
 }
 
 # The arms are whole sites and rows wide, so that the slices, the rows and
-# the die edge share one grid, and are chosen near 56 and 35 um so that
+# the die edge share one grid, and are chosen near 59 and 37.5 um so that
 # the pins of the mirrored copies stay on tracks. The core is the die, so
 # no narrow rows are left along the outer edges of the slices.
 #
@@ -129,7 +129,9 @@ if {![pins_on_tracks 0 0 R0] || ![pins_on_tracks 0 0 MX]} {
 # violations. The horizontal arm carries the pair sums of both its halves
 # into the crossing on horizontal tracks alone. At 30 um its tracks at the
 # crossing fell about 15% short, and global routing detoured over the
-# slices.
+# slices. At 55.8 and 35.6 um the detailed router left 45 violations where
+# the two arms meet between the western slices' inner corners (run
+# top-route-5), and 3 um more in each arm leave room there.
 proc vertical_fits {arm} {
   global width_dbu dbu
   set x0 [expr {$width_dbu + round($arm * $dbu)}]
@@ -140,8 +142,8 @@ proc horizontal_fits {arm} {
   set y0 [expr {$height_dbu + round($arm * $dbu)}]
   pins_on_tracks 0 $y0 R0
 }
-set vertical_arm   [arm_on_tracks 56.0 $site_width vertical_fits]
-set horizontal_arm [arm_on_tracks 35.0 $row_height horizontal_fits]
+set vertical_arm   [arm_on_tracks 59.0 $site_width vertical_fits]
+set horizontal_arm [arm_on_tracks 37.5 $row_height horizontal_fits]
 
 set die_width  [expr {2 * $slice_width + $vertical_arm}]
 set die_height [expr {2 * $slice_height + $horizontal_arm}]
@@ -207,6 +209,20 @@ foreach pattern {u_shot_log.u_bank_high.* u_shot_log.u_bank_low.*} {
   place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0
   $bank setPlacementStatus FIRM
   set y [expr {$y - $halo}]
+}
+
+# ---------------------------------------------------------------------------
+# Edge rows
+# ---------------------------------------------------------------------------
+# The rails on the die's north and south edges would get no via stack to
+# the M7 straps, whose pads would cross the edge, so the outermost row at
+# each edge is removed.
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
 }
 
 # ---------------------------------------------------------------------------

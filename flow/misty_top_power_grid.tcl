@@ -10,6 +10,39 @@ set die   [$block getDieArea]
 set die_width  [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# The first strap at or above 1 um from a grid's edge on a pitch through
+# the given place
+proc first_on_pitch {place pitch} {
+  set first [expr {fmod($place, $pitch)}]
+  if {$first < 1.0} { set first [expr {$first + $pitch}] }
+  return $first
+}
+
+# Slices and SRAMs, by query
+set slices {}
+set srams  [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  if {[$master getName] eq "misty_slice"} {
+    lappend slices $inst
+  } else {
+    dict set srams [$master getName] [microns [$master getWidth]]
+  }
+}
+set slice_width [microns [[[lindex $slices 0] getMaster] getWidth]]
+
+# The vertical arm's west edge is the east edge of the western slices.
+set arm_west 0.0
+foreach inst $slices {
+  set east [microns [[$inst getBBox] xMax]]
+  if {$east < $die_width && $east > $arm_west} { set arm_west $east }
+}
+
 # ---------------------------------------------------------------------------
 # Supply nets
 # ---------------------------------------------------------------------------
@@ -20,57 +53,122 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------------------
+# How the drop is judged
+# ---------------------------------------------------------------------------
+# The static drop analysis feeds each block's whole current into the
+# middle of each of its supply pins: the slices' M6 straps and the SRAMs'
+# M4 straps. Current thus runs along those pins from the nearest M7 strap
+# of the top to the block's middle line, and with M7 straps 9 to 13 um
+# from it the slices dropped 45 mV on VSS (run top-signoff-2). So every
+# block gets a pair of M7 straps, VSS and VDD 1 um apart, over its middle
+# line, besides straps spread over its width. Cells of the arms drop most
+# where their rails run far from a via stack to M7, at the arms' edges and
+# beside the SRAMs.
+#
+# Offsets of add_pdn_stripe count to a strap's centre line, from the core's
+# edge in the top grid and from the block's edge in a block's grid. Every
+# pattern starts with VSS.
+
+# ---------------------------------------------------------------------------
 # Top grid
 # ---------------------------------------------------------------------------
 # Rails on M1 and M2 follow the rows of the arms and join the M7 straps
-# through a via stack. M7 straps, 10.8 um apart and alternating, cross the
-# slices' M6 pins and the SRAMs. Each via stack closes M3 to M6 under its
-# strap in every row, and at a 5.4 um spacing the stacks took so many
-# tracks that global routing lacked 6,849 of them; at 10.8 um it lacked
-# 3,259 on the same placement. M8 carries the supply across to the M9
-# straps under the bumps.
-#
-# The vias above M6 are spread to the deck's cut spacing (45 nm on V6 and
-# V7, 74 nm on V8), which the default arrays break.
+# through a via stack. Each via stack closes M3 to M6 under its strap in
+# every row: at 10.8 um per rail, the stacks took so many tracks that
+# global routing lacked 3,259 of them. So the arms keep one strap of each
+# rail every 21.6 um. They stand in pairs, VSS and then VDD 5.4 um apart,
+# and the first pair starts 4.7 um inside the vertical arm's west edge, so
+# that every row of that arm, beside the SRAMs too, has a strap of each
+# rail within 11 um. Pairs 2.7 um apart crowded the detailed router at the
+# crossing. Each end of the horizontal arm, where the shot interface drives
+# the west pins, gets a strap of each rail 2 and 4.7 um inside the die.
+set m7_pitch    21.6
+set m7_width    0.544
+set pair_step   5.4
+set pair_offset [first_on_pitch [expr {$arm_west + 4.7}] $m7_pitch]
+
+# M8 and M9 carry no signals. M8 straps of the greatest width, 2 um, every
+# 3.125 um, alternate the rails and spread the current across the die.
+set m8_width 2.0
+set m8_pitch 6.25
+
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 2.428
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 4.650 -pitch 12.5 -offset 2.325
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$pair_step - $m7_width}] \
+  -pitch $m7_pitch -offset $pair_offset -starts_with GROUND
+foreach {net offset} [list VDD 2.0 VSS 4.7 VSS [expr {$die_width - 2.0}] VDD [expr {$die_width - 4.7}]] {
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $die_width -offset $offset \
+    -nets $net -number_of_straps 1
+}
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset 2.325 -starts_with GROUND
 
 # Bumps are 16 um pads, and each rail's pads stand on a 50 um pitch, with
-# the other rail's pads half a pitch away in both directions. Four M9
-# straps run under each column of pads, so that a pad feeds the grid at
-# four places.
+# the other rail's pads half a pitch away in both directions. The pattern
+# is centred on the die, so that 11 columns and 16 rows of pads, 25 um
+# apart, leave equal margins on opposite edges; VDD takes the first column
+# and row. Four M9 straps run under each column of pads, so that a pad
+# feeds the grid at four places.
 set bump_pitch  50.0
+set bump_step   [expr {$bump_pitch / 2}]
 set bump_size   16.0
 set strap_width 1.6
 set strap_shifts {-6.0 -2.0 2.0 6.0}
-set bump_first [dict create VDD 25.0 VSS 50.0]
+
+set columns [expr {int(($die_width - $bump_size) / $bump_step) + 1}]
+set rows    [expr {int(($die_height - $bump_size) / $bump_step) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $bump_step) / 2}]
+set first_y [expr {($die_height - ($rows - 1) * $bump_step) / 2}]
+set bump_first [dict create \
+  VDD [list $first_x $first_y] \
+  VSS [list [expr {$first_x + $bump_step}] [expr {$first_y + $bump_step}]]]
 
 dict for {net first} $bump_first {
   foreach shift $strap_shifts {
     add_pdn_stripe -grid top -layer M9 -width $strap_width -pitch $bump_pitch \
-      -offset [expr {$first + $shift - $strap_width / 2}] -nets $net
+      -offset [expr {[lindex $first 0] + $shift}] -nets $net -extend_to_boundary
   }
 }
 
+# The vias above M6 are spread to the deck's cut spacing (45 nm on V6 and
+# V7, 74 nm on V8), which the default arrays break.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------------------
-# Slices and SRAMs
+# Slices
 # ---------------------------------------------------------------------------
-# The slices' M6 straps are their supply pins, and the SRAMs' pins are M4
-# stripes. Both are joined to the M7 straps that pass over them.
-define_pdn_grid -name slice -macro -cells misty_slice -voltage_domains CORE
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+# A block's grid takes the place of the top's M7 straps over it. Over a
+# slice, straps of each rail every 21.6 um cross its M6 pins, with the
+# middle line half-way between two of them, and the middle pair stands
+# between those two.
+set slice_middle [expr {$slice_width / 2}]
 
-define_pdn_grid -name sram -macro -cells {fakeram.*} -halo 2.0 -voltage_domains CORE
-add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch 0.078
+define_pdn_grid -name slice -macro -cells misty_slice -voltage_domains CORE
+add_pdn_stripe -grid slice -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset [first_on_pitch [expr {$slice_middle - $m7_pitch / 4}] $m7_pitch] \
+  -starts_with GROUND
+add_pdn_stripe -grid slice -layer M7 -width 0.8 -spacing 0.2 -pitch $slice_width \
+  -offset [expr {$slice_middle - 0.5}] -starts_with GROUND
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch 0.078
+
+# ---------------------------------------------------------------------------
+# SRAMs
+# ---------------------------------------------------------------------------
+# Over each SRAM, pairs every 10.8 um, one of them on its middle line,
+# cross its M4 pins.
+dict for {master width} $srams {
+  define_pdn_grid -name sram_$master -macro -cells $master -halo 2.0 -voltage_domains CORE
+  add_pdn_stripe -grid sram_$master -layer M7 -width 0.8 -spacing 0.2 -pitch 10.8 \
+    -offset [first_on_pitch [expr {$width / 2 - 0.5}] 10.8] -starts_with GROUND
+  add_pdn_connect -grid sram_$master -layers {M4 M7} -cut_pitch 0.078
+  add_pdn_connect -grid sram_$master -layers {M7 M8} -cut_pitch 0.078
+}
 
 pdngen
 
@@ -84,9 +182,10 @@ puts $points "# Generated by flow/misty_top_power_grid.tcl from the top's bump p
 puts $points "# Feed points of the static drop analysis: bumps on M9, layer, x, y in um."
 puts $points "\[power\]"
 dict for {net first} $bump_first {
+  lassign $first x0 y0
   set sources {}
-  for {set x $first} {$x + $bump_size / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $first} {$y + $bump_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+  for {set x $x0} {$x + $bump_size / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $y0} {$y + $bump_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       foreach shift $strap_shifts {
         foreach along {-6.0 0.0 6.0} {
           lappend sources [format {["M9", %.3f, %.3f]} [expr {$x + $shift}] [expr {$y + $along}]]
