@@ -248,7 +248,7 @@ top_GDS   := $(slice_DIR)/final.gds
 # A level whose routed database still misses a limit gets the ECO stage,
 # and its final database is then the ECO's.
 slice_ECO := 0
-top_ECO   := 1
+top_ECO   := 0
 final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_DIR)/11_eco.odb,$($(1)_DIR)/10_detail_route.odb)
 
 ROUTE_SETTINGS := $(LAYOUT_SETTINGS) FAST_LIB_FILES CTS_BUF_LIST FILL_CELLS HOLD_SLACK_MARGIN \
@@ -278,12 +278,13 @@ $$($(1)_DIR)/10_detail_route.odb: $$($(1)_DIR)/10_detail_route.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/detail_route.tcl)
 
 # Repair of the last violations on the routed database, where the level
-# has it
-$$($(1)_DIR)/11_eco.odb: export ECO_START       = $$($(1)_DIR)/10_detail_route.odb
-$$($(1)_DIR)/11_eco.odb: export ECO_NAME        = 11_eco
-$$($(1)_DIR)/11_eco.odb: export ECO_HOLD_MARGIN = $$(HOLD_SLACK_MARGIN)
+# has it. Hold is repaired only where it fails: with the flow's 16 ps the
+# top's ECO added 2,412 hold buffers and its route did not close.
+$$($(1)_DIR)/11_eco.%: export ECO_START       = $$($(1)_DIR)/10_detail_route.odb
+$$($(1)_DIR)/11_eco.%: export ECO_NAME        = 11_eco
+$$($(1)_DIR)/11_eco.%: export ECO_HOLD_MARGIN = 0
 $$($(1)_DIR)/11_eco.stamp: $$($(1)_DIR)/10_detail_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
-	$$(call stamp,$$(ROUTE_SETTINGS))
+	$$(call stamp,$$(ROUTE_SETTINGS) ECO_HOLD_MARGIN)
 $$($(1)_DIR)/11_eco.odb: $$($(1)_DIR)/11_eco.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/eco.tcl)
 
@@ -445,13 +446,14 @@ B0_CHECK_SETTINGS := CHECK_REVISION=_b0 CHECK_DIR=$(BUILD_DIR)/checks_b0 \
   CHECK_SLICE_DIR=$(BUILD_DIR)/slice_b0 CHECK_TOP_DIR=$(BUILD_DIR)/top_b0 \
   CHECK_SLICE_LEF=$(slice_b0_VIEWS)/misty_slice.lef
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: slice-gds slice-views top-gds $(ROOT)/signoff/top_bumps.toml b0
 	status=0; \
-	cd $(ROOT) && signoff run signoff/slice.toml --out $(SIGNOFF_DIR)/slice || status=1; \
-	cd $(ROOT) && signoff run signoff/top.toml --out $(SIGNOFF_DIR)/top || status=1; \
-	cd $(ROOT) && signoff run signoff/slice_b0.toml --out $(SIGNOFF_DIR)/slice_b0 || status=1; \
-	cd $(ROOT) && signoff run signoff/top_b0.toml --out $(SIGNOFF_DIR)/top_b0 || status=1; \
+	$(foreach config,slice top slice_b0 top_b0, \
+	  cd $(ROOT) && signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	$(MAKE) -k check-flat check-skew check-cells check-b0 check-scan xcheck || status=1; \
 	$(MAKE) -k check-flat check-skew check-cells check-scan $(B0_CHECK_SETTINGS) || status=1; \
 	exit $$status
