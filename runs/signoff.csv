@@ -12,6 +12,19 @@ slice,setup_slack_ns,0.015662
 slice,synth_cells,53044
 slice,timed_endpoints,39664
 slice,wire_length_um,297483
+slice_b0,bench_decision_cycles,290
+slice_b0,cell_area_um2,9549.36
+slice_b0,core_area_um2,20228.8
+slice_b0,die_area_um2,20865.3
+slice_b0,excepted_endpoints,0
+slice_b0,exceptions,4
+slice_b0,hold_slack_ns,0.011224
+slice_b0,period_ns,0.740741
+slice_b0,power_mw,56.8395
+slice_b0,setup_slack_ns,0.015721
+slice_b0,synth_cells,53044
+slice_b0,timed_endpoints,39664
+slice_b0,wire_length_um,298891
 top,bench_decision_cycles,290
 top,cell_area_um2,10002.6
 top,core_area_um2,113982
