@@ -248,7 +248,7 @@ top_GDS   := $(slice_DIR)/final.gds
 # A level whose routed database still misses a limit gets the ECO stage,
 # and its final database is then the ECO's.
 slice_ECO := 0
-top_ECO   := 0
+top_ECO   := 1
 final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_DIR)/11_eco.odb,$($(1)_DIR)/10_detail_route.odb)
 
 ROUTE_SETTINGS := $(LAYOUT_SETTINGS) FAST_LIB_FILES CTS_BUF_LIST FILL_CELLS HOLD_SLACK_MARGIN \

@@ -116,11 +116,52 @@ puts "Nets routed again: $rerouted"
 global_route -end_incremental
 global_connect
 
+# The nets that a violation names in the router's report
+proc violating_nets {report} {
+  set source [open $report]
+  set text [read $source]
+  close $source
+  set nets {}
+  foreach {match names} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+    foreach source_name $names {
+      if {[regexp {^net:(.+)$} $source_name -> net_name]} { lappend nets $net_name }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc violation_count {report} {
+  set source [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $source]]
+  close $source
+  return $count
+}
+
 detailed_route \
   -bottom_routing_layer M2 \
   -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -output_drc           $reports/${name}_drc.rpt \
   -verbose              1
+
+# At the top's crossing the route of an ECO can end with a few shorts
+# that further passes move about without removing. The nets that they
+# name lose their wires and are routed again, up to three times.
+for {set round 1} {$round <= 3} {incr round} {
+  set left [violating_nets $reports/${name}_drc.rpt]
+  if {[violation_count $reports/${name}_drc.rpt] == 0} break
+  puts "Round $round: [llength $left] nets routed again"
+  foreach net_name $left {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+    -output_drc           $reports/${name}_drc.rpt \
+    -verbose              1
+}
 
 # ---------------------------------------------------------------------------
 # Fill and checks
@@ -130,10 +171,7 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $reports/${name}_antennas.rpt
 
-set drc_report [open $reports/${name}_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc_report]]
-close $drc_report
-puts "Router DRC violations: $violations"
+puts "Router DRC violations: [violation_count $reports/${name}_drc.rpt]"
 
 # ---------------------------------------------------------------------------
 # Changes against the start
