@@ -35,9 +35,13 @@ The sizing parameter ``CANDIDATES`` is a constant of the package
 ``misty_pkg``. It is 16 in this design, and values from 8 to 16 are
 accepted. In what follows, C stands for ``CANDIDATES``.
 
-The RTL of revision A0 is frozen at commit 9811868, after both levels had
-been routed, streamed to GDS and taken through the whole sign-off. Later
-changes of revision A0 are made in the layout alone.
+The RTL of revision A0 was frozen at commit 9811868, after both levels had
+been routed, streamed to GDS and taken through the whole sign-off. One
+change followed, because the sign-off's crossing search still found the
+raw resets at about 200 registers: the test bypass of each reset
+synchronizer became two library cells of its own (section 7). The RTL is
+frozen again at commit af0da50, which holds that change, and later changes
+of revision A0 are made in the layout alone.
 
 2 Operation
 ===========
@@ -426,6 +430,14 @@ slice in the order northwest, northeast, southwest, southeast, and 2 chains
 of ``ctrl_clk`` flops. No chain mixes the clocks. ``test_mode`` bypasses the
 reset synchronizers inside and, with ``scan_en``, opens the clock gates.
 
+Each synchronizer's bypass is an inverter and an AND-OR cell, instantiated
+and kept through synthesis like the clock gates. Written as logic, the
+bypass multiplexer was merged by synthesis into the gates of the registers
+that the reset drives, with a redundant term that still carried the raw
+reset, so that holding ``test_mode`` low no longer cut the raw reset from
+those registers in the sign-off's crossing search. In the kept cell the
+raw reset enters an AND term with ``test_mode``.
+
 8 Floorplan
 ===========
 
@@ -448,17 +460,19 @@ more than a multiple of 48 nm. Pins on two layers of one edge cannot all
 stay on their tracks in a mirrored copy, and the top's router then finds
 no access to them. The die is 114.3 x 182.5 um.
 
-The vertical arm is 55.8 um wide and holds the AXI logic and both log
+The vertical arm is 58.9 um wide and holds the AXI logic and both log
 SRAMs at its north end and the delay table at its south end. The
-horizontal arm is 35.6 um wide and holds the shot interface at its west
+horizontal arm is 37.8 um wide and holds the shot interface at its west
 end. Both arms are wider than the first plan (about 40 and 30 um). At
 every point the vertical arm carries about 2,500 vertical wires (the pair
 sums, the table rows and the decision unit's buses), which at 42 um filled
 95% of its M3, M5 and M7 tracks, and detailed routing did not close. The
 horizontal arm carries the pair sums of both its halves into the crossing
-on horizontal tracks alone, and at 30 um it lacked about 15% of them. Each
-arm width is the nearest to its target that keeps every pin of the four
-mirrored slice copies on a routing track.
+on horizontal tracks alone, and at 30 um it lacked about 15% of them. At
+55.8 and 35.6 um the router still left violations where the arms meet
+between the western slices' inner corners. Each arm width is the nearest
+to its target that keeps every pin of the four mirrored slice copies on a
+routing track.
 
 The pair adders run in a strip down the middle of each half-arm. The
 center sums, the shot controller and the decision unit's candidate select
@@ -470,7 +484,8 @@ carries power). The delay table stands at the south end rather than beside
 the crossing, where its pins overflowed the routing at the southern
 slices' control corners. A channel between slices that holds no logic is
 at most 10 um wide. The top routes signals on M1 to M7, and its die is
-284.5 x 400.7 um.
+287.5 x 402.8 um. The outermost row at the north and south edges is left
+out, because its outer rail could take no via stack inside the die.
 
 9 Power
 =======
@@ -483,6 +498,20 @@ the feed points of the drop analysis. The 3% static-drop budget is shared
 between the levels, 1.0% inside the slice and 2.0% in the top, because
 their drops add. Each SRAM is taken at 4 mW (256x128 and 64x256), 2.5 mW
 (256x64) or 1.5 mW (256x32).
+
+The pads of the two rails alternate every 25 um in both directions, and
+the pattern is centred on the die, which gives 48 VDD and 40 VSS pads.
+Four M9 straps run under each column of pads, and M8 straps 2 um wide
+alternate the rails every 3.125 um. The drop analysis feeds the whole
+current of a block into the middle line of its supply pins, so every slice
+and SRAM has a pair of M7 straps, one for each rail, 1 um apart over that
+line, besides M7 straps of each rail every 21.6 um across it. In the arms
+the M7 straps of the two rails stand in pairs 5.4 um apart, every 21.6 um,
+so that every row of the vertical arm has a strap of each rail within
+11 um. Each M7 strap over the arms takes a via stack down to the rails in
+every row, and at 10.8 um per rail the stacks left too few routing
+tracks. Both ends of the horizontal arm have a strap of each rail next to
+the die edge.
 
 10 Timing targets
 =================
@@ -508,3 +537,18 @@ decision time                               300 cycles   300 cycles
 Port budgets are 480 ps outside on the west edge and 45% of the
 ``ctrl_clk`` period on the north edge, counted from the mean clock arrival
 at the port registers. In ``shift`` every port has 3 ns outside.
+
+11 Revision B0
+==============
+
+B0 raises the hold uncertainty to 10 ps and lowers the transition limit
+on data nets to 90 ps (section 10). It is an ECO on the routed A0
+database of each level, with the same function, clock trees, macros, power
+grid and pins. The ECO repairs transitions and capacitance, then setup
+where an endpoint misses it, then hold with 8 ps in hand, because flat
+timing reads hold inside a slice up to 6 ps worse than the slice alone.
+Cells that keep their size stay where they are, new buffers are placed in
+the whitespace left for them, and only the nets whose pins changed are
+routed again. At most 4% of each level's instances may be added, resized
+or moved, and setup slack stays non-negative at every endpoint. The B0 top
+is built and timed with the views of the B0 slice.

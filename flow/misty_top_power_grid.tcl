@@ -66,8 +66,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # beside the SRAMs.
 #
 # Offsets of add_pdn_stripe count to a strap's centre line, from the core's
-# edge in the top grid and from the block's edge in a block's grid. Every
-# pattern starts with VSS.
+# edge in the top grid and from the block's edge in a block's grid.
 
 # ---------------------------------------------------------------------------
 # Top grid
@@ -76,12 +75,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # through a via stack. Each via stack closes M3 to M6 under its strap in
 # every row: at 10.8 um per rail, the stacks took so many tracks that
 # global routing lacked 3,259 of them. So the arms keep one strap of each
-# rail every 21.6 um. They stand in pairs, VSS and then VDD 5.4 um apart,
+# rail every 21.6 um. They stand in pairs, VDD and then VSS 5.4 um apart,
 # and the first pair starts 4.7 um inside the vertical arm's west edge, so
 # that every row of that arm, beside the SRAMs too, has a strap of each
-# rail within 11 um. Pairs 2.7 um apart crowded the detailed router at the
+# rail within 11 um. VSS comes second, nearer the SRAMs' clock pads, where
+# VSS dropped 2.01% with the rails the other way round (top-signoff-4). Pairs 2.7 um apart crowded the detailed router at the
 # crossing. Each end of the horizontal arm, where the shot interface drives
 # the west pins, gets a strap of each rail 2 and 4.7 um inside the die.
+# M7 straps are 0.544 um wide: the deck allows at most 0.64 um across an
+# M7 shape (M7.W.2, seen at sign-off with 0.8 um straps in top-signoff-4).
 set m7_pitch    21.6
 set m7_width    0.544
 set pair_step   5.4
@@ -97,7 +99,7 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$pair_step - $m7_width}] \
-  -pitch $m7_pitch -offset $pair_offset -starts_with GROUND
+  -pitch $m7_pitch -offset $pair_offset -starts_with POWER
 foreach {net offset} [list VDD 2.0 VSS 4.7 VSS [expr {$die_width - 2.0}] VDD [expr {$die_width - 4.7}]] {
   add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $die_width -offset $offset \
     -nets $net -number_of_straps 1
@@ -152,7 +154,7 @@ define_pdn_grid -name slice -macro -cells misty_slice -voltage_domains CORE
 add_pdn_stripe -grid slice -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset [first_on_pitch [expr {$slice_middle - $m7_pitch / 4}] $m7_pitch] \
   -starts_with GROUND
-add_pdn_stripe -grid slice -layer M7 -width 0.8 -spacing 0.2 -pitch $slice_width \
+add_pdn_stripe -grid slice -layer M7 -width $m7_width -spacing [expr {1.0 - $m7_width}] -pitch $slice_width \
   -offset [expr {$slice_middle - 0.5}] -starts_with GROUND
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch 0.078
@@ -164,7 +166,7 @@ add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch 0.078
 # cross its M4 pins.
 dict for {master width} $srams {
   define_pdn_grid -name sram_$master -macro -cells $master -halo 2.0 -voltage_domains CORE
-  add_pdn_stripe -grid sram_$master -layer M7 -width 0.8 -spacing 0.2 -pitch 10.8 \
+  add_pdn_stripe -grid sram_$master -layer M7 -width $m7_width -spacing [expr {1.0 - $m7_width}] -pitch 10.8 \
     -offset [first_on_pitch [expr {$width / 2 - 0.5}] 10.8] -starts_with GROUND
   add_pdn_connect -grid sram_$master -layers {M4 M7} -cut_pitch 0.078
   add_pdn_connect -grid sram_$master -layers {M7 M8} -cut_pitch 0.078

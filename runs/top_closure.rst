@@ -1,0 +1,132 @@
+.. ===========================================================================
+.. top_closure.rst  Closure of the top: drop, crossings and routing
+.. ===========================================================================
+
+============================
+Misty-BFE Top Closure, A0
+============================
+
+1 Static Drop
+=============
+
+Run ``top-signoff-3`` read 2.92% of static drop on VDD and 6.51% on VSS,
+against the top's 2%, in the middle of the southern slices. Its voltage
+and current files showed the cause. The analysis feeds a block's whole
+current into the middle line of each of its supply pins, and each M6 pin
+of a slice then carries its share from the nearest M7 strap of the top to
+that line. The M7 straps of VSS stood 8.9 and 12.7 um from the middle of
+the eastern slices, 17 pins in parallel, and VDD's stood 1.9 um from it.
+The segments of the pins to the middle line carried up to 3 mA each.
+
+The experiments below rebuilt the top's grid on the routed database of
+``top-route-3`` and ran the sign-off's own drop script on it, with the
+same cell and block powers, in a scratch folder. On the unchanged grid
+this read 6.31% and 2.86%, against the sign-off's 6.51% and 2.92%. The
+runs are named ``ir-probe-N``.
+
+================ ========================================================== ====== ======
+run              grid                                                        VSS    VDD
+================ ========================================================== ====== ======
+``ir-probe-0``   as in ``top-route-3``                                        6.31%  2.86%
+``ir-probe-1``   a VSS and VDD strap over each slice's middle line            3.76%  2.25%
+``ir-probe-2``   and the bump pattern moved, VSS 48 pads                      3.32%  2.12%
+``ir-probe-3``   and M8 straps 2 um wide every 3.125 um                       3.15%  failed
+``ir-probe-5``   and the arm straps in pairs, first pair far from the SRAMs   2.45%  1.52%
+``ir-probe-8``   pairs moved next to the SRAMs' west edge                     1.21%  1.98%
+``ir-probe-10``  and a middle pair over each SRAM, VDD 48 pads                1.26%  1.35%
+``ir-probe-11``  the grid script of this change                               1.31%  1.38%
+================ ========================================================== ====== ======
+
+In ``ir-probe-3`` the VDD run stopped on a pin left over from the old grid.
+The worst points of each step were first the slices' middle lines, then
+cells whose rails ran 15 to 17 um to the nearest via stack of their rail,
+at the vertical arm's west edge and beside the log SRAMs, and last the
+middle of the SRAMs, whose M4 pins feed their current in the same way.
+
+On the routed placement of ``grid-probe-1`` (section 3), with the arm
+pairs 5.4 um apart, the drop read 2.33% and 2.88%, with two new worst
+places. The rails of the die's north and south edges
+had no via stack, because the stack's pads would cross the die edge, and
+the shot interface at the west end of the horizontal arm had its nearest
+VDD strap 13 um away. The outermost row at both edges is now removed, and
+each end of the horizontal arm has a strap of each rail 2 and 4.7 um
+inside the die.
+
+2 Reset Crossings
+=================
+
+The crossing search of ``top-signoff-3`` found the raw resets at about 200
+registers. Synthesis had merged each synchronizer's test bypass into an
+OA222 at the register's input, whose third term (the raw reset or the
+synchronized one) stays whatever ``test_mode`` holds. The bypass is now an
+inverter and an AO22 of the kit, kept through synthesis, in whose AND term
+``test_mode`` meets the raw reset (af0da50).
+
+3 Routing
+=========
+
+The first build of af0da50 with the new grid (``top-route-4``) had M7
+pairs 2.7 um apart, and the detailed router was stopped at 958 violations
+after seven passes, with the violations gathered at the pairs in the
+crossing. Two experiments then took the same placement to detailed routing
+at six threads, one with the old M7 straps (``grid-probe-0``) and one with
+pairs 5.4 um apart (``grid-probe-1``). Both ended with violations, 145 and
+51, between the inner corners of the western slices, so the placement and
+not the grid decided them.
+
+================== ================================= ========== ===========
+run                M7 straps in the arms             global     detailed
+                                                     route WNS  route DRC
+================== ================================= ========== ===========
+``grid-probe-0``   every 10.8 um, alternating         -13.7 ps   145
+``grid-probe-1``   pairs 5.4 um apart, every 21.6 um  -54.3 ps   51
+``top-route-5``    pairs 5.4 um apart, every 21.6 um  -17.3 ps   45
+``route-probe-1``  as ``top-route-5``, 30% fewer      -11.2 ps   47
+                   tracks where the arms meet
+================== ================================= ========== ===========
+
+Run ``top-route-5`` was the full build at twelve threads. Its last 45
+violations (end-of-line keep-outs and shorts on M2 to M7) lay within 12 um
+of the western slices' inner corners, where their control and first
+result pins meet the horizontal arm's pair sums at the entrance of the
+crossing. Taking 30% of the tracks there out of global routing's estimate
+(``route-probe-1``) moved nothing. Both arms are now 3 um wider, 58.9 and
+37.8 um, and the die is 287.5 x 402.8 um.
+Run ``top-route-6`` on these arms routed with no violation after 17
+passes.
+
+4 Sign-off of the New Top
+=========================
+
+Run ``top-signoff-4`` judged ``top-route-6`` (69c2ce2). The reset
+crossings passed, and the drop on VDD fell to 1.24%. Its open and failed
+checks follow.
+
+.. code-block:: text
+
+   FAIL  crossings    fail pending/*: nothing fails under the pending row top:crossings
+   FAIL  drc          fail rule/M7.W.2: 10 of 'Max. horizontal width of M7 : 640nm'
+   OPEN  electrical   fail slew/func/SS: 14 pins over; worst rebuffer4872/A 0.1557 ns
+   OPEN  slack        fail setup/func/SS: -0.009235 ns, u_slice_se/sum_m1[0] to
+                      u_reduce.pair_b_east_m1[33]$_DFF_P_/D
+   OPEN  ir           fail drop/VSS: 2.0087 % (at most 2), 14.1 mV at clock_pad_14
+   SIGNOFF FAIL top (not signed off): 22 passed; failed: crossings, drc;
+   open: equiv, rtl, ir, slack, electrical
+
+* The 0.8 um middle straps over the slices and SRAMs broke the 0.64 um
+  width limit of M7. All M7 straps are now 0.544 um wide.
+* VSS dropped most at the clock pads of the log SRAMs, whose rows ended
+  11.4 um from the nearest VSS strap. The pairs now put VDD first and VSS
+  second, 6 um from those pads.
+* The slews rose above 120 ps after detailed routing on nets that repair
+  had buffered at global route, and the setup miss is a pair adder path
+  that hold repair had lengthened by 65 ps. Both are for the ECO stage on
+  the routed database.
+
+The top's ECO stage on ``top-route-6``, with the flow's 16 ps of hold
+margin, added 2,412 hold buffers; with none, 186 buffers. Both times its
+detailed route swung between 17 and 600 violations in the crossing. Routed
+again after their wires were removed, the nets that the last violations
+named closed in one more route on the B0 database (``ripup-probe-1``), so
+the ECO stage now does that up to three times.
+
