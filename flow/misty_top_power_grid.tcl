@@ -36,11 +36,11 @@ foreach inst [$block getInsts] {
 }
 set slice_width [microns [[[lindex $slices 0] getMaster] getWidth]]
 
-# The vertical arm's west edge is the east edge of the western slices.
-set arm_west 0.0
+# The vertical arm's east edge is the west edge of the eastern slices.
+set arm_east $die_width
 foreach inst $slices {
-  set east [microns [[$inst getBBox] xMax]]
-  if {$east < $die_width && $east > $arm_west} { set arm_west $east }
+  set west [microns [[$inst getBBox] xMin]]
+  if {$west > 0 && $west < $arm_east} { set arm_east $west }
 }
 
 # ---------------------------------------------------------------------------
@@ -75,19 +75,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # through a via stack. Each via stack closes M3 to M6 under its strap in
 # every row: at 10.8 um per rail, the stacks took so many tracks that
 # global routing lacked 3,259 of them. So the arms keep one strap of each
-# rail every 21.6 um. They stand in pairs, VDD and then VSS 5.4 um apart,
-# and the first pair starts 4.7 um inside the vertical arm's west edge, so
-# that every row of that arm, beside the SRAMs too, has a strap of each
-# rail within 11 um. VSS comes second, nearer the SRAMs' clock pads, where
-# VSS dropped 2.01% with the rails the other way round (top-signoff-4). Pairs 2.7 um apart crowded the detailed router at the
-# crossing. Each end of the horizontal arm, where the shot interface drives
-# the west pins, gets a strap of each rail 2 and 4.7 um inside the die.
+# rail every 21.6 um, as pairs of VSS and VDD 2.7 um apart. The last pair
+# ends 3.9 um inside the vertical arm's east edge, which puts a strap of
+# each rail within 8 um of the log SRAMs' clock pads, whose rows end
+# beside the SRAMs, and within 10 um of every other row of the arm. With
+# the straps 11.4 um from those pads, the rail that stood farther dropped
+# 2.01% there (top-signoff-4). Each end of the horizontal arm, where the
+# shot interface drives the west pins, gets a strap of each rail 2 and
+# 4.7 um inside the die.
+#
 # M7 straps are 0.544 um wide: the deck allows at most 0.64 um across an
 # M7 shape (M7.W.2, seen at sign-off with 0.8 um straps in top-signoff-4).
 set m7_pitch    21.6
 set m7_width    0.544
-set pair_step   5.4
-set pair_offset [first_on_pitch [expr {$arm_west + 4.7}] $m7_pitch]
+set pair_step   2.7
+set pair_offset [first_on_pitch [expr {$arm_east - 3.9 - $pair_step}] $m7_pitch]
 
 # M8 and M9 carry no signals. M8 straps of the greatest width, 2 um, every
 # 3.125 um, alternate the rails and spread the current across the die.
@@ -99,7 +101,7 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$pair_step - $m7_width}] \
-  -pitch $m7_pitch -offset $pair_offset -starts_with POWER
+  -pitch $m7_pitch -offset $pair_offset -starts_with GROUND
 foreach {net offset} [list VDD 2.0 VSS 4.7 VSS [expr {$die_width - 2.0}] VDD [expr {$die_width - 4.7}]] {
   add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $die_width -offset $offset \
     -nets $net -number_of_straps 1

@@ -130,3 +130,25 @@ again after their wires were removed, the nets that the last violations
 named closed in one more route on the B0 database (``ripup-probe-1``), so
 the ECO stage now does that up to three times.
 
+5 State at the End of This Pass
+===============================
+
+Putting VDD first in each pair moved the worst drop to VDD (2.06% in the
+replay on the placed top), since the clock pads draw on both rails. The
+pairs now stand 2.7 um apart and the last one ends 3.9 um inside the
+vertical arm's east edge, so both rails are within 8 um of the pads. The
+replay read 1.64% on VSS and 1.56% on VDD (``ir-probe-14``), the slices'
+middle lines now being the worst points. ``top-route-9`` on that grid
+routed with no violation after 15 passes, and its ECO stage added 218
+cells and resized 64 (0.35% of 80,400) with no router violation.
+
+Run ``top-slack-1`` (``--only slack,electrical``) judged that ECO. It read
+setup -2.1 ps at one endpoint, from ``u_shot_log.record_q[17]`` into the
+low log bank, and 24 pins over 120 ps at SS, worst 167 ps, although the
+flow's own timing after the ECO saw no slew over the limit. An ECO with a
+30% slew margin, 10 ps of setup margin and the test mode freed for the
+design rules added 426 cells and resized 281, and after three rip-up
+rounds its route still had 30 violations in the crossing, so it was set
+back. These misses stand in ``signoff/pending``. No whole sign-off of the
+top has judged the final grid, and the B0 top has not been built.
+
