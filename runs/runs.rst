@@ -220,3 +220,24 @@ SIGNOFF OPEN with 24 passed and equiv, rtl, crossings, ir, slack and
 electrical open under ``signoff/pending``. Of the own checks only the flat
 setup check failed, at -26.9 ps at SS on the pending ``top:slack`` path,
 so the target ended with an error.
+
+7 Closure Pass
+==============
+
+The runs below followed the RTL change of af0da50. Their causes and
+figures are in ``top_closure.rst`` and ``mutants.rst``.
+
+===================== ======= =====================================================
+run                   commit  result
+===================== ======= =====================================================
+``slice-signoff-4``   e81872d slice A0 with the split configuration, SIGNOFF PASS
+``slice-b0-2``        5c51ed6 slice B0, SIGNOFF PASS, 28 checks, record written
+``top-route-5``       69c2ce2 arms 55.8 and 35.6 um, 45 router violations
+``top-route-6``       69c2ce2 arms 58.9 and 37.8 um, no router violation
+``top-signoff-4``     4c0c7cf SIGNOFF FAIL, 22 passed: M7 width, stale crossings row
+``top-route-9``       806ab66 final grid, no router violation, ECO 0.35% of cells
+``top-slack-1``       1731a9a setup -2.1 ps, 24 slews over 120 ps
+===================== ======= =====================================================
+
+No whole ``make signoff`` ran in this pass, and the B0 top was not built.
+
