@@ -197,6 +197,13 @@ endef
 
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 
+# A level whose routed database still misses a limit gets the ECO stage,
+# and its final database is then the ECO's. Defined ahead of the first
+# rule that names it, since prerequisites are expanded as they are read.
+slice_ECO := 0
+top_ECO   := 1
+final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_DIR)/11_eco.odb,$($(1)_DIR)/10_detail_route.odb)
+
 # ---------------------------------------------------------------------------
 # Slice views for the top
 # ---------------------------------------------------------------------------
@@ -245,11 +252,6 @@ top_MAX_ROUTING_LAYER   := M7
 slice_GDS :=
 top_GDS   := $(slice_DIR)/final.gds
 
-# A level whose routed database still misses a limit gets the ECO stage,
-# and its final database is then the ECO's.
-slice_ECO := 0
-top_ECO   := 1
-final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_DIR)/11_eco.odb,$($(1)_DIR)/10_detail_route.odb)
 
 ROUTE_SETTINGS := $(LAYOUT_SETTINGS) FAST_LIB_FILES CTS_BUF_LIST FILL_CELLS HOLD_SLACK_MARGIN \
   MAX_ROUTING_LAYER SRAM_MASTERS
@@ -287,6 +289,9 @@ $$($(1)_DIR)/11_eco.stamp: $$($(1)_DIR)/10_detail_route.odb $(ROOT)/flow/eco.tcl
 	$$(call stamp,$$(ROUTE_SETTINGS) ECO_HOLD_MARGIN)
 $$($(1)_DIR)/11_eco.odb: $$($(1)_DIR)/11_eco.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/eco.tcl)
+
+# The final DEF, netlist and SPEF are written with the final database.
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$(call final_odb,$(1)) ;
 
 # GDS
 $$($(1)_DIR)/final.gds: $$(call final_odb,$(1)) $(ROOT)/flow/stream_gds.py $$($(1)_GDS)
