@@ -197,12 +197,13 @@ endef
 
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 
-# A level whose routed database still misses a limit gets the ECO stage,
-# and its final database is then the ECO's. Defined ahead of the first
-# rule that names it, since prerequisites are expanded as they are read.
+# A level whose routed database still misses a limit gets the ECO stage
+# and after it two routed slew rounds, and its final database is then the
+# last round's. Defined ahead of the first rule that names it, since
+# prerequisites are expanded as they are read.
 slice_ECO := 0
 top_ECO   := 1
-final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_DIR)/11_eco.odb,$($(1)_DIR)/10_detail_route.odb)
+final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_DIR)/13_slew.odb,$($(1)_DIR)/10_detail_route.odb)
 
 # ---------------------------------------------------------------------------
 # Slice views for the top
@@ -242,6 +243,14 @@ export FILL_CELLS     := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp
 # than the slice alone, so an endpoint repaired to 16 ps still meets B0
 # by 6 ps in flat timing.
 export HOLD_SLACK_MARGIN := 16
+
+# Data transition limit of the functional constraints, and the margin
+# under it to which the routed slew round repairs, ps. The round's own
+# extraction read up to 11 ps more than sign-off's on the top's worst pins
+# (178 against 167 ps, top-slack-1).
+SLEW_LIMIT    := 120
+B0_SLEW_LIMIT := 90
+SLEW_MARGIN   := 15
 
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -285,16 +294,45 @@ $$($(1)_DIR)/10_detail_route.odb: $$($(1)_DIR)/10_detail_route.stamp
 $$($(1)_DIR)/11_eco.%: export ECO_START       = $$($(1)_DIR)/10_detail_route.odb
 $$($(1)_DIR)/11_eco.%: export ECO_NAME        = 11_eco
 $$($(1)_DIR)/11_eco.%: export ECO_HOLD_MARGIN = 0
+$$($(1)_DIR)/11_eco.%: export ECO_MODE        = repair
 $$($(1)_DIR)/11_eco.stamp: $$($(1)_DIR)/10_detail_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
-	$$(call stamp,$$(ROUTE_SETTINGS) ECO_HOLD_MARGIN)
+	$$(call stamp,$$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_MODE)
 $$($(1)_DIR)/11_eco.odb: $$($(1)_DIR)/11_eco.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/eco.tcl)
 
-# The final DEF, netlist and SPEF are written with the final database.
+# The routed slew rounds: the ECO's new wires at the top's crossing can
+# run far around their pins (90 um of wire for a 17 um box), which the
+# resizer, judging by the global route, does not see. Each round reads the
+# routed transitions and strengthens those drivers; its own rip-up can
+# leave a few new ones, so a second round follows (run top-slack-2 read
+# 3 pins at 123 ps after the first).
+$$($(1)_DIR)/12_slew.%: export ECO_START = $$($(1)_DIR)/11_eco.odb
+$$($(1)_DIR)/12_slew.%: export ECO_NAME  = 12_slew
+$$($(1)_DIR)/13_slew.%: export ECO_START = $$($(1)_DIR)/12_slew.odb
+$$($(1)_DIR)/13_slew.%: export ECO_NAME  = 13_slew
+$$($(1)_DIR)/12_slew.% $$($(1)_DIR)/13_slew.%: export ECO_HOLD_MARGIN = 0
+$$($(1)_DIR)/12_slew.% $$($(1)_DIR)/13_slew.%: export ECO_MODE        = slew
+$$($(1)_DIR)/12_slew.% $$($(1)_DIR)/13_slew.%: export ECO_SLEW_LIMIT  = $(SLEW_LIMIT)
+$$($(1)_DIR)/12_slew.% $$($(1)_DIR)/13_slew.%: export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
+$$($(1)_DIR)/12_slew.stamp: $$($(1)_DIR)/11_eco.odb
+$$($(1)_DIR)/13_slew.stamp: $$($(1)_DIR)/12_slew.odb
+$$($(1)_DIR)/1%_slew.stamp: $(ROOT)/flow/eco.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
+	$$(call stamp,$$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_MODE ECO_SLEW_LIMIT ECO_SLEW_MARGIN)
+$$($(1)_DIR)/1%_slew.odb: $$($(1)_DIR)/1%_slew.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/eco.tcl)
+
+# The final DEF, netlist and SPEF: the detailed route writes them, and
+# a level with the ECO takes those of its last ECO stage, checked on each
+# call since the route writes over them when it runs again.
+ifeq ($$($(1)_ECO),1)
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$(call final_odb,$(1)) FORCE
+	cmp -s $$(basename $$<)$$(suffix $$@) $$@ || cp $$(basename $$<)$$(suffix $$@) $$@
+else
 $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$(call final_odb,$(1)) ;
+endif
 
 # GDS
-$$($(1)_DIR)/final.gds: $$(call final_odb,$(1)) $(ROOT)/flow/stream_gds.py $$($(1)_GDS)
+$$($(1)_DIR)/final.gds: $$(call final_odb,$(1)) $$($(1)_DIR)/final.def $(ROOT)/flow/stream_gds.py $$($(1)_GDS)
 	$$(call run,klayout -zz \
 	  -rd def_file=$$(@D)/final.def \
 	  -rd gds_file=$$@ \
@@ -311,7 +349,7 @@ $(ROOT)/runs/$$($(1)_DESIGN)_route.png: $$($(1)_DIR)/final.png
 	cp $$< $$@
 
 .PHONY: $(1)-route $(1)-gds
-$(1)-route: $$(call final_odb,$(1))
+$(1)-route: $$(call final_odb,$(1)) $$(foreach ext,def v spef,$$($(1)_DIR)/final.$$(ext))
 $(1)-gds:   $$($(1)_DIR)/final.gds
 
 endef
@@ -329,6 +367,8 @@ $(foreach name,$(LEVELS),$(eval $(call route_stages,$(name))))
 # slice alone, so hold is repaired with 8 ps in hand.
 B0_HOLD_MARGIN := 8
 
+b0_final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_b0_DIR)/3_slew.odb,$($(1)_b0_DIR)/1_eco.odb)
+
 define b0_stages
 
 $(1)_b0_DIR := $(BUILD_DIR)/$(1)_b0
@@ -344,14 +384,35 @@ $$($(1)_b0_DIR)/%: export SRAM_MASTERS      = $$($(1)_MACROS)
 $$($(1)_b0_DIR)/%: export ECO_START         = $$(call final_odb,$(1))
 $$($(1)_b0_DIR)/%: export ECO_NAME          = 1_eco
 $$($(1)_b0_DIR)/%: export ECO_HOLD_MARGIN   = $(B0_HOLD_MARGIN)
+$$($(1)_b0_DIR)/%: export ECO_SLEW_LIMIT    = $(B0_SLEW_LIMIT)
+$$($(1)_b0_DIR)/%: export ECO_SLEW_MARGIN   = $(SLEW_MARGIN)
 
+$$($(1)_b0_DIR)/1_eco.%: export ECO_MODE = repair
 $$($(1)_b0_DIR)/1_eco.stamp: $$(call final_odb,$(1)) $(ROOT)/flow/eco.tcl \
     $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc $(ROOT)/constraints/$$($(1)_DESIGN)_func_b0.sdc FORCE
-	$$(call stamp,$$(ROUTE_SETTINGS) ECO_HOLD_MARGIN)
+	$$(call stamp,$$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_MODE)
 $$($(1)_b0_DIR)/1_eco.odb: $$($(1)_b0_DIR)/1_eco.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/eco.tcl)
 
-$$($(1)_b0_DIR)/final.gds: $$($(1)_b0_DIR)/1_eco.odb $(ROOT)/flow/stream_gds.py $$($(1)_b0_GDS)
+# The routed slew rounds of B0, where the level takes them in A0
+$$($(1)_b0_DIR)/2_slew.%: export ECO_START = $$($(1)_b0_DIR)/1_eco.odb
+$$($(1)_b0_DIR)/2_slew.%: export ECO_NAME  = 2_slew
+$$($(1)_b0_DIR)/3_slew.%: export ECO_START = $$($(1)_b0_DIR)/2_slew.odb
+$$($(1)_b0_DIR)/3_slew.%: export ECO_NAME  = 3_slew
+$$($(1)_b0_DIR)/2_slew.% $$($(1)_b0_DIR)/3_slew.%: export ECO_MODE  = slew
+$$($(1)_b0_DIR)/2_slew.stamp: $$($(1)_b0_DIR)/1_eco.odb
+$$($(1)_b0_DIR)/3_slew.stamp: $$($(1)_b0_DIR)/2_slew.odb
+$$($(1)_b0_DIR)/%_slew.stamp: $(ROOT)/flow/eco.tcl \
+    $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc $(ROOT)/constraints/$$($(1)_DESIGN)_func_b0.sdc FORCE
+	$$(call stamp,$$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_MODE ECO_SLEW_LIMIT ECO_SLEW_MARGIN)
+$$($(1)_b0_DIR)/%_slew.odb: $$($(1)_b0_DIR)/%_slew.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/eco.tcl)
+
+# The final DEF, netlist and SPEF are those of the last B0 stage.
+$$($(1)_b0_DIR)/final.def $$($(1)_b0_DIR)/final.v $$($(1)_b0_DIR)/final.spef: $$(call b0_final_odb,$(1)) FORCE
+	cmp -s $$(basename $$<)$$(suffix $$@) $$@ || cp $$(basename $$<)$$(suffix $$@) $$@
+
+$$($(1)_b0_DIR)/final.gds: $$(call b0_final_odb,$(1)) $$($(1)_b0_DIR)/final.def $(ROOT)/flow/stream_gds.py $$($(1)_b0_GDS)
 	$$(call run,klayout -zz \
 	  -rd def_file=$$(@D)/final.def \
 	  -rd gds_file=$$@ \
@@ -362,7 +423,7 @@ $$($(1)_b0_DIR)/final.gds: $$($(1)_b0_DIR)/1_eco.odb $(ROOT)/flow/stream_gds.py 
 	  -r $(ROOT)/flow/stream_gds.py)
 
 .PHONY: $(1)-b0 $(1)-b0-gds
-$(1)-b0:     $$($(1)_b0_DIR)/1_eco.odb
+$(1)-b0:     $$(call b0_final_odb,$(1)) $$(foreach ext,def v spef,$$($(1)_b0_DIR)/final.$$(ext))
 $(1)-b0-gds: $$($(1)_b0_DIR)/final.gds
 
 endef
@@ -389,11 +450,11 @@ top_b0_VIEWS := $(slice_b0_VIEWS)/misty_slice.lef $(foreach corner,SS TT FF,$(sl
 
 $(top_b0_DIR)/%: export ADDITIONAL_LIBS += $(slice_b0_VIEWS)/misty_slice_SS.lib
 $(top_b0_DIR)/%: export ADDITIONAL_LEFS += $(slice_b0_VIEWS)/misty_slice.lef
-$(top_b0_DIR)/1_eco.stamp: $(top_b0_VIEWS)
+$(top_b0_DIR)/1_eco.stamp $(top_b0_DIR)/2_slew.stamp $(top_b0_DIR)/3_slew.stamp: $(top_b0_VIEWS)
 
 .PHONY: slice-b0-views b0
 slice-b0-views: $(top_b0_VIEWS)
-b0: slice-b0-gds slice-b0-views top-b0-gds
+b0: slice-b0 slice-b0-gds slice-b0-views top-b0 top-b0-gds
 
 .PHONY: versions
 versions:
@@ -427,7 +488,7 @@ floorplan-%: $(BUILD_DIR)/%/7_place.odb FORCE
 
 # Routed levels against their pending lists: router DRC and slack
 routed-%: FORCE
-	$(MAKE) $(call final_odb,$*)
+	$(MAKE) $*-route
 	CHECK_LEVEL=$* CHECK_DATABASE=$(call final_odb,$*) \
 	  CHECK_LOG=$(BUILD_DIR)/$*/logs/$(notdir $(call final_odb,$*)).log \
 	  CHECK_PENDING=$(ROOT)/signoff/pending \
@@ -455,7 +516,7 @@ B0_CHECK_SETTINGS := CHECK_REVISION=_b0 CHECK_DIR=$(BUILD_DIR)/checks_b0 \
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: slice-gds slice-views top-gds $(ROOT)/signoff/top_bumps.toml b0
+signoff: slice-route slice-gds slice-views top-route top-gds $(ROOT)/signoff/top_bumps.toml b0
 	status=0; \
 	$(foreach config,slice top slice_b0 top_b0, \
 	  cd $(ROOT) && signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(config) || status=1;) \

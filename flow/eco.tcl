@@ -11,6 +11,10 @@
 # ECO_START        the routed database
 # ECO_HOLD_MARGIN  hold margin of the repair, ps
 # ECO_NAME         name of the result, as RESULTS_DIR/ECO_NAME.odb
+# ECO_MODE         repair: transitions, setup and hold by the resizer;
+#                  slew: the routed round for transitions below, then hold
+# ECO_SLEW_LIMIT   the constraints' data transition limit, ps (slew mode)
+# ECO_SLEW_MARGIN  margin under it that the slew mode repairs to, ps
 
 # ---------------------------------------------------------------------------
 # Design
@@ -79,11 +83,75 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
+# The nets whose transition misses ECO_SLEW_LIMIT less ECO_SLEW_MARGIN
+# (ps) as routed, with the test mode and the scan enable free so that
+# their nets are judged too. The margin allows for the difference between
+# this extraction and sign-off's.
+proc slew_violating_nets {limit margin} {
+  unset_case_analysis [get_ports test_mode]
+  set_max_transition [expr {$limit - $margin}] [current_design]
+  set report [file join $::env(REPORTS_DIR) $::env(ECO_NAME)_slew_start.txt]
+  report_check_types -max_slew -violators > $report
+  set source [open $report]
+  set text [read $source]
+  close $source
+  set nets {}
+  foreach {match pin_name} [regexp -all -inline -line \
+      {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net eq ""} { error "slew report line names no net: $match" }
+    lappend nets [get_full_name $net]
+  }
+  # The constraints of the SDC come back.
+  set_case_analysis 0 [get_ports test_mode]
+  set_max_transition $limit [current_design]
+  return [lsort -unique $nets]
+}
+
+# A routed round for transitions: each data net that misses the limit
+# as routed gets a stronger buffer (BUFx6f, or BUFx12f for one that is
+# already BUFx6f or BUFx8), and loses its
+# wires where the router took it well around its pins' box. Clock nets
+# are the tree's and stay.
+proc repair_routed_slew {block limit margin} {
+  set upsized 0
+  set unrouted 0
+  foreach net_name [slew_violating_nets $limit $margin] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(\w)$} $master -> size vt]} {
+        replace_cell [$inst getName] BUFx6f_ASAP7_75t_$vt
+        incr upsized
+      } elseif {[regexp {^BUFx(6f|8)_ASAP7_75t_(\w)$} $master -> size vt]} {
+        replace_cell [$inst getName] BUFx12f_ASAP7_75t_$vt
+        incr upsized
+      } else {
+        puts "Slew round: $net_name is driven by $master, left as it is"
+      }
+    }
+    set wire [$net getWire]
+    set box [$net getTermBBox]
+    if {$wire ne "NULL" && [$wire getLength] > 1.5 * ([$box getDX] + [$box getDY]) + 10000} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "Slew round: $upsized drivers upsized, $unrouted detoured nets unrouted"
+}
+
 remove_fillers
 
 global_route -start_incremental
-repair_design
-repair_timing -setup
+if {$::env(ECO_MODE) eq "slew"} {
+  repair_routed_slew $block $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN)
+} else {
+  repair_design
+  repair_timing -setup
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Cells that kept their size and place are locked for legal placement,
@@ -143,12 +211,50 @@ detailed_route \
   -output_drc           $reports/${name}_drc.rpt \
   -verbose              1
 
+# The signal nets of the cells within RIP_WINDOW um of a violation that
+# the router's report gives
+proc nets_near_violations {block report window} {
+  set source [open $report]
+  set text [read $source]
+  close $source
+  set boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    foreach {match x0 y0 x1 y1} $boxes {
+      if {$x > $x0 - $window && $x < $x1 + $window && $y > $y0 - $window && $y < $y1 + $window} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
+        }
+        break
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # At the top's crossing the route of an ECO can end with a few shorts
 # that further passes move about without removing. The nets that they
-# name lose their wires and are routed again, up to three times.
+# name lose their wires and are routed again, up to three times; from the
+# second round on, the signal nets of the cells within 1 and then 3 um of
+# each violation go with them. With the named nets alone, three rounds
+# after the top's first routed slew round (run slew-eco-1) left 21
+# violations; with the cells within 3 um the next route ended clean, but
+# 3,846 nets routed again in one round (run top-route-10) took new detours
+# that broke the transition limit elsewhere.
+set rip_windows {0 1.0 3.0}
 for {set round 1} {$round <= 3} {incr round} {
-  set left [violating_nets $reports/${name}_drc.rpt]
-  if {[violation_count $reports/${name}_drc.rpt] == 0} break
+  set report $reports/${name}_drc.rpt
+  if {[violation_count $report] == 0} break
+  set window [lindex $rip_windows [expr {$round - 1}]]
+  set left [violating_nets $report]
+  if {$window > 0} {
+    set left [lsort -unique [concat $left [nets_near_violations $block $report $window]]]
+  }
   puts "Round $round: [llength $left] nets routed again"
   foreach net_name $left {
     set net [$block findNet $net_name]
@@ -213,17 +319,17 @@ puts [format "ECO changes: %d added, %d resized, %d moved, %d removed, %.2f%% of
 # The database and the DEF are written ahead of extraction, which drops
 # the router's patches.
 write_db  $results/${name}.odb
-write_def $results/final.def
-write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $results/final.v
+write_def $results/${name}.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $results/${name}.v
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
+write_spef $results/${name}.spef
 
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
-read_spef -corner slow $results/final.spef
-read_spef -corner fast $results/final.spef
+read_spef -corner slow $results/${name}.spef
+read_spef -corner fast $results/${name}.spef
 
 report_design_area
 foreach corner {slow fast} {
