@@ -29,10 +29,10 @@ reason = "asynchronously asserted resets, released through two-flop synchronizer
 
 # Scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "misty_slice/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by location after synthesis, through the chains of the four slices"
+reason = "scan flops are swapped in and stitched by location after synthesis, through the chains of the four slices; the RTL ties the slices' scan inputs to 0, the stitched netlist drives them from the top's chain segments, and with scan_en at 0 they reach only the slices' scan multiplexers, so both are compared with them at 0"
 
 [[allow]]
 what   = "constant_output"
