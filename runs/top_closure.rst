@@ -152,3 +152,62 @@ rounds its route still had 30 violations in the crossing, so it was set
 back. These misses stand in ``signoff/pending``. No whole sign-off of the
 top has judged the final grid, and the B0 top has not been built.
 
+
+6 Routed Slew Rounds
+====================
+
+The worst slews of ``top-slack-1`` sat on nets that the ECO had routed
+anew at the crossing, between y = 186 and 210 um, and all their drivers
+were repair buffers of size 2 to 4. Read from the ECO's database with its
+own extraction, the worst net (``rebuffer42075`` to ``load_slew55751``)
+had 90 um of wire for a pin box of 17 by 0 um, and nine of the first
+twenty ran over 50 um for boxes under 35 um. The resizer judges new nets
+by their global route, so it does not see these detours, and the ECO's
+transition repair had fixed the 12 nets it saw at the start while its
+route made 28 new ones.
+
+The top's ECO is therefore followed by two routed slew rounds (stages
+``12_slew`` and ``13_slew``, ``ECO_MODE=slew`` in ``flow/eco.tcl``).
+Each reads the routed transitions with the test mode free, takes every
+data net over 105 ps (the 120 ps limit less 15 ps, since this extraction
+read up to 11 ps above sign-off's on the worst pins), gives its driver a
+BUFx6f (BUFx12f where it already has one of BUFx6f or BUFx8) and removes
+its wires where they run over one and a half times its pin box and 10 um,
+and then routes as the ECO does.
+
+The first try (``slew-eco-1``, on the ECO of ``top-route-9`` in a scratch
+folder) strengthened 44 drivers and unrouted 25 nets. Its route ended
+with 21 violations at the M7 pair of the vertical arm's west side
+(x = 123 um), which three rounds of routing the named nets again did not
+clear. Routing again also the signal nets of the cells within 3 um of
+each violation cleared them in one route (``rip-window-1``), and the ECO
+stage took that into its rip-up rounds. In ``top-route-10`` such a round
+routed 3,846 nets again, which took new detours: the flow's own report
+listed 44 pins over their limits, clock pins included, against 8 after
+the next run. The rip-up rounds now start with the named
+nets alone and widen to 1 and then 3 um (``top-route-11``: 51 and then 671
+nets, no violation left).
+
+====================== =============== ============ =========== ==========
+run                    stage           sign-off     sign-off    router
+                                       setup        data slew   DRC
+====================== =============== ============ =========== ==========
+``top-slack-1``        ``11_eco``      -2.1 ps      24 pins,    0
+                                                    167 ps
+``top-slack-2``        ``12_slew``     +9.9 ps      3 pins,     0
+                                                    123 ps
+``top-slack-3``        ``13_slew``     +9.1 ps      2 pins,     0
+                                                    121 ps
+``top-slack-4``        ``13_slew``     +10.0 ps     none        0
+====================== =============== ============ =========== ==========
+
+Each row judged ``build/top`` with ``--only slack,electrical``. The two
+pins left in ``top-slack-3`` are one net whose driver was already a
+BUFx6f, with 79 um of wire for a box of 50 um; the rounds' map now takes
+such a driver to BUFx12f. ``top-slack-4`` judged that build
+(``top-route-13``, 455f71b): both checks passed, with hold at +14.2 ps.
+Its second round strengthened 10 drivers (0.02% of the cells), and the
+ECO and both rounds together changed 0.45% of the routed top's cells.
+
+The same rounds follow the B0 ECO of the top (stages ``2_slew`` and
+``3_slew`` of ``build/top_b0``), against its 90 ps limit.
