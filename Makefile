@@ -251,6 +251,9 @@ export HOLD_SLACK_MARGIN := 16
 SLEW_LIMIT    := 120
 B0_SLEW_LIMIT := 90
 SLEW_MARGIN   := 15
+# B0's first round at 75 ps strengthened 504 drivers, and its route ended
+# with 97 violations (top-b0-1), so B0's rounds repair to the limit.
+B0_SLEW_MARGIN := 0
 
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -385,7 +388,7 @@ $$($(1)_b0_DIR)/%: export ECO_START         = $$(call final_odb,$(1))
 $$($(1)_b0_DIR)/%: export ECO_NAME          = 1_eco
 $$($(1)_b0_DIR)/%: export ECO_HOLD_MARGIN   = $(B0_HOLD_MARGIN)
 $$($(1)_b0_DIR)/%: export ECO_SLEW_LIMIT    = $(B0_SLEW_LIMIT)
-$$($(1)_b0_DIR)/%: export ECO_SLEW_MARGIN   = $(SLEW_MARGIN)
+$$($(1)_b0_DIR)/%: export ECO_SLEW_MARGIN   = $(B0_SLEW_MARGIN)
 
 $$($(1)_b0_DIR)/1_eco.%: export ECO_MODE = repair
 $$($(1)_b0_DIR)/1_eco.stamp: $$(call final_odb,$(1)) $(ROOT)/flow/eco.tcl \
