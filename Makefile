@@ -252,7 +252,8 @@ SLEW_LIMIT    := 120
 B0_SLEW_LIMIT := 90
 SLEW_MARGIN   := 15
 # B0's first round at 75 ps strengthened 504 drivers, and its route ended
-# with 97 violations (top-b0-1), so B0's rounds repair to the limit.
+# with 97 violations (top-b0-1), so B0's rounds, where they run, repair to
+# the limit.
 B0_SLEW_MARGIN := 0
 
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -370,7 +371,12 @@ $(foreach name,$(LEVELS),$(eval $(call route_stages,$(name))))
 # slice alone, so hold is repaired with 8 ps in hand.
 B0_HOLD_MARGIN := 8
 
-b0_final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_b0_DIR)/3_slew.odb,$($(1)_b0_DIR)/1_eco.odb)
+# The routed slew rounds stand ready for B0 but are not in its chain: at
+# 75 ps the first round's route ended with 97 violations (top-b0-1), and
+# at 90 ps with 19 after three rip-up rounds (top-b0-2). B0's final
+# database is its ECO's.
+B0_SLEW_ROUNDS := 0
+b0_final_odb = $(if $(filter 1,$($(1)_ECO)),$(if $(filter 1,$(B0_SLEW_ROUNDS)),$($(1)_b0_DIR)/3_slew.odb,$($(1)_b0_DIR)/1_eco.odb),$($(1)_b0_DIR)/1_eco.odb)
 
 define b0_stages
 

@@ -26,16 +26,16 @@ slice_b0,synth_cells,53044
 slice_b0,timed_endpoints,39664
 slice_b0,wire_length_um,298891
 top,bench_decision_cycles,290
-top,cell_area_um2,10127.3
+top,cell_area_um2,10193.3
 top,core_area_um2,115660
 top,die_area_um2,115815
 top,excepted_endpoints,748
 top,exceptions,13
-top,hold_slack_ns,0.010995
+top,hold_slack_ns,0.014208
 top,max_delays_ns,9.22222
 top,period_ns,0.740741
-top,power_mw,253.358
-top,setup_slack_ns,-0.009235
+top,power_mw,253.287
+top,setup_slack_ns,0.00998
 top,synth_cells,45692
 top,timed_endpoints,39686
-top,wire_length_um,1.04492e+06
+top,wire_length_um,1.07262e+06
