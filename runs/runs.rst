@@ -241,3 +241,49 @@ run                   commit  result
 
 No whole ``make signoff`` ran in this pass, and the B0 top was not built.
 
+
+8 Slew Rounds and Sign-off of Both Revisions
+============================================
+
+The runs below closed the top of A0 and built the top of B0. Their causes
+and figures are in section 6 of ``top_closure.rst``. Runs named
+``*-probe-*``, ``slew-eco-1`` and ``rip-window-1`` ran in a scratch folder
+on a copy of a build's database; the others built ``build/`` with ``make``
+at twelve threads, or judged it. A commit with a ``+`` had the changes of
+the next commit in its working tree, then being written.
+
+===================== ======== =====================================================
+run                   commit   result
+===================== ======== =====================================================
+``slew-eco-1``        0eec491+ first slew round on ``top-route-9``'s ECO: 44
+                               drivers, 21 router violations left
+``rip-window-1``      0eec491+ nets of the cells within 3 um of each violation
+                               routed again: no violation
+``top-route-10``      0eec491+ one slew round, 3 um rip-up from the first round:
+                               44 pins over their limits in the flow's report
+``top-route-11``      0eec491+ rip-up widening 0, 1, 3 um: 0 router violations
+``top-slack-2``       0eec491+ setup +9.9 ps, 3 pins at 123 ps
+``top-try-2``         0eec491+ equiv and rtl PASS with the slices' scan inputs
+                               held at 0
+``top-route-12``      0eec491+ second slew round: 0 router violations
+``top-slack-3``       0eec491+ setup +9.1 ps, 2 pins at 121 ps
+``top-route-13``      455f71b  BUFx12f for strong drivers: 0 router violations
+``top-slack-4``       455f71b  slack and electrical PASS (setup +10.0 ps)
+``top-ir-1``          a0f9638  drop 1.64% VSS, 1.56% VDD, PASS
+``top-b0-1``          455f71b  B0 ECO 0 violations; slew round at 75 ps: 504
+                               drivers, 97 router violations
+``top-b0-2``          df23d15  slew round at 90 ps: 50 drivers, 19 router
+                               violations; B0's final database is its ECO's
+``slice-signoff-5``   a0f9638+ slice A0, SIGNOFF PASS, 27 checks, recorded
+``top-signoff-5``     a0f9638+ top A0, SIGNOFF PASS, 29 checks, recorded
+``own-a0-1``          72b849b  own checks of A0: all passed
+``own-b0-1``          72b849b  own checks of B0: flat setup -0.3 ps at SS, the
+                               rest passed
+``top-b0-signoff-1``  72b849b  top B0: 52 pins over 90 ps at SS, the rest
+                               passed
+``slice-b0-3``        72b849b  slice B0, SIGNOFF PASS, 28 checks, recorded
+===================== ======== =====================================================
+
+The four sign-off runs and both sets of own checks are the commands of
+``make signoff``, with ``SIGNOFF_FLAGS=--record``, run one by one on the
+same build; ``make signoff`` itself was not called on this state.

@@ -211,3 +211,31 @@ ECO and both rounds together changed 0.45% of the routed top's cells.
 
 The same rounds follow the B0 ECO of the top (stages ``2_slew`` and
 ``3_slew`` of ``build/top_b0``), against its 90 ps limit.
+
+7 The Top of B0
+===============
+
+B0's ECO on the A0 top (``top-b0-1``, stage ``1_eco`` of
+``build/top_b0``, with the B0 constraints: hold uncertainty 10 ps, data
+transitions 90 ps, 8 ps of hold margin) added 834 cells and resized 261,
+1.36% of the routed top's cells, and its route ended with no violation.
+The flow's own report then listed 94 pins over their limits, and its
+timing read setup -0.28 ps.
+
+The routed slew rounds were tried after it. At 75 ps (the limit less
+15 ps) the first round strengthened 504 drivers and unrouted 72 nets, and
+its route ended with 97 violations after three rip-up rounds
+(``top-b0-1``). At 90 ps it strengthened 50 drivers and ended with 19
+(``top-b0-2``). A second ECO of the repair kind on the B0 database
+(``b0-repair-probe-1``, scratch folder) routed clean but left 105 pins
+over their limits and setup at -28.8 ps in the flow's own timing. B0's
+final database is therefore its ECO's, and the slew rounds stay in
+``flow/eco.tcl`` and the Makefile, out of B0's chain.
+
+Sign-off of the B0 top (``top-b0-signoff-1``) found setup +7.0 ps and hold
++10.5 ps, with every check passing but two: 52 pins at SS over the 90 ps
+data transition, worst 122 ps at ``rebuffer3334/A``, which now stand in
+``signoff/pending``; and the levels check, since that run came before the
+B0 slice's own run had judged its GDS. The own flat timing of B0
+(``own-b0-1``) read setup -0.3 ps at SS at ``u_reduce.total_b_s0[58]``,
+and every other own check of B0 passed.
