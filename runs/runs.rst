@@ -279,9 +279,11 @@ run                   commit   result
 ``own-a0-1``          72b849b  own checks of A0: all passed
 ``own-b0-1``          72b849b  own checks of B0: flat setup -0.3 ps at SS, the
                                rest passed
-``top-b0-signoff-1``  72b849b  top B0: 52 pins over 90 ps at SS, the rest
-                               passed
+``top-b0-signoff-1``  72b849b  top B0: 52 pins over 90 ps at SS, and levels
+                               failed, run ahead of the B0 slice
 ``slice-b0-3``        72b849b  slice B0, SIGNOFF PASS, 28 checks, recorded
+``top-b0-signoff-2``  72b849b  top B0, SIGNOFF OPEN, 29 passed, electrical
+                               open (pending), recorded
 ===================== ======== =====================================================
 
 The four sign-off runs and both sets of own checks are the commands of

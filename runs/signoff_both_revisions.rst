@@ -55,3 +55,25 @@ the lines below are short excerpts of each run's log.
    SIGNOFF PASS slice_b0: 28 passed; not applicable: antenna, rebuilt,
    levels, goals, faults, record
 
+4 Top, B0 (``top-b0-signoff-2``)
+================================
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 298 s
+   OPEN  electrical   7 of 13 items passed, 458 s
+         fail slew/func/SS: 52 pins over; worst rebuffer3334/A 0.1221 ns
+         (at most 0.09), load_slew55752/A 0.121 ns (at most 0.09)
+         fail slew/func/TT: 1 pins over; worst rebuffer44741/A 0.1069 ns
+   PASS  slack        42 of 42 items passed, 461 s
+   PASS  ir           2 of 2 items passed, 674 s
+   PASS  drc          3 of 3 items passed, 1168 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: setup_slack_ns=0.006954 hold_slack_ns=0.010501
+   SIGNOFF OPEN top_b0 (not signed off): 29 passed; open: electrical;
+   not applicable: antenna, rebuilt, faults, record
+
+The slew misses of the functional mode repeat in the shift mode, pin for
+pin. An earlier run of the same build (``top-b0-signoff-1``) failed the
+levels check as well, since it ran before the B0 slice's own run had
+judged the slice's GDS; run in the order of ``make signoff``, it passed.
