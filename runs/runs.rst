@@ -286,6 +286,13 @@ run                   commit   result
                                open (pending), recorded
 ===================== ======== =====================================================
 
+Run ``ci-check-1`` was ``.ci/run`` (``make ci``) in a fresh clone of
+c71c3c2 with an empty home folder, from 17:36 to 18:21 UTC: it passed
+(exit 0), with both levels routed with no router violation, the routed
+checks passed and both final netlists proved equal to the RTL. Its
+routed top databases (``11_eco`` and ``13_slew``) and final DEF were byte
+for byte those of ``build/``.
+
 The four sign-off runs and both sets of own checks are the commands of
 ``make signoff``, with ``SIGNOFF_FLAGS=--record``, run one by one on the
 same build; ``make signoff`` itself was not called on this state.
