@@ -31,12 +31,19 @@ export SC_LEF        := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_$(FLOP_VT)
 export PORT_BUFFER   := BUFx2_ASAP7_75t_$(FLOP_VT)
 
-corner_libs = $(foreach vt,$(VT_TAGS), \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz)
+# The Liberty files of flavours $(1) at corner $(2)
+flavour_libs = $(foreach vt,$(1), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(2)_nldm_211120.lib.gz)
+corner_libs = $(call flavour_libs,$(VT_TAGS),$(1))
+
+# The SLVT twins, which only the B0 top's threshold swaps put in
+TWIN_VT  := SL
+TWIN_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(TWIN_VT)_1x_220121a.lef
+TWIN_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(TWIN_VT)_220121a.gds
 
 export LIB_FILES := $(strip $(call corner_libs,SS))
 
@@ -365,18 +372,28 @@ $(foreach name,$(LEVELS),$(eval $(call route_stages,$(name))))
 # ---------------------------------------------------------------------------
 # B0 is the ECO of flow/eco.tcl on each level's final A0 database, against
 # the B0 constraints: hold uncertainty 10 ps and data transitions 90 ps.
-# It changes no function, clock tree, macro, grid or pin, and its change
-# count stands in its report. The top's B0 is timed with the B0 slice's
+# It changes no function, macro, grid or pin, nor the clock tree but for
+# the threshold flavour of two padding buffers at the top (below), and
+# its change count stands in its report. The top's B0 is timed with the B0 slice's
 # views. Flat timing reads hold inside the slice up to 6 ps worse than the
 # slice alone, so hold is repaired with 8 ps in hand.
 B0_HOLD_MARGIN := 8
 
-# The routed slew rounds stand ready for B0 but are not in its chain: at
-# 75 ps the first round's route ended with 97 violations (top-b0-1), and
-# at 90 ps with 19 after three rip-up rounds (top-b0-2). B0's final
-# database is its ECO's.
-B0_SLEW_ROUNDS := 0
-b0_final_odb = $(if $(filter 1,$($(1)_ECO)),$(if $(filter 1,$(B0_SLEW_ROUNDS)),$($(1)_b0_DIR)/3_slew.odb,$($(1)_b0_DIR)/1_eco.odb),$($(1)_b0_DIR)/1_eco.odb)
+# The slice's B0 is its ECO. At the top the ECO's new wires run around
+# the crossing, and its routed slew rounds ended with 97 and 19 router
+# violations there (top-b0-1, top-b0-2). So the top goes on with
+# threshold swaps, which change no wire (2_vt: the drivers of the nets
+# over 90 ps and the cells of paths under the setup margin take their
+# SLVT twin), one routed slew round for the few nets that swaps cannot
+# mend (3_slew), and swaps again for what that round leaves (4_vt).
+slice_B0_LAST := 1_eco
+top_B0_LAST   := 4_vt
+b0_final_odb = $($(1)_b0_DIR)/$($(1)_B0_LAST).odb
+
+# Setup slack that the swaps aim for, ps: the router's own timing of the
+# top read the flat worst path at -0.3 ps where sign-off's, with the
+# slices' views, read +7.0 (own-b0-1, top-b0-signoff-2).
+B0_SETUP_MARGIN := 10
 
 define b0_stages
 
@@ -403,20 +420,6 @@ $$($(1)_b0_DIR)/1_eco.stamp: $$(call final_odb,$(1)) $(ROOT)/flow/eco.tcl \
 $$($(1)_b0_DIR)/1_eco.odb: $$($(1)_b0_DIR)/1_eco.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/eco.tcl)
 
-# The routed slew rounds of B0, where the level takes them in A0
-$$($(1)_b0_DIR)/2_slew.%: export ECO_START = $$($(1)_b0_DIR)/1_eco.odb
-$$($(1)_b0_DIR)/2_slew.%: export ECO_NAME  = 2_slew
-$$($(1)_b0_DIR)/3_slew.%: export ECO_START = $$($(1)_b0_DIR)/2_slew.odb
-$$($(1)_b0_DIR)/3_slew.%: export ECO_NAME  = 3_slew
-$$($(1)_b0_DIR)/2_slew.% $$($(1)_b0_DIR)/3_slew.%: export ECO_MODE  = slew
-$$($(1)_b0_DIR)/2_slew.stamp: $$($(1)_b0_DIR)/1_eco.odb
-$$($(1)_b0_DIR)/3_slew.stamp: $$($(1)_b0_DIR)/2_slew.odb
-$$($(1)_b0_DIR)/%_slew.stamp: $(ROOT)/flow/eco.tcl \
-    $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc $(ROOT)/constraints/$$($(1)_DESIGN)_func_b0.sdc FORCE
-	$$(call stamp,$$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_MODE ECO_SLEW_LIMIT ECO_SLEW_MARGIN)
-$$($(1)_b0_DIR)/%_slew.odb: $$($(1)_b0_DIR)/%_slew.stamp
-	$$(call run,$$(LAYOUT) $(ROOT)/flow/eco.tcl)
-
 # The final DEF, netlist and SPEF are those of the last B0 stage.
 $$($(1)_b0_DIR)/final.def $$($(1)_b0_DIR)/final.v $$($(1)_b0_DIR)/final.spef: $$(call b0_final_odb,$(1)) FORCE
 	cmp -s $$(basename $$<)$$(suffix $$@) $$@ || cp $$(basename $$<)$$(suffix $$@) $$@
@@ -426,8 +429,8 @@ $$($(1)_b0_DIR)/final.gds: $$(call b0_final_odb,$(1)) $$($(1)_b0_DIR)/final.def 
 	  -rd def_file=$$(@D)/final.def \
 	  -rd gds_file=$$@ \
 	  -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lef_files="$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)" \
-	  -rd cell_gds_files="$(CELL_GDS) $$($(1)_b0_GDS)" \
+	  -rd lef_files="$$(TECH_LEF) $$(SC_LEF) $$($(1)_b0_TWIN_LEF) $$(ADDITIONAL_LEFS)" \
+	  -rd cell_gds_files="$(CELL_GDS) $$($(1)_b0_TWIN_GDS) $$($(1)_b0_GDS)" \
 	  -rd black_boxes="$$($(1)_MACROS)" \
 	  -r $(ROOT)/flow/stream_gds.py)
 
@@ -439,6 +442,8 @@ endef
 
 slice_b0_GDS :=
 top_b0_GDS   := $(BUILD_DIR)/slice_b0/final.gds
+top_b0_TWIN_LEF := $(TWIN_LEF)
+top_b0_TWIN_GDS := $(TWIN_GDS)
 
 $(foreach name,$(LEVELS),$(eval $(call b0_stages,$(name))))
 
@@ -459,7 +464,50 @@ top_b0_VIEWS := $(slice_b0_VIEWS)/misty_slice.lef $(foreach corner,SS TT FF,$(sl
 
 $(top_b0_DIR)/%: export ADDITIONAL_LIBS += $(slice_b0_VIEWS)/misty_slice_SS.lib
 $(top_b0_DIR)/%: export ADDITIONAL_LEFS += $(slice_b0_VIEWS)/misty_slice.lef
-$(top_b0_DIR)/1_eco.stamp $(top_b0_DIR)/2_slew.stamp $(top_b0_DIR)/3_slew.stamp: $(top_b0_VIEWS)
+$(top_b0_DIR)/1_eco.stamp $(top_b0_DIR)/2_vt.stamp $(top_b0_DIR)/3_slew.stamp $(top_b0_DIR)/4_vt.stamp: $(top_b0_VIEWS)
+
+# The top's stages after its ECO read the SLVT twins too, and fill beside
+# them with their own fillers. These settings go to the stage's command
+# alone: as target variables they would pass down to the stages before.
+TOP_B0_LIB_FILES      := $(strip $(LIB_FILES) $(call flavour_libs,$(TWIN_VT),SS))
+TOP_B0_FAST_LIB_FILES := $(strip $(FAST_LIB_FILES) $(call flavour_libs,$(TWIN_VT),FF))
+TOP_B0_FILL_CELLS     := $(FILL_CELLS) FILLER_ASAP7_75t_$(TWIN_VT) FILLERxp5_ASAP7_75t_$(TWIN_VT)
+TOP_B0_TWIN_LIBS      := $(strip $(call flavour_libs,$(TWIN_VT),SS))
+TOP_B0_TWIN_FAST_LIBS := $(strip $(call flavour_libs,$(TWIN_VT),FF))
+top_b0_late = env LIB_FILES="$(TOP_B0_LIB_FILES)" FAST_LIB_FILES="$(TOP_B0_FAST_LIB_FILES)" \
+  FILL_CELLS="$(TOP_B0_FILL_CELLS)" VT_TWIN=$(TWIN_VT) VT_TWIN_LEF=$(TWIN_LEF) \
+  VT_TWIN_LIBS="$(TOP_B0_TWIN_LIBS)" VT_TWIN_FAST_LIBS="$(TOP_B0_TWIN_FAST_LIBS)" \
+  ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN)
+
+TOP_B0_SETTINGS := $(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_LIMIT ECO_SLEW_MARGIN \
+  TOP_B0_LIB_FILES TOP_B0_FAST_LIB_FILES TOP_B0_FILL_CELLS TWIN_VT TWIN_LEF \
+  TOP_B0_TWIN_LIBS TOP_B0_TWIN_FAST_LIBS B0_SETUP_MARGIN
+TOP_B0_SDC := $(ROOT)/constraints/misty_top_func.sdc $(ROOT)/constraints/misty_top_func_b0.sdc
+
+# Threshold swaps on the ECO's database
+$(top_b0_DIR)/2_vt.%: export ECO_START = $(top_b0_DIR)/1_eco.odb
+$(top_b0_DIR)/2_vt.%: export ECO_NAME  = 2_vt
+$(top_b0_DIR)/2_vt.stamp: $(top_b0_DIR)/1_eco.odb $(ROOT)/flow/vt_swap.tcl $(TOP_B0_SDC) FORCE
+	$(call stamp,$(TOP_B0_SETTINGS))
+$(top_b0_DIR)/2_vt.odb: $(top_b0_DIR)/2_vt.stamp
+	$(call run,$(top_b0_late) $(LAYOUT) $(ROOT)/flow/vt_swap.tcl)
+
+# The routed slew round for the nets over 90 ps whose drivers are SLVT
+$(top_b0_DIR)/3_slew.%: export ECO_START = $(top_b0_DIR)/2_vt.odb
+$(top_b0_DIR)/3_slew.%: export ECO_NAME  = 3_slew
+$(top_b0_DIR)/3_slew.%: export ECO_MODE  = slew
+$(top_b0_DIR)/3_slew.stamp: $(top_b0_DIR)/2_vt.odb $(ROOT)/flow/eco.tcl $(TOP_B0_SDC) FORCE
+	$(call stamp,$(TOP_B0_SETTINGS) ECO_MODE)
+$(top_b0_DIR)/3_slew.odb: $(top_b0_DIR)/3_slew.stamp
+	$(call run,$(top_b0_late) $(LAYOUT) $(ROOT)/flow/eco.tcl)
+
+# Threshold swaps for what the round leaves
+$(top_b0_DIR)/4_vt.%: export ECO_START = $(top_b0_DIR)/3_slew.odb
+$(top_b0_DIR)/4_vt.%: export ECO_NAME  = 4_vt
+$(top_b0_DIR)/4_vt.stamp: $(top_b0_DIR)/3_slew.odb $(ROOT)/flow/vt_swap.tcl $(TOP_B0_SDC) FORCE
+	$(call stamp,$(TOP_B0_SETTINGS))
+$(top_b0_DIR)/4_vt.odb: $(top_b0_DIR)/4_vt.stamp
+	$(call run,$(top_b0_late) $(LAYOUT) $(ROOT)/flow/vt_swap.tcl)
 
 .PHONY: slice-b0-views b0
 slice-b0-views: $(top_b0_VIEWS)
@@ -519,7 +567,7 @@ $(ROOT)/signoff/top_bumps.toml: $(top_DIR)/3_power_grid.odb
 # runs, and the target fails at the end if any part failed.
 B0_CHECK_SETTINGS := CHECK_REVISION=_b0 CHECK_DIR=$(BUILD_DIR)/checks_b0 \
   CHECK_SLICE_DIR=$(BUILD_DIR)/slice_b0 CHECK_TOP_DIR=$(BUILD_DIR)/top_b0 \
-  CHECK_SLICE_LEF=$(slice_b0_VIEWS)/misty_slice.lef
+  CHECK_SLICE_LEF=$(slice_b0_VIEWS)/misty_slice.lef CHECK_TWIN_VT=$(TWIN_VT)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=

@@ -26,9 +26,14 @@ CHECK_TOP_DATABASE   ?= $(CHECK_TOP_DIR)/final.def
 # The top's DEF holds the slices as blocks, read from their abstract.
 CHECK_SLICE_LEF ?= $(slice_VIEWS)/misty_slice.lef
 
+# B0's top holds SLVT twins too: CHECK_TWIN_VT=SL reads their views.
+CHECK_TWIN_VT   ?=
+CHECK_TWIN_LEFS := $(foreach vt,$(CHECK_TWIN_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 CHECK_MACROS    := $(sort $(slice_MACROS) $(top_MACROS))
-CHECK_LEF_FILES  = $(TECH_LEF) $(SC_LEF) $(foreach macro,$(CHECK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-check_libs       = $(call corner_libs,$(1)) $(foreach macro,$(CHECK_MACROS),$(LIB_DIR)/$(macro).lib)
+CHECK_LEF_FILES  = $(TECH_LEF) $(SC_LEF) $(CHECK_TWIN_LEFS) $(foreach macro,$(CHECK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+check_libs       = $(call corner_libs,$(1)) $(call flavour_libs,$(CHECK_TWIN_VT),$(1)) \
+  $(foreach macro,$(CHECK_MACROS),$(LIB_DIR)/$(macro).lib)
 
 CHECK_TARGETS := check-flat check-skew check-cells check-b0 check-scan
 

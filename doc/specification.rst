@@ -552,3 +552,12 @@ the whitespace left for them, and only the nets whose pins changed are
 routed again. At most 4% of each level's instances may be added, resized
 or moved, and setup slack stays non-negative at every endpoint. The B0 top
 is built and timed with the views of the B0 slice.
+
+At the top, new wires through the crossing of the arms run long, so the
+ECO is followed by threshold swaps, which change no wire: the driver of
+each net still over 90 ps, and each logic cell on a path within 10 ps of
+setup, takes its SLVT twin, whose outline and pins are the same. One
+routed round then strengthens the few drivers that swaps cannot help,
+and swaps follow once more. Two buffers of the clock's padding ahead of
+SRAM clock pins are among the swapped drivers; the clock tree is
+otherwise unchanged.

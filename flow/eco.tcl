@@ -123,10 +123,10 @@ proc repair_routed_slew {block limit margin} {
       if {![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(\w)$} $master -> size vt]} {
+      if {[regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(\w+)$} $master -> size vt]} {
         replace_cell [$inst getName] BUFx6f_ASAP7_75t_$vt
         incr upsized
-      } elseif {[regexp {^BUFx(6f|8)_ASAP7_75t_(\w)$} $master -> size vt]} {
+      } elseif {[regexp {^BUFx(6f|8)_ASAP7_75t_(\w+)$} $master -> size vt]} {
         replace_cell [$inst getName] BUFx12f_ASAP7_75t_$vt
         incr upsized
       } else {

@@ -209,8 +209,9 @@ such a driver to BUFx12f. ``top-slack-4`` judged that build
 Its second round strengthened 10 drivers (0.02% of the cells), and the
 ECO and both rounds together changed 0.45% of the routed top's cells.
 
-The same rounds follow the B0 ECO of the top (stages ``2_slew`` and
-``3_slew`` of ``build/top_b0``), against its 90 ps limit.
+The same rounds were tried after the B0 ECO of the top, against its
+90 ps limit (section 7); B0 takes one of them, after threshold swaps
+(section 8).
 
 7 The Top of B0
 ===============
@@ -229,8 +230,8 @@ its route ended with 97 violations after three rip-up rounds
 (``top-b0-2``). A second ECO of the repair kind on the B0 database
 (``b0-repair-probe-1``, scratch folder) routed clean but left 105 pins
 over their limits and setup at -28.8 ps in the flow's own timing. B0's
-final database is therefore its ECO's, and the slew rounds stay in
-``flow/eco.tcl`` and the Makefile, out of B0's chain.
+final database was therefore its ECO's until the threshold swaps of
+section 8.
 
 Sign-off of the B0 top (``top-b0-signoff-1``) found setup +7.0 ps and hold
 +10.5 ps, with every check passing but two: 52 pins at SS over the 90 ps
@@ -239,3 +240,60 @@ data transition, worst 122 ps at ``rebuffer3334/A``, which now stand in
 B0 slice's own run had judged its GDS. The own flat timing of B0
 (``own-b0-1``) read setup -0.3 ps at SS at ``u_reduce.total_b_s0[58]``,
 and every other own check of B0 passed.
+
+8 Threshold Swaps on the Top of B0
+==================================
+
+The detours of section 7 were read in the routed B0 database: the worst
+nets lie in the horizontal arm of the crossing (y = 186 to 210 um), most
+are driven by BUFx2 or BUFx3 cells that the ECO added, and the router took
+them 40 to 96 um for boxes of 13 to 50 um. One such net (``net55316``,
+13 um between driver and load) ran down to the arm's lower edge and back
+on M2 and M3, since the horizontal layers above the arm's logic were
+full. A further repair therefore adds wires where the wires are short of
+room, and three variants of the ECO itself, run from the A0 database in
+a scratch folder, did worse than the committed one (figures from the
+flow's own extraction, which reads slews higher than sign-off):
+
+===================== ================================= ======== =========
+run                   ECO variant                       pins     setup
+                                                        over     (ps)
+===================== ================================= ======== =========
+``top-b0-1`` (built)  as committed                      94       -0.3
+``b0-knob-1``         no hold padding, setup margin 8   147      -52.0
+``b0-knob-4``         the same, slew margin 8%          105      -22.8
+``b0-knob-2``         the same, slew margin 15%         135      -41.4
+===================== ================================= ======== =========
+
+The hold padding of the committed ECO (742 buffers at endpoints that met
+B0's hold already) was not the cause: without it (``b0-knob-1``) only
+306 nets were routed again, and their detours still broke the limit. A
+fourth variant at a 25% slew margin found 2,122 violations to repair and
+was stopped before its route.
+
+What needs no wire is a stronger cell of the same layout: each ASAP7 cell
+has an SLVT twin with the same outline and pin shapes. A probe in the
+timer alone (``vt-probe-1``) gave the drivers of the 94 pins their twins
+and left 32 pins, and 7 after upsizing the buffers among them as well.
+The stage ``flow/vt_swap.tcl`` does this on the routed database: it
+checks that each twin's outline and pin shapes equal the cell's, swaps
+the drivers of the nets over the limit, then the logic cells of the
+paths within the setup margin, places the fill anew and stops if any
+wire was lost. On the committed ECO (``b0-vt-1``, 5 ps margin) it
+swapped 275 cells and took the flow's setup from -0.3 to +5.2 ps. Sign-off
+of that database (``b0-vt-signoff-1``, ``--only
+parasitics,timing,electrical,frozen``) left 9 pins at SS over 90 ps,
+worst 112.5 ps at ``rebuffer44741/A``, and setup +3.6 ps on an SRAM path
+whose clock padding buffer had become SLVT, and ``frozen`` named the two
+clock padding buffers (``clock_pad_6`` and ``clock_pad_11``), which now
+stand under ``except`` in ``signoff/top_b0.toml`` with their reason.
+
+The 13 nets that swaps could not mend, with SLVT drivers already, then
+took one routed slew round (``b0-slew-2``: 13 drivers upsized, 11
+detoured nets unrouted, 187 nets routed again, no router violation; its
+first try, ``b0-slew-1``, routed clean but stopped at the fill, which had
+no SLVT filler). Sign-off of that database (``b0-slew-signoff-1``, same
+groups) passed all five. The chain of ``build/top_b0`` is therefore
+``1_eco``, ``2_vt``, ``3_slew`` and ``4_vt``, the last swapping what the
+round leaves, with a setup margin of 10 ps, since the flow's timing of
+the top read the flat worst path (-0.3 ps) where sign-off read +7.0 ps.
