@@ -296,3 +296,57 @@ for byte those of ``build/``.
 The four sign-off runs and both sets of own checks are the commands of
 ``make signoff``, with ``SIGNOFF_FLAGS=--record``, run one by one on the
 same build; ``make signoff`` itself was not called on this state.
+
+
+9 Threshold Swaps on the B0 Top and One Whole Sign-off
+======================================================
+
+The runs below closed the B0 top; their causes are in section 8 of
+``top_closure.rst``. Runs named ``b0-knob-*``, ``vt-probe-1``,
+``b0-vt-1``, ``b0-slew-*`` and ``b0-*-signoff-1`` ran in a scratch folder
+at four or eight threads from a copy of the flow's scripts; the rest built
+or judged ``build/`` at twelve threads. Pins over the limit are the
+flow's own count, which reads higher than sign-off's, unless the row
+names sign-off.
+
+===================== ======== =====================================================
+run                   commit   result
+===================== ======== =====================================================
+``b0-knob-1``         fac05d1+ ECO without hold padding, setup margin 8 ps:
+                               147 pins over 90 ps, setup -52.0 ps
+``b0-knob-2``         fac05d1+ the same, slew margin 15%: 135 pins, -41.4 ps
+``b0-knob-4``         fac05d1+ the same, slew margin 8%: 105 pins, -22.8 ps
+``vt-probe-1``        fac05d1+ SLVT twins of the drivers, in the timer: 94 pins
+                               to 32; with upsizing, 7
+``b0-vt-1``           fac05d1+ swaps on the B0 ECO (5 ps margin): 275 cells,
+                               setup +5.2 ps
+``b0-vt-signoff-1``   fac05d1+ sign-off of it, four groups: 9 pins over 90 ps
+                               at SS, worst 112.5 ps; frozen names 2 clock
+                               padding buffers; setup +3.6 ps
+``b0-slew-1``         fac05d1+ slew round after it: route clean, fill stopped
+                               (no SLVT filler given)
+``b0-slew-2``         fac05d1+ the same with SLVT fillers: 13 drivers, 187 nets
+                               routed again, 0 router violations
+``b0-slew-signoff-1`` fac05d1+ sign-off of it, five groups: all passed
+``top-b0-3``          257dac2  ``make b0``: 2_vt 430 cells, 3_slew 0 router
+                               violations, 4_vt 3 cells; flow setup +10.5 ps
+``slice-signoff-6``   257dac2+ slice A0, SIGNOFF PASS, 27 checks, recorded
+``top-signoff-6``     257dac2+ top A0, SIGNOFF PASS, 29 checks, recorded
+``slice-b0-4``        257dac2+ slice B0, SIGNOFF PASS, 28 checks, recorded
+``top-b0-signoff-3``  257dac2+ top B0, SIGNOFF PASS, 30 checks, recorded
+``own-a0-2``          257dac2+ own checks of A0: all passed
+``own-b0-2``          257dac2+ own checks of B0: all passed, flat setup
+                               +10.5 ps
+===================== ======== =====================================================
+
+The last six rows are one call of ``make signoff SIGNOFF_FLAGS=--record``
+(``make-signoff-1``), with ``signoff/pending`` emptied in the working tree.
+A first call of ``make b0`` on these changes was stopped a minute in: the
+new stages' settings were then target variables, which make passes down
+to the stages before them, so the top's synthesis ran again with the SLVT
+Liberty files. The settings now go to the stages' commands alone, and the
+next call (``top-b0-3``) synthesized and floorplanned the top again to
+the same results, as the unchanged stamps of the stages after the
+floorplan showed, and rebuilt the top's
+ECO stages, whose final DEF, netlist and SPEF came out byte for byte as
+before.

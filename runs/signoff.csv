@@ -40,16 +40,16 @@ top,synth_cells,45692
 top,timed_endpoints,39686
 top,wire_length_um,1.07262e+06
 top_b0,bench_decision_cycles,290
-top_b0,cell_area_um2,10257.2
+top_b0,cell_area_um2,10262.8
 top_b0,core_area_um2,115660
 top_b0,die_area_um2,115815
 top_b0,excepted_endpoints,748
 top_b0,exceptions,13
-top_b0,hold_slack_ns,0.010501
+top_b0,hold_slack_ns,0.010292
 top_b0,max_delays_ns,9.22222
 top_b0,period_ns,0.740741
-top_b0,power_mw,253.822
-top_b0,setup_slack_ns,0.006954
+top_b0,power_mw,253.831
+top_b0,setup_slack_ns,0.015276
 top_b0,synth_cells,45692
 top_b0,timed_endpoints,39686
-top_b0,wire_length_um,1.0751e+06
+top_b0,wire_length_um,1.07484e+06

@@ -24,18 +24,18 @@ same cell and block powers, in a scratch folder. On the unchanged grid
 this read 6.31% and 2.86%, against the sign-off's 6.51% and 2.92%. The
 runs are named ``ir-probe-N``.
 
-================ ========================================================== ====== ======
-run              grid                                                        VSS    VDD
-================ ========================================================== ====== ======
-``ir-probe-0``   as in ``top-route-3``                                        6.31%  2.86%
-``ir-probe-1``   a VSS and VDD strap over each slice's middle line            3.76%  2.25%
-``ir-probe-2``   and the bump pattern moved, VSS 48 pads                      3.32%  2.12%
-``ir-probe-3``   and M8 straps 2 um wide every 3.125 um                       3.15%  failed
-``ir-probe-5``   and the arm straps in pairs, first pair far from the SRAMs   2.45%  1.52%
-``ir-probe-8``   pairs moved next to the SRAMs' west edge                     1.21%  1.98%
-``ir-probe-10``  and a middle pair over each SRAM, VDD 48 pads                1.26%  1.35%
-``ir-probe-11``  the grid script of this change                               1.31%  1.38%
-================ ========================================================== ====== ======
+=============== ========================================================== ===== ======
+run             grid                                                       VSS   VDD
+=============== ========================================================== ===== ======
+``ir-probe-0``  as in ``top-route-3``                                      6.31% 2.86%
+``ir-probe-1``  a VSS and VDD strap over each slice's middle line          3.76% 2.25%
+``ir-probe-2``  and the bump pattern moved, VSS 48 pads                    3.32% 2.12%
+``ir-probe-3``  and M8 straps 2 um wide every 3.125 um                     3.15% failed
+``ir-probe-5``  and the arm straps in pairs, first pair far from the SRAMs 2.45% 1.52%
+``ir-probe-8``  pairs moved next to the SRAMs' west edge                   1.21% 1.98%
+``ir-probe-10`` and a middle pair over each SRAM, VDD 48 pads              1.26% 1.35%
+``ir-probe-11`` the grid script of this change                             1.31% 1.38%
+=============== ========================================================== ===== ======
 
 In ``ir-probe-3`` the VDD run stopped on a pin left over from the old grid.
 The worst points of each step were first the slices' middle lines, then
@@ -297,3 +297,12 @@ groups) passed all five. The chain of ``build/top_b0`` is therefore
 ``1_eco``, ``2_vt``, ``3_slew`` and ``4_vt``, the last swapping what the
 round leaves, with a setup margin of 10 ps, since the flow's timing of
 the top read the flat worst path (-0.3 ps) where sign-off read +7.0 ps.
+
+Built so (``top-b0-3``), 2_vt swapped 430 cells, 3_slew routed 187 nets
+again with no router violation, and 4_vt swapped 3 more; the flow's setup
+read +10.5 ps. One call of ``make signoff`` (``make-signoff-1``) then
+passed all four sign-offs: the B0 top (``top-b0-signoff-3``) with setup
++15.3 ps, hold +10.3 ps, its worst data transition at SS 89.6 ps, 897
+cells added, 685 resized and 11 moved against A0 (1.98% of the routed
+top's cells), 433 SLVT cells (0.56%), and the B0 own flat timing
+(``own-b0-2``) at setup +10.5 ps.
