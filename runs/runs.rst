@@ -350,3 +350,7 @@ the same results, as the unchanged stamps of the stages after the
 floorplan showed, and rebuilt the top's
 ECO stages, whose final DEF, netlist and SPEF came out byte for byte as
 before.
+
+Run ``ci-check-2`` was ``.ci/run`` (``make ci``) in a fresh clone of
+76258fc with an empty home folder: it passed (exit 0), and the final DEF
+of both routed A0 levels was byte for byte that of ``build/``.
