@@ -29,3 +29,7 @@ top_supply_layer = "M6"
 fakeram_256x128 = 4.0
 fakeram_256x64 = 2.5
 fakeram7_256x32 = 1.5
+
+[[goal]]
+figure = "die_area_um2"             # outline at the 63% start utilization, 114.318 x 182.52 um
+max = 20866

@@ -60,3 +60,7 @@ fakeram_256x64 = 2.5
 [[goal]]
 figure = "bench_decision_cycles"    # FIGURE decision_cycles, the workload's longest outcome-to-command time
 max = 300
+
+[[goal]]
+figure = "die_area_um2"             # four slices around the cross of top logic, 287.496 x 402.84 um
+max = 115816
