@@ -529,9 +529,9 @@ model-check:
 	python3 $(ROOT)/model/tables.py --check
 	python3 $(ROOT)/tests/make_cases.py --check
 
-# Testbench and mutants at each level
+# Testbench, coverage and mutants at each level
 function-%: FORCE
-	cd $(ROOT) && signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/$*_function
+	cd $(ROOT) && signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$*_function
 
 # Constraints and taps on each placed level
 early-%: $(BUILD_DIR)/%/7_place.odb FORCE
