@@ -116,13 +116,16 @@ foreach instance $slice_instances {
 # Flat: clock transition
 # ---------------------------------------------------------------------------
 # The levels' own sign-off times each slice with an ideal driver on its
-# clock port. Here its clock nets are driven by the top's tree.
+# clock port. Here its clock nets are driven by the top's tree. The pins
+# are those that the clocks reach as clocks, buffer and gate pins of the
+# tree included: the is_clock property marks only the sinks' clock pins,
+# and a check over those missed the padding buffers' outputs.
 check "clock transition $corner" {
   set worst 0.0
   set worst_pin ""
   set count 0
   foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin is_hierarchical] || ![get_property $pin is_clock]} continue
+    if {[get_property $pin is_hierarchical] || [llength [get_property $pin clocks]] == 0} continue
     incr count
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $worst} {
