@@ -7,7 +7,7 @@
 # ---------------------------------------------------------------------------
 define_corners slow fast
 foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty -corner slow $lib }
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty -corner fast $lib }
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)] { read_liberty -corner fast $lib }
 read_db $::env(RESULTS_DIR)/7_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -136,14 +136,17 @@ proc register_pins {clock} {
 }
 
 # One buffer between a net's driver and all its loads, at the driver
+# or at the place given
 set pad_count 0
-proc pad_net {net} {
+proc pad_net {net {place {}}} {
   global block pad_buffer pad_count
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  if {$driver ne ""} {
+  if {$place ne ""} {
+    lassign $place x y
+  } elseif {$driver ne ""} {
     lassign [$driver getLocation] x y
   } else {
     set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
@@ -168,14 +171,14 @@ proc pad_net {net} {
 }
 
 # Pads the net until the mean arrival at the pins reaches the target
-proc pad_to {net pins target} {
+proc pad_to {net pins target {place {}}} {
   set step 0.0
   while {1} {
     estimate_parasitics -placement
     set mean [mean_arrival $pins]
     if {$target - $mean <= $step / 2} break
     set before $mean
-    set net [pad_net $net]
+    set net [pad_net $net $place]
     estimate_parasitics -placement
     set step [expr {[mean_arrival $pins] - $before}]
     if {$step <= 0} { error "clock padding adds no delay on [$net getName]" }
@@ -187,10 +190,29 @@ set registers [register_pins clk]
 set target    [mean_arrival $registers]
 puts [format "Mean register arrival of clk: %.1f ps over %d registers" $target [llength $registers]]
 
+# An SRAM's chain stands just outside the macro at its clock pin, so
+# that the branch's own buffers drive the long wire and the chain's last
+# buffer only the pin. Stacked at the branch, the last buffer drove the
+# whole wire and the pin at 92.8 ps, over the 80 ps clock limit.
+proc beside_pin {inst iterm} {
+  set pin  [$iterm getBBox]
+  set cell [$inst getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set gap [expr {[$::block getDbUnitsPerMicron] + [$::pad_buffer getWidth]}]
+  set sides [list \
+    [list [expr {$x - [$cell xMin]}] [expr {[$cell xMin] - $gap}] $y] \
+    [list [expr {[$cell xMax] - $x}] [expr {[$cell xMax] + $gap / 2}] $y] \
+    [list [expr {$y - [$cell yMin]}] $x [expr {[$cell yMin] - $gap}]] \
+    [list [expr {[$cell yMax] - $y}] $x [expr {[$cell yMax] + $gap / 2}]]]
+  lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2
+}
+
 foreach sram $srams {
-  set pin [get_pins [$sram getName]/clk]
-  set net [[$sram findITerm clk] getNet]
-  puts "Padded [$sram getName]: [pad_to $net [list $pin] $target]"
+  set pin   [get_pins [$sram getName]/clk]
+  set iterm [$sram findITerm clk]
+  set net   [$iterm getNet]
+  puts "Padded [$sram getName]: [pad_to $net [list $pin] $target [beside_pin $sram $iterm]]"
 }
 
 foreach clock [all_clocks] {
@@ -201,6 +223,47 @@ foreach clock [all_clocks] {
   puts "Padded [get_name $clock]: [pad_to $net $pins $target]"
 }
 puts "Clock padding: $pad_count buffers"
+
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# SRAM clock pin drivers
+# ---------------------------------------------------------------------------
+# The buffer at each SRAM clock pin takes the smallest size that keeps the
+# pin and the buffer's own input within the pin transition bound, which
+# leaves room under the clock limit for the difference between this
+# estimate and the routed extraction.
+set pin_slew_bound 55.0
+
+proc sram_clock_slew {sram} {
+  set driver [sram_clock_driver $sram]
+  set worst [get_property [get_pins [$sram getName]/clk] slew_max]
+  if {$driver ne ""} {
+    set input [get_property [get_pins [$driver getName]/A] slew_max]
+    if {$input > $worst} { set worst $input }
+  }
+  return $worst
+}
+
+proc sram_clock_driver {sram} {
+  foreach iterm [[[$sram findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+foreach sram $srams {
+  set driver [sram_clock_driver $sram]
+  if {$driver eq "" || ![string match clock_pad_* [$driver getName]]} continue
+  foreach size $clock_buffers {
+    replace_cell [$driver getName] $size
+    estimate_parasitics -placement
+    if {[sram_clock_slew $sram] <= $pin_slew_bound} break
+  }
+  puts [format "SRAM clock pin %s: %s, %.1f ps" [$sram getName] \
+    [[$driver getMaster] getName] [sram_clock_slew $sram]]
+}
 
 detailed_placement
 estimate_parasitics -placement
