@@ -134,6 +134,7 @@ $$($(1)_DIR)/%: export VERILOG_FILES    = $$($(1)_RTL)
 $$($(1)_DIR)/%: export SDC_FILE         = $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc
 $$($(1)_DIR)/%: export ADDITIONAL_LIBS  = $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib)
 $$($(1)_DIR)/%: export ADDITIONAL_LEFS  = $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(m).lef)
+$$($(1)_DIR)/%: export FAST_ADDITIONAL_LIBS = $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib)
 $$($(1)_DIR)/%: export CORE_UTILIZATION = $$($(1)_UTILIZATION)
 $$($(1)_DIR)/%: export SCAN_EXCLUDE     = $$($(1)_SCAN_EXCLUDE)
 $$($(1)_DIR)/%: export SYNTH_MARGIN     = $$($(1)_SYNTH_MARGIN)
@@ -230,6 +231,7 @@ $(slice_VIEWS)/misty_slice_%.lib: $(call final_odb,slice) $(ROOT)/flow/slice_vie
 top_VIEWS := $(slice_VIEWS)/misty_slice.lef $(foreach corner,SS TT FF,$(slice_VIEWS)/misty_slice_$(corner).lib)
 
 $(top_DIR)/%: export ADDITIONAL_LIBS += $(slice_VIEWS)/misty_slice_SS.lib
+$(top_DIR)/%: export FAST_ADDITIONAL_LIBS += $(slice_VIEWS)/misty_slice_FF.lib
 $(top_DIR)/%: export ADDITIONAL_LEFS += $(slice_VIEWS)/misty_slice.lef
 $(top_DIR)/1_synth.stamp $(top_DIR)/2_floorplan.stamp: $(top_VIEWS)
 
@@ -273,7 +275,7 @@ slice_GDS :=
 top_GDS   := $(slice_DIR)/final.gds
 
 
-ROUTE_SETTINGS := $(LAYOUT_SETTINGS) FAST_LIB_FILES CTS_BUF_LIST FILL_CELLS HOLD_SLACK_MARGIN \
+ROUTE_SETTINGS := $(LAYOUT_SETTINGS) FAST_LIB_FILES FAST_ADDITIONAL_LIBS CTS_BUF_LIST FILL_CELLS HOLD_SLACK_MARGIN \
   MAX_ROUTING_LAYER SRAM_MASTERS
 
 define route_stages
@@ -403,6 +405,7 @@ $$($(1)_b0_DIR)/%: export DESIGN_NAME       = $$($(1)_DESIGN)
 $$($(1)_b0_DIR)/%: export SDC_FILE          = $(ROOT)/constraints/$$($(1)_DESIGN)_func_b0.sdc
 $$($(1)_b0_DIR)/%: export ADDITIONAL_LIBS   = $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib)
 $$($(1)_b0_DIR)/%: export ADDITIONAL_LEFS   = $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(m).lef)
+$$($(1)_b0_DIR)/%: export FAST_ADDITIONAL_LIBS = $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib)
 $$($(1)_b0_DIR)/%: export RESULTS_DIR       = $$($(1)_b0_DIR)
 $$($(1)_b0_DIR)/%: export REPORTS_DIR       = $$($(1)_b0_DIR)/reports
 $$($(1)_b0_DIR)/%: export MAX_ROUTING_LAYER = $$($(1)_MAX_ROUTING_LAYER)
@@ -463,6 +466,7 @@ $(slice_b0_VIEWS)/misty_slice_%.lib: $(slice_b0_DIR)/1_eco.odb $(ROOT)/flow/slic
 top_b0_VIEWS := $(slice_b0_VIEWS)/misty_slice.lef $(foreach corner,SS TT FF,$(slice_b0_VIEWS)/misty_slice_$(corner).lib)
 
 $(top_b0_DIR)/%: export ADDITIONAL_LIBS += $(slice_b0_VIEWS)/misty_slice_SS.lib
+$(top_b0_DIR)/%: export FAST_ADDITIONAL_LIBS += $(slice_b0_VIEWS)/misty_slice_FF.lib
 $(top_b0_DIR)/%: export ADDITIONAL_LEFS += $(slice_b0_VIEWS)/misty_slice.lef
 $(top_b0_DIR)/1_eco.stamp $(top_b0_DIR)/2_vt.stamp $(top_b0_DIR)/3_slew.stamp $(top_b0_DIR)/4_vt.stamp: $(top_b0_VIEWS)
 

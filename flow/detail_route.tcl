@@ -7,7 +7,7 @@
 # ---------------------------------------------------------------------------
 define_corners slow fast
 foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty -corner slow $lib }
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty -corner fast $lib }
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)] { read_liberty -corner fast $lib }
 read_db $::env(RESULTS_DIR)/9_global_route.odb
 
 set ::clock_tree_built 1

@@ -27,7 +27,7 @@ define_corners slow fast
 foreach lib [concat $::env(LIB_FILES) $::env(VT_TWIN_LIBS) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(VT_TWIN_FAST_LIBS) $::env(ADDITIONAL_LIBS)] {
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(VT_TWIN_FAST_LIBS) $::env(FAST_ADDITIONAL_LIBS)] {
   read_liberty -corner fast $lib
 }
 read_db $::env(ECO_START)
@@ -105,9 +105,21 @@ proc twin_of {inst} {
   return [$twin getName]
 }
 
+# A cell that drives a clock net belongs to the tree, which B0 keeps as
+# A0 built it, flavours included.
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
 set swaps 0
 proc swap {inst} {
   global swaps
+  if {[clock_cell $inst]} { return 0 }
   set twin [twin_of $inst]
   if {$twin eq ""} { return 0 }
   replace_cell [$inst getName] $twin
