@@ -119,6 +119,9 @@ LAYOUT_SETTINGS := DESIGN_NAME SDC_FILE LIB_FILES ADDITIONAL_LIBS ADDITIONAL_LEF
 FORCE:
 .PHONY: FORCE
 
+# A stage that fails after writing its database must not pass for done.
+.DELETE_ON_ERROR:
+
 # ---------------------------------------------------------------------------
 # Stages of one level
 # ---------------------------------------------------------------------------
@@ -205,13 +208,13 @@ endef
 
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 
-# A level whose routed database still misses a limit gets the ECO stage
-# and after it two routed slew rounds, and its final database is then the
-# last round's. Defined ahead of the first rule that names it, since
+# A level whose routed database still misses a limit gets the ECO stage,
+# two routed slew rounds and threshold swaps, and its final database is
+# then the swaps'. Defined ahead of the first rule that names it, since
 # prerequisites are expanded as they are read.
 slice_ECO := 0
 top_ECO   := 1
-final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_DIR)/13_slew.odb,$($(1)_DIR)/10_detail_route.odb)
+final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_DIR)/14_vt.odb,$($(1)_DIR)/10_detail_route.odb)
 
 # ---------------------------------------------------------------------------
 # Slice views for the top
@@ -261,9 +264,22 @@ SLEW_LIMIT    := 120
 B0_SLEW_LIMIT := 90
 SLEW_MARGIN   := 15
 # B0's first round at 75 ps strengthened 504 drivers, and its route ended
-# with 97 violations (top-b0-1), so B0's rounds, where they run, repair to
-# the limit.
-B0_SLEW_MARGIN := 0
+# with 97 violations (top-b0-1). After the threshold swaps only a few nets
+# are left, so B0's swaps and its round repair to 85 ps: the worst nets,
+# horizontal through the crossing with up to twice their box in wire, read
+# up to 3.6 ps more in the flow than in sign-off (93.2 against 89.6 ps,
+# top-b0-signoff-3).
+B0_SLEW_MARGIN := 5
+
+# Setup slack that A0's swaps aim for, and the hold slack under which a
+# swap is taken back, ps. The settings go on the stage's command, so that
+# they reach no stage before it.
+A0_SETUP_MARGIN     := 10
+A0_SWAP_HOLD_MARGIN := 5
+A0_SWAP_SETTINGS := ECO_SLEW_LIMIT=$(SLEW_LIMIT) ECO_SLEW_MARGIN=$(SLEW_MARGIN) \
+  ECO_HOLD_MARGIN=$(A0_SWAP_HOLD_MARGIN) ECO_SETUP_MARGIN=$(A0_SETUP_MARGIN) \
+  VT_TWIN=$(FLOP_VT) VT_TWIN_LEF= VT_TWIN_LIBS= VT_TWIN_FAST_LIBS=
+a0_swaps = env $(A0_SWAP_SETTINGS)
 
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -361,6 +377,17 @@ $$($(1)_DIR)/final.png: $$(call final_odb,$(1)) $(ROOT)/flow/picture.tcl
 $(ROOT)/runs/$$($(1)_DESIGN)_route.png: $$($(1)_DIR)/final.png
 	cp $$< $$@
 
+# Threshold swaps within A0's flavours (RVT to LVT) for the paths that
+# the routed rounds leave under the setup margin. They change no wire:
+# the top's last round read -3.2 ps at SS on a register path through two
+# hold buffers of the clock tree stage (run top-a0-1).
+$$($(1)_DIR)/14_vt.%: export ECO_START = $$($(1)_DIR)/13_slew.odb
+$$($(1)_DIR)/14_vt.%: export ECO_NAME  = 14_vt
+$$($(1)_DIR)/14_vt.stamp: $$($(1)_DIR)/13_slew.odb $(ROOT)/flow/vt_swap.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
+	$$(call stamp,$$(ROUTE_SETTINGS) A0_SWAP_SETTINGS)
+$$($(1)_DIR)/14_vt.odb: $$($(1)_DIR)/14_vt.stamp
+	$$(call run,$$(a0_swaps) $$(LAYOUT) $(ROOT)/flow/vt_swap.tcl)
+
 .PHONY: $(1)-route $(1)-gds
 $(1)-route: $$(call final_odb,$(1)) $$(foreach ext,def v spef,$$($(1)_DIR)/final.$$(ext))
 $(1)-gds:   $$($(1)_DIR)/final.gds
@@ -374,12 +401,19 @@ $(foreach name,$(LEVELS),$(eval $(call route_stages,$(name))))
 # ---------------------------------------------------------------------------
 # B0 is the ECO of flow/eco.tcl on each level's final A0 database, against
 # the B0 constraints: hold uncertainty 10 ps and data transitions 90 ps.
-# It changes no function, macro, grid or pin, nor the clock tree but for
-# the threshold flavour of two padding buffers at the top (below), and
-# its change count stands in its report. The top's B0 is timed with the B0 slice's
-# views. Flat timing reads hold inside the slice up to 6 ps worse than the
-# slice alone, so hold is repaired with 8 ps in hand.
-B0_HOLD_MARGIN := 8
+# It changes no function, macro, grid, pin or cell of the clock tree, and
+# its change count stands in its report. The top's B0 is timed with the
+# B0 slice's views.
+
+# Hold margins of B0's repair, ps. Flat timing reads hold inside the slice
+# up to 6 ps worse than the slice alone, so the slice repairs with 8 ps in
+# hand. The top's own paths are timed with the slices' view of each corner,
+# and the flow read the B0 top's hold 1.0 ps above sign-off (top-b0-3,
+# top-b0-signoff-3); with 8 ps its ECO added 705 hold buffers and its route
+# ended with 33 shorts at the crossing (top-b0-4), so the top repairs with
+# 4 ps in hand.
+slice_B0_HOLD_MARGIN := 8
+top_B0_HOLD_MARGIN   := 4
 
 # The slice's B0 is its ECO. At the top the ECO's new wires run around
 # the crossing, and its routed slew rounds ended with 97 and 19 router
@@ -412,7 +446,7 @@ $$($(1)_b0_DIR)/%: export MAX_ROUTING_LAYER = $$($(1)_MAX_ROUTING_LAYER)
 $$($(1)_b0_DIR)/%: export SRAM_MASTERS      = $$($(1)_MACROS)
 $$($(1)_b0_DIR)/%: export ECO_START         = $$(call final_odb,$(1))
 $$($(1)_b0_DIR)/%: export ECO_NAME          = 1_eco
-$$($(1)_b0_DIR)/%: export ECO_HOLD_MARGIN   = $(B0_HOLD_MARGIN)
+$$($(1)_b0_DIR)/%: export ECO_HOLD_MARGIN   = $$($(1)_B0_HOLD_MARGIN)
 $$($(1)_b0_DIR)/%: export ECO_SLEW_LIMIT    = $(B0_SLEW_LIMIT)
 $$($(1)_b0_DIR)/%: export ECO_SLEW_MARGIN   = $(B0_SLEW_MARGIN)
 
@@ -547,11 +581,15 @@ floorplan-%: $(BUILD_DIR)/%/7_place.odb FORCE
 	  MAX_ROUTING_LAYER=$($*_MAX_ROUTING_LAYER) \
 	  $(LAYOUT) $(ROOT)/flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/$*/floorplan_check.log
 
-# Routed levels against their pending lists: router DRC and slack
+# Routed levels against their pending lists: router DRC and slack, from
+# the logs of the last routing stage and of the final one
+routed_logs = $(addprefix $(BUILD_DIR)/$(1)/logs/,$(addsuffix .odb.log, \
+  $(if $(filter 1,$($(1)_ECO)),13_slew 14_vt,10_detail_route)))
+
 routed-%: FORCE
 	$(MAKE) $*-route
 	CHECK_LEVEL=$* CHECK_DATABASE=$(call final_odb,$*) \
-	  CHECK_LOG=$(BUILD_DIR)/$*/logs/$(notdir $(call final_odb,$*)).log \
+	  CHECK_LOG="$(call routed_logs,$*)" \
 	  CHECK_PENDING=$(ROOT)/signoff/pending \
 	  $(LAYOUT) $(ROOT)/checks/routed_result.tcl 2>&1 | tee $(BUILD_DIR)/$*/routed_check.log
 
@@ -590,3 +628,4 @@ include $(ROOT)/checks/checks.mk
 include $(ROOT)/tools/scan_shift.mk
 include $(ROOT)/tools/xcheck.mk
 include $(ROOT)/tools/equiv.mk
+include $(ROOT)/handoff.mk

@@ -6,7 +6,7 @@ set check_dir [file dirname [file normalize [info script]]]
 source $check_dir/check_report.tcl
 
 set level    $::env(CHECK_LEVEL)
-set log_file $::env(CHECK_LOG)
+set logs     $::env(CHECK_LOG)
 set database $::env(CHECK_DATABASE)
 
 # ---------------------------------------------------------------------------
@@ -28,15 +28,20 @@ proc listed {name} {
 # ---------------------------------------------------------------------------
 # Figures of the routing run
 # ---------------------------------------------------------------------------
-# The stage log ends with the router's count and the slack of both corners
-# together. A figure that is missing fails.
-set source [open $log_file]
-set text [read $source]
-close $source
+# The stage logs, in the order of the stages, end with the router's count
+# and the slack of both corners together. A stage that routes nothing,
+# such as threshold swaps, gives no count, so the last one given counts.
+# A figure that is missing fails.
+set text ""
+foreach log_file $logs {
+  set source [open $log_file]
+  append text [read $source] \n
+  close $source
+}
 
 proc last_figure {pattern} {
   set found [regexp -all -inline -line $pattern $::text]
-  if {[llength $found] == 0} { error "no line matches '$pattern' in $::log_file" }
+  if {[llength $found] == 0} { error "no line matches '$pattern' in $::logs" }
   return [lindex $found end]
 }
 

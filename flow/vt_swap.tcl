@@ -15,8 +15,9 @@
 # ECO_SLEW_LIMIT    the constraints' data transition limit, ps
 # ECO_SLEW_MARGIN   margin under it that the swaps repair to, ps
 # ECO_SETUP_MARGIN  setup slack that the swaps aim for, ps
+# ECO_HOLD_MARGIN   hold slack under which swaps are taken back, ps
 # VT_TWIN           flavour of the twins, as in the cell names (SL)
-# VT_TWIN_LEF       the twins' LEF
+# VT_TWIN_LEF       the twins' LEF, empty where the database has them
 # VT_TWIN_LIBS      the twins' Liberty at the slow corner
 # VT_TWIN_FAST_LIBS the twins' Liberty at the fast corner
 
@@ -31,7 +32,7 @@ foreach lib [concat $::env(FAST_LIB_FILES) $::env(VT_TWIN_FAST_LIBS) $::env(FAST
   read_liberty -corner fast $lib
 }
 read_db $::env(ECO_START)
-read_lef -library $::env(VT_TWIN_LEF)
+if {$::env(VT_TWIN_LEF) ne ""} { read_lef -library $::env(VT_TWIN_LEF) }
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -117,11 +118,16 @@ proc clock_cell {inst} {
 }
 
 set swaps 0
+set swapped_from [dict create]
+set kept {}
 proc swap {inst} {
-  global swaps
-  if {[clock_cell $inst]} { return 0 }
+  global swaps swapped_from kept
+  if {[clock_cell $inst] || [$inst getName] in $kept} { return 0 }
   set twin [twin_of $inst]
   if {$twin eq ""} { return 0 }
+  if {![dict exists $swapped_from [$inst getName]]} {
+    dict set swapped_from [$inst getName] [[$inst getMaster] getName]
+  }
   replace_cell [$inst getName] $twin
   incr swaps
   return 1
@@ -193,28 +199,68 @@ proc logic_cell {inst} {
   return 1
 }
 
-set setup_margin $::env(ECO_SETUP_MARGIN)
-for {set round 1} {$round <= 5} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max $setup_margin \
-    -group_path_count 1000 -endpoint_path_count 1]
-  if {[llength $paths] == 0} break
-  set cells {}
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} continue
-      lappend cells [get_full_name [get_cells -of_objects $pin]]
+proc setup_rounds {margin} {
+  global block
+  for {set round 1} {$round <= 5} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $margin \
+      -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} break
+    set cells {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
     }
+    set swapped 0
+    foreach cell_name [lsort -unique $cells] {
+      set inst [$block findInst $cell_name]
+      if {$inst eq "NULL" || ![logic_cell $inst]} continue
+      incr swapped [swap $inst]
+    }
+    puts [format "Setup round %d: %d paths under %.1f ps, %d cells swapped, worst %.2f ps" \
+      $round [llength $paths] $margin $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    if {$swapped == 0} break
   }
-  set swapped 0
-  foreach cell_name [lsort -unique $cells] {
-    set inst [$block findInst $cell_name]
-    if {$inst eq "NULL" || ![logic_cell $inst]} continue
-    incr swapped [swap $inst]
+}
+
+# ---------------------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------------------
+# A faster twin on a path that is also short for hold, such as a hold
+# buffer ahead of a register that a long path reaches as well, can break
+# hold. Swaps on the paths under the hold margin are taken back, those
+# cells keep their flavour, and the setup rounds run again.
+proc hold_rounds {margin} {
+  global swapped_from kept
+  set total 0
+  for {set round 1} {$round <= 5} {incr round} {
+    set reverted 0
+    foreach path [find_timing_paths -path_delay min -slack_max $margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $swapped_from $cell_name]} continue
+        replace_cell $cell_name [dict get $swapped_from $cell_name]
+        dict unset swapped_from $cell_name
+        lappend kept $cell_name
+        incr reverted
+      }
+    }
+    puts [format "Hold round %d: %d swaps taken back, worst hold %.2f ps" \
+      $round $reverted [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    incr total $reverted
+    if {$reverted == 0} break
   }
-  puts [format "Setup round %d: %d paths under %.1f ps, %d cells swapped, worst %.2f ps" \
-    $round [llength $paths] $setup_margin $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  if {$swapped == 0} break
+  return $total
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  setup_rounds $::env(ECO_SETUP_MARGIN)
+  if {[hold_rounds $::env(ECO_HOLD_MARGIN)] == 0} break
 }
 
 # ---------------------------------------------------------------------------
