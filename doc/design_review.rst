@@ -12,7 +12,8 @@ Misty-BFE Design Review
 The plan was reviewed twice before design work, each time by readers who
 had no part in it and worked from the requirements and the plan alone. The
 first round gave findings R1 to R10. The second gave cases C1 to C5, found
-by reading only. Every finding below is stated as its failing case, with
+by reading only. The findings K1 to K7 of section 3 came from reading the
+signed-off layouts of both revisions before the hand-off. Every finding below is stated as its failing case, with
 its severity, the fix that the specification now carries (or the reason
 for none), and the test or run that covers it.
 
@@ -139,3 +140,72 @@ The table below lists the findings of both rounds.
      - The row is captured when a build starts and serves both tables and
        commands until the next build (specification 3.2).
      - bench run ``test=axi``
+
+3 Closure Findings
+==================
+
+The table below lists what the signed-off layouts of ``make-signoff-1``
+showed on a second reading, with the run records in ``runs/release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - cover
+   * - K1
+     - The last buffer of every SRAM clock padding chain drove its SRAM pin
+       at up to 92.5 ps at SS (top) and 89.2 ps (slice), over the 80 ps
+       clock limit of both revisions, since the chains stood at the branch
+       point and their BUFx4 drove the whole wire.
+     - serious
+     - The chains stand just outside each SRAM at its clock pin, and the
+       last buffer is sized for the pin (clock tree stage).
+     - own check ``clock transition`` in ``make check-skew``; runs
+       ``clock-slew-probe-1``, ``top-a0-1``
+   * - K2
+     - The own clock transition check took the ``is_clock`` property,
+       which marks only the sinks' clock pins, and so never judged a
+       tree or padding buffer.
+     - serious
+     - The check walks every pin that a clock reaches as a clock. On the
+       A0 layout of ``make-signoff-1`` it fails at 92.2 ps.
+     - run ``own-clock-fail-1``
+   * - K3
+     - Sign-off's electrical check applies no transition limit to the
+       pins of a propagated clock network, so it passed K1.
+     - serious
+     - Open as a ``tool:`` row in ``signoff/pending``. The own check of
+       K2 stands in.
+     - run ``clock-slew-probe-1``
+   * - K4
+     - The top's stages from the clock tree on, and B0's ECO and swap
+       stages, read the slices' SS view at the fast corner too, so hold
+       repair at the top judged fast-corner hold from slow delays.
+     - moderate
+     - Each corner reads its own slice view (``FAST_ADDITIONAL_LIBS``).
+     - runs ``top-a0-1``, ``top-b0-4``; flat hold in the own checks
+   * - K5
+     - B0's worst data transition was 89.6 ps against 90 ps at sign-off,
+       and the flow read 93.2 ps on the same net: a BUFx3 driving 69 um
+       of wire through the crossing for a 33 um box.
+     - moderate
+     - B0's swaps and routed slew round repair to 85 ps.
+     - run ``top-b0-4`` and the B0 top's sign-off
+   * - K6
+     - CI ran the testbench and the mutants but not coverage, so a change
+       could take a level under the 90% lines and branches bar unseen.
+     - moderate
+     - ``make ci`` runs coverage at both levels.
+     - CI
+   * - K7
+     - With the corrected fast views, the A0 top's last routed round read
+       -3.2 ps at SS on a register path that runs through two hold buffers
+       of the clock tree stage.
+     - serious
+     - A swap stage within A0's flavours (RVT to LVT) on the paths under
+       10 ps, which takes back any swap that brings hold under 5 ps.
+     - run ``top-a0-1``; own check ``setup func SS``

@@ -555,9 +555,9 @@ is built and timed with the views of the B0 slice.
 
 At the top, new wires through the crossing of the arms run long, so the
 ECO is followed by threshold swaps, which change no wire: the driver of
-each net still over 90 ps, and each logic cell on a path within 10 ps of
+each net over 85 ps, and each logic cell on a path within 10 ps of
 setup, takes its SLVT twin, whose outline and pins are the same. One
 routed round then strengthens the few drivers that swaps cannot help,
-and swaps follow once more. Two buffers of the clock's padding ahead of
-SRAM clock pins are among the swapped drivers; the clock tree is
-otherwise unchanged.
+and swaps follow once more. The 5 ps under the 90 ps limit cover the
+difference between the flow's extraction and sign-off's. No cell that
+drives a clock net is swapped, so the clock tree stays as A0 built it.

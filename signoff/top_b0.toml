@@ -27,12 +27,8 @@ name = "shift"
 sdc  = ["constraints/misty_top_shift_b0.sdc"]
 
 # The ECO starts from the routed A0 top, whose logic, clock tree, ports
-# and pins it keeps. Two buffers of the clock's padding ahead of SRAM
-# clock pins drive those pins at 92.8 and 90.6 ps at SS in A0's layout,
-# over B0's 90 ps; they take their SLVT twin, with the same outline, pins
-# and place, and the tree is otherwise unchanged.
+# and pins it keeps.
 [frozen]
 start  = "build/top/final.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-except = ["clock_pad_6", "clock_pad_11"]
-reason = "B0 is a hold and transition ECO on the A0 database: buffers and sizes only (specification section 11); clock_pad_6 and clock_pad_11 change threshold flavour only, for the 90 ps transition limit of B0"
+reason = "B0 is a hold and transition ECO on the A0 database: buffers and sizes only (specification section 11)"

@@ -1,0 +1,597 @@
+.. ===========================================================================
+.. integration.rst  Integration notes for both levels and revisions
+.. ===========================================================================
+
+===========================
+Misty-BFE Integration Notes
+===========================
+
+1 Design
+========
+
+Misty-BFE is the Bayesian spin-frequency estimator of one readout channel.
+The chip places the top level ``misty_top`` once per readout channel. The
+top is one hardened block. It holds logic and three SRAMs of its own around
+four placements of the slice partition ``misty_slice`` (``u_slice_nw``,
+``u_slice_ne``, ``u_slice_sw`` and ``u_slice_se``). Both levels are built in
+ASAP7 for a core clock of 1.35 GHz, in two revisions. A0 is the first
+layout. B0 is a hold and transition ECO on the routed A0 databases, with
+the same function, ports, pins, outline, SRAMs, power grid and clock tree
+(specification, section 11). A top is used with the slice of the same
+revision, because each top is timed with that revision's slice views and
+its GDS holds that revision's slice layout.
+
+Each measured figure in these notes names the run that made it, as the
+run records in ``runs/`` name runs, and a figure marked as derived is
+computed from such figures or from the flow scripts. A later sign-off
+replaces a figure together with its run name. The four sign-off runs and
+the two sets of the project's checks below are one call of ``make
+signoff`` (run ``make-signoff-1``) on the build of commit 257dac2.
+
+The table below gives the verdict and the worst slack of each level and
+revision over both modes and the corners that each run times. The flat
+rows time the top with its four slices as one netlist at SS and FF.
+
+===== ======== ============ ====== ========== ========= ======================
+level revision verdict      checks setup (ps) hold (ps) run
+===== ======== ============ ====== ========== ========= ======================
+slice A0       SIGNOFF PASS 27     +15.7      +13.3     ``slice-signoff-6``
+top   A0       SIGNOFF PASS 29     +10.0      +14.2     ``top-signoff-6``
+flat  A0       passed       \-     +1.8       +13.0     ``own-a0-2``
+slice B0       SIGNOFF PASS 28     +15.7      +11.2     ``slice-b0-4``
+top   B0       SIGNOFF PASS 30     +15.3      +10.3     ``top-b0-signoff-3``
+flat  B0       passed       \-     +10.5      +11.3     ``own-b0-2``
+===== ======== ============ ====== ========== ========= ======================
+
+The decision time from an outcome to the next command is 290 ``clk``
+cycles in both revisions, against a bound of 300 (testbench workload run,
+recorded by ``top-signoff-6`` and ``top-b0-signoff-3``).
+
+2 Outline and Pins
+==================
+
+2.1 Outlines
+------------
+
+The floorplan scripts set both outlines, the slice from its synthesized
+area at 63% utilization and the top from the slice and the widths of its
+two arms. The areas in the table are those that sign-off measured, and B0
+has the same outlines (``slice-b0-4``, ``top-b0-signoff-3``). The top has
+no core margin, but its outermost row at the north and south edges is
+removed, because the rail there could take no via stack inside the die.
+
+===== ================= ================= ================ ================== =====================
+level die (um)          core (um)         core origin (um) die, core (um²)    run
+===== ================= ================= ================ ================== =====================
+slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-6``
+top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-6``
+===== ================= ================= ================ ================== =====================
+
+The layers of each level are listed below. The abstract of the top
+obstructs M1 to M7, and M8 and M9 carry its supplies, which leaves no layer
+for chip wires over it.
+
+===== ============== ================================ ============ =================
+level signal layers  supply layers                    supply pins  LEF obstructions
+===== ============== ================================ ============ =================
+slice M1 to M6       M1, M2 rails, M5, M6 straps      M6 straps    M1 to M6
+top   M1 to M7       M1, M2 rails, M7, M8, M9 straps  M9 straps    M1 to M7
+===== ============== ================================ ============ =================
+
+The slices sit 2x2 around a central cross of top logic. The vertical arm
+is 58.86 um wide and the horizontal arm 37.80 um tall (derived from the
+outlines). The slices are placed as follows.
+
+============== =========== ================== ==================================
+instance       orientation lower left (um)    edge facing the vertical arm
+============== =========== ================== ==================================
+``u_slice_nw`` R0          0.000, 220.320     east
+``u_slice_ne`` MY          173.178, 220.320   west
+``u_slice_sw`` MX          0.000, 0.000       east
+``u_slice_se`` R180        173.178, 0.000     west
+============== =========== ================== ==================================
+
+2.2 Slice Pins
+--------------
+
+The slice has signal pins on two edges, named here as placed in R0. In
+every copy the east edge faces the vertical arm, the south edge faces the
+horizontal arm and the southeast corner faces the crossing. The die
+height is 24 nm more than a multiple of 48 nm, which keeps the M4 pins of
+a copy mirrored north to south on their tracks. The spans and pitches
+below are derived from the floorplan script and the outline.
+
+===== ===== ============================================= ===== ===================== ==========
+edge  layer pins                                          count span (um)             pitch (um)
+===== ===== ============================================= ===== ===================== ==========
+east  M4    ``clk``, ``rst_n``, ``test_mode``,            58    y 1.080 to 12.216     0.192
+            ``scan_en``, ``slice_id``, ``ctl_*``,
+            ``sts_*``
+east  M4    group A (``sum_m0``, candidates 0 to 7)       680   y 13.216 to 181.440   0.247
+south M5    ``scan_in``, ``scan_out``                     32    x 113.238 to 107.094  0.192
+south M5    group B (``sum_m1``, ``sum_m2``, candidates   734   x 106.094 to 1.080    0.143
+            8 to 15)
+===== ===== ============================================= ===== ===================== ==========
+
+The north and west edges carry no signal pin. The supply pins are 17 VDD
+and 17 VSS straps on M6, 0.288 um wide, one pair every 10.8 um, running
+east to west across the core (derived from the power grid script).
+
+2.3 Top Pins
+------------
+
+The top has signal pins on the west and north edges, at the outer ends of
+the horizontal and vertical arms, and none on the east and south edges.
+Within each group the pins follow in dictionary order of their names, and
+the two layers of an edge alternate from pin to pin. The spans and pitches
+are derived from the floorplan script and the outline.
+
+===== ====== ================================================= ===== ===================== ==========
+edge  layers pins                                              count span (um)             pitch (um)
+===== ====== ================================================= ===== ===================== ==========
+west  M4, M6 ``cmd_*``, ``shot_*``                             25    y 183.520 to 219.320  1.432
+north M5, M3 ``s_axi_*``                                       106   x 115.318 to 143.351  0.264
+north M5, M3 ``clk``, ``ctrl_clk``, ``ctrl_rst_n``, ``rst_n``, 42    x 143.351 to 154.459  0.264
+             ``scan_en``, ``scan_in``, ``scan_out``,
+             ``test_mode``
+north M5, M3 ``m_axis_log_*``                                  67    x 154.459 to 172.178  0.264
+===== ====== ================================================= ===== ===================== ==========
+
+2.4 Supplies and Bumps
+----------------------
+
+The top carries both supplies on M8 and M9, which hold no signals. M8
+straps 2 um wide run east to west and alternate VSS and VDD every
+3.125 um. M9 straps 1.6 um wide run south to north over the whole die
+height, four under each column of bump pads, 2 and 6 um on either side of
+the pad centre. These M9 straps are the supply pins of the top.
+
+Power enters through bump pads 16 um square on M9. Each rail has its pads
+on a 50 um grid, and the grid of VSS is offset from that of VDD by 25 um
+in both directions. The two rails together fill half of 11 columns by 16
+rows of pad places 25 um apart. Counted from 0 at the southwest corner,
+VDD takes the places whose column and row are both even, and VSS those
+whose column and row are both odd. The pattern is centred on the die,
+with the pad edges 10.748 um inside the west and east edges and 5.920 um
+inside the south and north edges. The pads are not drawn in the layout
+of the top. Their positions are the feed points of the static drop
+analysis, three along each of the four straps under a pad, as
+``signoff/top_bumps.toml`` lists them and as the drop checks of
+``top-signoff-6`` and ``top-b0-signoff-3`` read them. The table below is
+derived from that file and the power grid script.
+
+==== ==== ============== ================== ================== ===== ========= ===========
+rail pads columns x rows first centre (um)  last centre (um)   pitch M9 straps feed points
+==== ==== ============== ================== ================== ===== ========= ===========
+VDD  48   6 x 8          18.748, 13.920     268.748, 363.920   50 um 24        576
+VSS  40   5 x 8          43.748, 38.920     243.748, 388.920   50 um 20        480
+==== ==== ============== ================== ================== ===== ========= ===========
+
+3 Power and Static Drop
+=======================
+
+3.1 Supply Power
+----------------
+
+Sign-off takes the power of the final netlist, with its extracted
+parasitics, on the testbench's workload run at the functional period and
+the typical corner (0.7 V, 25 C). The figure of the top includes its four
+slices, each taken at the power of the sign-off run of the slice, and each
+SRAM is taken at the fixed power of the specification, section 9. The
+currents are derived at 0.7 V and flow in each rail.
+
+================================ ======== ============ ============ ======================
+level                            revision power (mW)   current (mA) run
+================================ ======== ============ ============ ======================
+slice                            A0       56.7         81.0         ``slice-signoff-6``
+slice                            B0       56.8         81.2         ``slice-b0-4``
+top with its four slices         A0       253.3        361.8        ``top-signoff-6``
+top with its four slices         B0       253.8        362.6        ``top-b0-signoff-3``
+================================ ======== ============ ============ ======================
+
+The top's logic and SRAMs alone draw 26.5 mW in both revisions, of which
+its SRAMs are 9 mW (derived). Eight channels of B0 draw 2.03 W, or 2.90 A
+in each rail (derived).
+
+3.2 Static Drop
+---------------
+
+The static drop of each rail may be at most 3% of the supply, and the
+budget is shared between the levels because their drops add. The slice
+takes 1.0%, measured from its M6 pins as ideal sources. The top takes
+2.0%, measured from the bump pads as ideal sources to its cells and to
+the slices' pins. The measured drops are listed below.
+
+===== ======== ===== ========================================= ======================
+level revision share measured                                  run
+===== ======== ===== ========================================= ======================
+slice A0       1.0%  0.71%                                     ``slice-signoff-6``
+slice B0       1.0%  within 1.0%, figure not on record         ``slice-b0-4``
+top   A0       2.0%  1.64% on VSS, 1.56% on VDD                ``top-ir-1``
+top   B0       2.0%  1.64%, rail not on record                 ``top-b0-signoff-3``
+===== ======== ===== ========================================= ======================
+
+The drop check of ``top-signoff-6`` passed as well. In A0 the two levels
+add to 2.35% of the supply (derived).
+
+3.3 Supply at the Bumps
+-----------------------
+
+Because the drop analysis feeds each pad as an ideal source, the whole
+3% is spent inside the top. The chip's grid must hold each of the 88 pads
+at the supply, and any drop in the package, the bumps and the chip's
+distribution is budgeted apart from the 3%. It must connect all pads of
+both rails, since the analysis assumed all of them. Each top then draws
+about 363 mA in each rail (B0, derived), on average 7.6 mA through a VDD
+pad and 9.1 mA through a VSS pad. The share of each pad follows the grid
+and the load, and no figure per pad is on record.
+
+4 Clocks
+========
+
+Both clocks come from the chip's clock controller.
+
+============ ============ =========== ========= ========== ===============================
+clock        port         func period frequency shift      relation
+============ ============ =========== ========= ========== ===============================
+``clk``      ``clk``      740.741 ps  1.35 GHz  10 ns      core clock
+``ctrl_clk`` ``ctrl_clk`` 1481.481 ps 675 MHz   10 ns      ``clk`` divided by two
+============ ============ =========== ========= ========== ===============================
+
+``ctrl_clk`` must be ``clk`` divided by two and rise with every second
+rising edge of ``clk``. The paths between the clocks are timed as
+synchronous paths of one ``clk`` period and carry no synchronizer. Clocks
+that are not related in this way must not drive the two ports. The two
+clock ports may differ by at most 15 ps in either direction, and the
+constraints add this skew to the uncertainty of all paths between the
+clocks, as the table below shows. In shift mode both clocks run at
+100 MHz and rise together, with the same uncertainties.
+
+=================================== ============ ============== ==============
+paths                               setup (ps)   hold, A0 (ps)  hold, B0 (ps)
+=================================== ============ ============== ==============
+within ``clk`` or ``ctrl_clk``      22           6              10
+between ``clk`` and ``ctrl_clk``    37           21             25
+=================================== ============ ============== ==============
+
+Each input, the clock ports included, is timed as driven by a
+BUFx4_ASAP7_75t_R, and each output with a 10 fF load. Clock nets inside
+are held to 80 ps of transition in both revisions. The clock insertion
+delay of each level is in its Liberty models, and no figure of it is on
+record for the signed-off builds. The skews measured inside the top are
+listed below.
+
+=========================== ======= ============================= ============
+figure                      limit   measured                      run
+=========================== ======= ============================= ============
+skew within a slice, A0     60 ps   16.3 ps                       ``own-a0-2``
+skew across levels, A0      120 ps  31.3 ps                       ``own-a0-2``
+skew within a slice, B0     60 ps   passed, figure not on record  ``own-b0-2``
+skew across levels, B0      120 ps  passed, figure not on record  ``own-b0-2``
+=========================== ======= ============================= ============
+
+5 Port Budgets
+==============
+
+A port budget is the delay outside the block, counted from the mean clock
+arrival at the port registers. The minimum delay is 0 at all ports, and
+the budgets are the same in A0 and B0. The top's budgets in functional
+mode are listed below.
+
+===== ============================================ ============ ======================== ========================
+edge  ports                                        clock        inputs (ps)              outputs (ps)
+===== ============================================ ============ ======================== ========================
+west  ``shot_valid``, ``shot_outcome``,            ``clk``      480                      \-
+      ``cmd_ready``
+west  ``shot_ready``, ``cmd_valid``,               ``clk``      \-                       480
+      ``cmd_delay``, ``cmd_index``
+north ``s_axi_*``, ``m_axis_log_*``                ``ctrl_clk`` 666.667 (45%)            666.667 (45%)
+north ``test_mode``                                ``clk``      370                      \-
+north ``scan_in[15:0]``, ``scan_out[15:0]``        ``clk``      0 outside, 7,000 inside  0 outside, 7,000 inside
+north ``scan_in[17:16]``, ``scan_out[17:16]``      ``ctrl_clk`` 0 outside, 7,000 inside  0 outside, 7,000 inside
+north ``scan_en``                                  ``clk``      held at 0, not timed     \-
+north ``rst_n``                                    \-           740.741 inside           \-
+north ``ctrl_rst_n``                               \-           1,481.481 inside         \-
+===== ============================================ ============ ======================== ========================
+
+The west budget leaves about 239 ps of each cycle inside the top, and the
+north budget about 793 ps, after 22 ps of setup uncertainty (derived).
+Because the scan ports carry data only while shifting, they keep the shift
+bound of 7 ns inside the block in functional mode as well. The resets are
+asserted asynchronously. Their paths to the first synchronizer stage and
+to the port gates are bounded to one period of the clock of their domain,
+with no hold check. The top's budgets in shift mode are listed below.
+
+===== ======================================================== ============ =====================
+edge  ports                                                    clock        in and out (ps)
+===== ======================================================== ============ =====================
+west  ``shot_*``, ``cmd_*``                                    ``clk``      3,000
+north ``scan_en``, ``test_mode``, ``scan_in[15:0]``,           ``clk``      3,000
+      ``scan_out[15:0]``
+north ``s_axi_*``, ``m_axis_log_*``, ``scan_in[17:16]``,       ``ctrl_clk`` 3,000
+      ``scan_out[17:16]``
+north ``rst_n``, ``ctrl_rst_n``                                \-           7,000 inside
+===== ======================================================== ============ =====================
+
+The slice's budgets, on ``clk`` and set from the widths of the top's arms,
+are listed below.
+
+===== ============================================================ =========== ============
+mode  ports                                                        inputs (ps) outputs (ps)
+===== ============================================================ =========== ============
+func  ``ctl_*``, ``rst_n``, ``slice_id``, ``scan_en``,             150         \-
+      ``test_mode``, ``scan_in``
+func  ``sum_*``, ``sts_*``, ``scan_out``                           \-          400
+shift all ports                                                    3,000       3,000
+===== ============================================================ =========== ============
+
+6 Resets
+========
+
+Each clock has an active-low reset, asserted asynchronously and
+released through a two-flop synchronizer on its clock. The minimum length
+below holds for either reset alone and for both together, and it covers
+a transfer between the clocks that is in flight when the reset starts
+(specification, section 7).
+
+============== ============ ==================================== ======================
+reset          clock        minimum length                       in time
+============== ============ ==================================== ======================
+``rst_n``      ``clk``      16 ``clk`` cycles                    11.85 ns
+``ctrl_rst_n`` ``ctrl_clk`` 8 ``ctrl_clk`` cycles                11.85 ns
+both           \-           each held for 16 ``clk`` cycles      11.85 ns
+============== ============ ==================================== ======================
+
+The outputs take the values below while a reset is asserted.
+
+=============================================== ============== ====================================
+outputs                                         reset          value
+=============================================== ============== ====================================
+``shot_ready``, ``cmd_valid``                   ``rst_n``      low from the assertion
+``cmd_delay``, ``cmd_index``                    ``rst_n``      zero from the fourth ``clk`` edge
+AXI readies and valids, ``m_axis_log_tvalid``   ``ctrl_rst_n`` low from the assertion
+``s_axi_bresp``, ``s_axi_rresp``,               ``ctrl_rst_n`` zero from the fourth ``ctrl_clk``
+``m_axis_log_tlast``                                           edge
+=============================================== ============== ====================================
+
+``rst_n`` alone returns the core to idle. Commands and outcomes in flight
+are dropped, the registers take their reset values and the shot log is
+emptied. AXI accesses during the reset end with SLVERR, and a transfer
+between the clocks that is in flight is dropped and counted in
+``XFER_DROPPED``. ``ctrl_rst_n`` alone stops the AXI and stream ports,
+which accept and offer nothing, while the core keeps running. A transfer
+in flight is dropped and counted, and a stream beat not yet taken is
+dropped with its record. Both resets together restart all counts at
+zero. The delay table keeps its contents through both resets. The whole
+rule is in section 5 of the interface document.
+
+An access may start in the first cycle after a reset ends. After
+``ctrl_rst_n`` the readies rise within four ``ctrl_clk`` cycles, and after
+``rst_n`` an access offered in the first cycle ends with OKAY. The
+estimator stays idle until ``CONTROL.RUN`` is set. The pulse sequencer
+must drop an armed shot and any outcome not yet accepted when it sees
+``rst_n`` asserted, and must not offer an outcome for a command that it
+took before the reset (interface, section 2.1).
+
+While ``test_mode`` is high the synchronizers are bypassed and the resets
+inside follow the ports directly. The gates on the port valid and ready
+outputs keep their synchronizer, and open two edges after their reset is
+released.
+
+7 Scan
+======
+
+Scan is full. Every flop of both levels is a scan flop (SDFH, with a QN
+output only), except the stages of the reset synchronizers and of the
+port gates at the top. The chains exist only in the final netlists,
+because the flow stitches them after placement. The RTL drives
+``scan_out`` low and ties the slices' scan inputs. The chains are listed
+below.
+
+============= ============ ======================================================= ===============
+chains        clock        path                                                    length
+============= ============ ======================================================= ===============
+top 0 to 15   ``clk``      ``scan_in[i]``, top segment i, chain i of               not on record
+                           ``u_slice_nw``, ``u_slice_ne``, ``u_slice_sw`` and
+                           ``u_slice_se``, ``scan_out[i]``
+top 16, 17    ``ctrl_clk`` ``scan_in[i]``, the top's ``ctrl_clk`` flops,           not on record
+                           ``scan_out[i]``
+slice 0 to 15 ``clk``      ``scan_in[i]`` to ``scan_out[i]`` of the slice          not on record
+============= ============ ======================================================= ===============
+
+No chain mixes the clocks. The flops of one clock in one level are cut in
+placement order into chains of equal length, the last taking the
+remainder. The flops shift through their QN outputs, and a chain may
+therefore invert its data. ``make check-scan`` traces each chain in the
+final netlists and prints its length and polarity. The scan shift
+simulation flushed every chain of both levels in both revisions
+(``own-a0-2``, ``own-b0-2``).
+
+Shifting needs ``scan_en`` and ``test_mode`` high and both clocks at
+100 MHz. ``test_mode`` bypasses the reset synchronizers, and with
+``scan_en`` it enables the clock gates. In functional mode both are held
+low.
+
+8 Hand-off
+==========
+
+8.1 Views
+---------
+
+``make handoff`` builds the views of each revision and level under
+``build/handoff/REVISION/LEVEL/``, with REVISION A0 or B0 and LEVEL
+``misty_slice`` or ``misty_top``. The views are listed below.
+
+========= =================================================================== ==========================
+view      contents                                                            corner or mode
+========= =================================================================== ==========================
+GDS       layout of the level, with the top holding its slices' layout        \-
+LEF       abstract with the outline, the signal pins on their layers and      \-
+          edges, the supply pins and obstructions over the routing layers
+          that the level uses (section 2.1)
+Liberty   timing model of the functional mode, extracted from the routed      SS, TT, FF
+          database
+netlist   final netlist, the top holding the four slices as instances          \-
+SPEF      parasitics of the routed level                                      one file per extraction
+                                                                              corner
+SDC       constraints as signed off                                           ``func``, ``shift``
+========= =================================================================== ==========================
+
+The corners of the Liberty models are those of the kit's cell libraries.
+
+====== ========= ============
+corner voltage   temperature
+====== ========= ============
+SS     0.63 V    100 C
+TT     0.70 V    25 C
+FF     0.77 V    0 C
+====== ========= ============
+
+The following points apply to the views.
+
+* Each SRAM is an empty cell of its macro name in the GDS, because the
+  kit has no layout of its fakeram SRAMs. The chip's stream must supply
+  their layout or keep them as black boxes, as DRC and LVS of both levels
+  did.
+* The SRAM Liberty views are typical only (0.7 V, 25 C), and the SDCs
+  derate their delays by 10% at each corner.
+* The B0 top contains SLVT cells of the kit (asap7sc7p5t_28_SL). Chip
+  views that read the B0 top must include the kit's SLVT library.
+* The B0 SDCs read those of A0 and change only the hold uncertainty and
+  the data transition limit.
+* The signed-off SDCs count the port budgets from the mean clock arrival
+  at the port registers through a procedure that the sign-off
+  installation supplies. A chip timer must provide it, or replace it by
+  the clock latency that it stands for.
+
+8.2 The B0 ECO
+--------------
+
+B0 is delivered as scripts that run on the routed A0 databases, with no
+change to the RTL or the tests. The Makefile's B0 section builds it in
+``build/slice_b0`` and ``build/top_b0``, starting from the final A0
+database of each level, and make builds A0 first where it is missing.
+The stages are listed below.
+
+===== ========== =========================== =================================================
+level stage      script                      action
+===== ========== =========================== =================================================
+slice ``1_eco``  ``flow/eco.tcl``, repair    transitions and capacitance, then setup, then hold
+                                             with 8 ps in hand, on the routed A0 slice
+top   ``1_eco``  ``flow/eco.tcl``, repair    the same on the A0 top after its slew rounds
+top   ``2_vt``   ``flow/vt_swap.tcl``        SLVT twin for the driver of each net over 90 ps
+                                             and each cell of a path within 10 ps of setup
+top   ``3_slew`` ``flow/eco.tcl``, slew      stronger drivers and new routes for the nets
+                                             that swaps cannot mend
+top   ``4_vt``   ``flow/vt_swap.tcl``        swaps for what ``3_slew`` leaves
+===== ========== =========================== =================================================
+
+The make targets of B0 are listed below. The B0 top is built and timed
+with the B0 slice views.
+
+========================= ====================================================================
+target                    result
+========================= ====================================================================
+``make b0``               all targets below
+``make slice-b0``         the slice's ECO with its final DEF, netlist and SPEF
+``make slice-b0-gds``     the B0 slice GDS
+``make slice-b0-views``   the B0 slice abstract and timing views at SS, TT and FF
+``make top-b0``           the top's four stages with its final DEF, netlist and SPEF
+``make top-b0-gds``       the B0 top GDS, with the B0 slice GDS inside
+========================= ====================================================================
+
+The constraints of B0 are ``constraints/*_b0.sdc``, and its sign-off
+configurations are ``signoff/slice_b0.toml`` and ``signoff/top_b0.toml``,
+which add ``signoff/b0.limits.toml`` and a ``[frozen]`` table on the A0
+database. The last recorded build of the B0 chain (``top-b0-3``, ``make
+b0`` on 257dac2) swapped 430 cells in ``2_vt``, routed 187 nets again in
+``3_slew`` with no router violation and swapped 3 cells in ``4_vt``.
+
+9 Estimates
+===========
+
+The 27 SRAMs are the kit's fakeram macros, whose Liberty views are typical
+only. The figures that rest on them are estimates. These are:
+
+* each setup and hold slack of a path that starts or ends at an SRAM,
+  and with it the worst slacks of section 1, which cover such paths,
+* the arcs of the Liberty models that pass through an SRAM,
+* the padding of each SRAM clock pin to the mean register arrival, and
+  the skews that include those pins,
+* the supply power of both levels, in which each SRAM is taken at the
+  fixed power of the specification (16 mW of each slice's 56.7 mW, 9 mW
+  of the top's 26.5 mW),
+* the static drops, which are taken at that power.
+
+10 Changes from A0 to B0
+========================
+
+The table below compares the revisions. Function, ports, pins and their
+order, outlines, SRAMs, power grid, port budgets and scan chains are the
+same in both.
+
+=============================== ================= ============================= ===================================
+item                            A0                B0                            run
+=============================== ================= ============================= ===================================
+hold uncertainty                6 ps              10 ps                         constraints
+hold uncertainty between clocks 21 ps             25 ps                         constraints
+data transition limit           120 ps            90 ps                         constraints
+slice cells changed             \-                1.60%                         ``slice-b0-2``
+top cells changed               \-                1.98% (897 added, 685         ``top-b0-signoff-3``
+                                                  resized, 11 moved of 80,622)
+SLVT cells of the top           none              0.56%                         ``own-b0-2``
+clock tree                      as built          2 padding buffers SLVT        ``top-b0-signoff-3``
+slice setup, hold               +15.7, +13.3 ps   +15.7, +11.2 ps               ``slice-signoff-6``, ``slice-b0-4``
+top setup, hold                 +10.0, +14.2 ps   +15.3, +10.3 ps               ``top-signoff-6``, ``top-b0-signoff-3``
+worst top data transition, SS   under 120 ps      89.6 ps                       ``top-signoff-6``, ``top-b0-signoff-3``
+slice cell area                 9,464.1 um²       9,549.4 um²                   ``slice-signoff-6``, ``slice-b0-4``
+top cell area                   10,193.3 um²      10,262.8 um²                  ``top-signoff-6``, ``top-b0-signoff-3``
+slice power                     56.7 mW           56.8 mW                       ``slice-signoff-6``, ``slice-b0-4``
+top power with slices           253.3 mW          253.8 mW                      ``top-signoff-6``, ``top-b0-signoff-3``
+=============================== ================= ============================= ===================================
+
+The two clock padding buffers are ``clock_pad_6`` and ``clock_pad_11``
+ahead of SRAM clock pins, whose A0 transitions of 92.8 and 90.6 ps exceed
+the B0 limit. They take their SLVT twin in the same place, and the rest
+of the clock tree is unchanged. Sign-off proved the final B0 netlist of
+each level equal to the same synthesized netlist as A0 (``slice-b0-4``,
+``top-b0-signoff-3``).
+
+11 Not Run or Not Verified
+==========================
+
+The following were not run, or were run but not verified in full.
+
+* No run of ``make handoff`` is on record. The top's LEF and Liberty
+  models, the hand-off SPEF and SDC files and the layout of
+  ``build/handoff/`` have not been checked by any run. The slice's
+  abstract and timing views were built and read by the top's flow and
+  sign-off in both revisions.
+* ``make signoff`` ran once (``make-signoff-1``) on a build in which all
+  stages were current, not from a clean checkout. Clean clones were rebuilt
+  through A0 only (``ci-check-1``, ``ci-check-2``), and the B0 chain was
+  rebuilt from the A0 top by ``make b0`` (``top-b0-3``).
+* The equivalence and RTL checks of the top hold the slices' scan inputs
+  at 0, as the RTL ties them, and the RTL check rests 8 of 29,332 compare
+  points on random cycles (``top-try-2``).
+* The four-state reset check simulates the RTL, not a netlist. The scan
+  shift simulation does not time the shift, which sign-off times in shift
+  mode. No test patterns were generated, and no capture mode (``test_mode``
+  high, ``scan_en`` low) was constrained or timed.
+* LVS traces metal and vias to the cells' pins, since the kit has no LVS
+  deck, and traces the slices to their pins at the top. The SRAMs have no
+  layout.
+* Antennas were not judged, because the kit has no antenna rules.
+* The drop is static. Dynamic drop and current density were not judged.
+* The worst data transition of the B0 top at SS is 89.6 ps by sign-off's
+  extraction, 0.4 ps under the limit, while the flow's extraction read up
+  to 93 ps on the same nets.
+* The ECO and swap stages of the top read the slices' SS timing view at
+  the fast corner as well, which makes the hold figures that these stages
+  report inside the top estimates. Sign-off and the flat timing read the
+  views of each corner.
+* The 15 ps skew between the clock ports is assumed of the chip's clock
+  controller, and no chip-level clock has been timed with the top.
+* Not on record are the scan chain lengths, the static drop of the B0
+  slice, the rail of the B0 top's drop, the skews of B0, the clock
+  insertion delays and any per-pad current.
