@@ -143,12 +143,48 @@ proc repair_routed_slew {block limit margin} {
   puts "Slew round: $upsized drivers upsized, $unrouted detoured nets unrouted"
 }
 
+# Sign-off wants a buffer or pad at each port that switches. Placement
+# buffers the inputs. An output that logic drives, such as a handshake
+# output gated by the reset, gets its buffer here, at the port. A flop, a
+# buffer or an inverter drives the others already.
+proc buffer_logic_outputs {block} {
+  set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    set cell [get_lib_cells -of_objects [get_cells [$driver getName]]]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]
+        || [get_property $cell is_sequential]} continue
+
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set port_net [odb::dbNet_create $block ${name}_port]
+    $bterm disconnect
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+  puts "Output port buffers: $buffered"
+}
+
 remove_fillers
 
 global_route -start_incremental
 if {$::env(ECO_MODE) eq "slew"} {
   repair_routed_slew $block $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN)
 } else {
+  buffer_logic_outputs $block
   repair_design
   repair_timing -setup
 }

@@ -21,40 +21,6 @@ estimate_parasitics -placement
 # Inputs that reach logic directly get a buffer at the port, so that the
 # port's driver and load are those of the constraints.
 buffer_ports -inputs
-
-# So do outputs that logic drives, such as the handshake outputs, which
-# are gated by the reset. A flop, a buffer or an inverter drives the
-# others already.
-set block       [ord::get_db_block]
-set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
-set buffered    0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq ""} continue
-  set cell [get_lib_cells -of_objects [get_cells [$driver getName]]]
-  if {[get_property $cell is_buffer] || [get_property $cell is_inverter]
-      || [get_property $cell is_sequential]} continue
-
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  set port_net [odb::dbNet_create $block ${name}_port]
-  $bterm disconnect
-  $bterm connect $port_net
-  set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  incr buffered
-}
-puts "Output port buffers: $buffered"
-
 repair_design
 repair_timing -setup
 
