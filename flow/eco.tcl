@@ -163,13 +163,18 @@ proc buffer_logic_outputs {block} {
     if {[get_property $cell is_buffer] || [get_property $cell is_inverter]
         || [get_property $cell is_sequential]} continue
 
+    # The port keeps its net, whose name the netlist gives the port, and
+    # the logic moves to a new one: with the port on a new net, the old
+    # net kept the port's name and the netlist had two drivers on it.
     set name [string map {[ _ ] {}} [$bterm getName]]
-    set port_net [odb::dbNet_create $block ${name}_port]
-    $bterm disconnect
-    $bterm connect $port_net
+    set logic_net [odb::dbNet_create $block ${name}_logic]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $logic_net
+    }
     set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $logic_net
+    [$buffer findITerm Y] connect $net
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
