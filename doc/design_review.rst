@@ -12,7 +12,7 @@ Misty-BFE Design Review
 The plan was reviewed twice before design work, each time by readers who
 had no part in it and worked from the requirements and the plan alone. The
 first round gave findings R1 to R10. The second gave cases C1 to C5, found
-by reading only. The findings K1 to K7 of section 3 came from reading the
+by reading only. The findings K1 to K9 of section 3 came from reading the
 signed-off layouts of both revisions before the hand-off. Every finding below is stated as its failing case, with
 its severity, the fix that the specification now carries (or the reason
 for none), and the test or run that covers it.
@@ -162,8 +162,10 @@ showed on a second reading, with the run records in ``runs/release.rst``.
        clock limit of both revisions, since the chains stood at the branch
        point and their BUFx4 drove the whole wire.
      - serious
-     - The chains stand just outside each SRAM at its clock pin, and the
-       last buffer is sized for the pin (clock tree stage).
+     - The chains stand 10 um outside each SRAM, level with its clock
+       pin, and the last buffer is sized for the pin (clock tree stage).
+       Right at the macro, a slice's chain broke the 1% drop budget
+       (``slice-signoff-7``).
      - own check ``clock transition`` in ``make check-skew``; runs
        ``clock-slew-probe-1``, ``top-a0-1``
    * - K2
@@ -187,14 +189,14 @@ showed on a second reading, with the run records in ``runs/release.rst``.
        repair at the top judged fast-corner hold from slow delays.
      - moderate
      - Each corner reads its own slice view (``FAST_ADDITIONAL_LIBS``).
-     - runs ``top-a0-1``, ``top-b0-4``; flat hold in the own checks
+     - runs ``top-a0-1``, ``top-b0-5``; flat hold in the own checks
    * - K5
      - B0's worst data transition was 89.6 ps against 90 ps at sign-off,
        and the flow read 93.2 ps on the same net: a BUFx3 driving 69 um
        of wire through the crossing for a 33 um box.
      - moderate
      - B0's swaps and routed slew round repair to 85 ps.
-     - run ``top-b0-4`` and the B0 top's sign-off
+     - run ``top-b0-5`` and the B0 top's sign-off
    * - K6
      - CI ran the testbench and the mutants but not coverage, so a change
        could take a level under the 90% lines and branches bar unseen.
@@ -209,3 +211,20 @@ showed on a second reading, with the run records in ``runs/release.rst``.
      - A swap stage within A0's flavours (RVT to LVT) on the paths under
        10 ps, which takes back any swap that brings hold under 5 ps.
      - run ``top-a0-1``; own check ``setup func SS``
+   * - K8
+     - ``cmd_valid`` left the top straight from its reset gate, with no
+       buffer at the port, once a repair buffer that had stood there by
+       chance was gone; sign-off's electrical check fails such a port.
+     - serious
+     - The A0 ECO on the routed top puts a buffer at each output that
+       logic drives. Placement still buffers the inputs.
+     - run ``dev-top-b0-1``; sign-off ``electrical`` in both revisions
+   * - K9
+     - The first net of the top's SRAM clock branch runs 221 um to two
+       leaves, and its far pin reads 87.7 ps at SS by sign-off's
+       extraction, over the 80 ps clock limit, but 71.1 ps by the
+       flow's, which the own check reads.
+     - serious
+     - Open. The branch needs a buffer on that net, and the own check a
+       margin for the gap between the extractions, or sign-off's SPEF.
+     - run ``top-b0-signoff-4`` (its SS slew report)

@@ -23,14 +23,44 @@ its GDS holds that revision's slice layout.
 
 Each measured figure in these notes names the run that made it, as the
 run records in ``runs/`` name runs, and a figure marked as derived is
-computed from such figures or from the flow scripts. A later sign-off
-replaces a figure together with its run name. The four sign-off runs and
-the two sets of the project's checks below are one call of ``make
-signoff`` (run ``make-signoff-1``) on the build of commit 257dac2.
+computed from such figures or from the flow scripts. The release run
+``make-signoff-2`` started from a fresh clone of commit 3d60b74 with an
+empty build folder. It consists of the CI command (``ci-check-3``),
+then ``make signoff`` with its record, which builds both levels in both
+revisions and runs the sign-off of each (``slice-signoff-7``,
+``top-signoff-7``, ``slice-b0-5`` and ``top-b0-signoff-4``) and the
+project's own checks of A0 and B0 (``own-a0-3``, ``own-b0-4``), and then
+``make handoff`` (``handoff-1``). A figure that the release run did not make keeps the
+name of the earlier run that made it.
 
-The table below gives the verdict and the worst slack of each level and
-revision over both modes and the corners that each run times. The flat
-rows time the top with its four slices as one netlist at SS and FF.
+The table below gives the verdict of each level and revision in the
+release run, with the worst slack over both modes and the corners that
+each run times. The flat rows time the top with its four slices as one
+netlist at SS and FF.
+
+===== ======== ============ ====== ============================= ========== ========= ======================
+level revision verdict      passed failed                        setup (ps) hold (ps) run
+===== ======== ============ ====== ============================= ========== ========= ======================
+slice A0       SIGNOFF FAIL 26     ``ir``                        +17.1      +13.4     ``slice-signoff-7``
+top   A0       SIGNOFF FAIL 24     ``structure``, ``equiv``,     +3.3       +7.7      ``top-signoff-7``
+                                   ``rtl``, ``levels``
+flat  A0       passed       \-     \-                            +1.4       +13.3     ``top-a0-1``
+slice B0       SIGNOFF FAIL 27     ``ir``                        +17.1      +11.3     ``slice-b0-5``
+top   B0       not ended    \-     ``structure``, ``equiv``,     \-         \-        ``top-b0-signoff-4``
+                                   ``rtl``
+flat  B0       passed       \-     \-                            +1.4       +10.4     ``own-b0-3``
+===== ======== ============ ====== ============================= ========== ========= ======================
+
+No level signed off in the release run, and section 11 gives the failing
+checks. The flat rows come from the own checks of earlier builds
+(``top-a0-1`` and ``own-b0-3``, commit a46127a), which had the present
+clock tree and slice views but no output port buffer.
+
+The latest call of ``make signoff`` in which every level passed is
+``make-signoff-1``, on commit 257dac2. Its layouts predate the clock
+padding beside the SRAMs, the fast-corner slice views in the top's
+stages, the stage ``14_vt`` and the output port buffer. Its results are
+listed below.
 
 ===== ======== ============ ====== ========== ========= ======================
 level revision verdict      checks setup (ps) hold (ps) run
@@ -45,7 +75,7 @@ flat  B0       passed       \-     +10.5      +11.3     ``own-b0-2``
 
 The decision time from an outcome to the next command is 290 ``clk``
 cycles in both revisions, against a bound of 300 (testbench workload run,
-recorded by ``top-signoff-6`` and ``top-b0-signoff-3``).
+recorded by ``top-signoff-7`` and ``slice-b0-5``).
 
 2 Outline and Pins
 ==================
@@ -56,15 +86,15 @@ recorded by ``top-signoff-6`` and ``top-b0-signoff-3``).
 The floorplan scripts set both outlines, the slice from its synthesized
 area at 63% utilization and the top from the slice and the widths of its
 two arms. The areas in the table are those that sign-off measured, and B0
-has the same outlines (``slice-b0-4``, ``top-b0-signoff-3``). The top has
+has the same outlines (``slice-b0-5``, ``top-b0-signoff-3``). The top has
 no core margin, but its outermost row at the north and south edges is
 removed, because the rail there could take no via stack inside the die.
 
 ===== ================= ================= ================ ================== =====================
 level die (um)          core (um)         core origin (um) die, core (um²)    run
 ===== ================= ================= ================ ================== =====================
-slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-6``
-top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-6``
+slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-7``
+top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-7``
 ===== ================= ================= ================ ================== =====================
 
 The layers of each level are listed below. The abstract of the top
@@ -157,7 +187,7 @@ inside the south and north edges. The pads are not drawn in the layout
 of the top. Their positions are the feed points of the static drop
 analysis, three along each of the four straps under a pad, as
 ``signoff/top_bumps.toml`` lists them and as the drop checks of
-``top-signoff-6`` and ``top-b0-signoff-3`` read them. The table below is
+``top-signoff-7`` and ``top-b0-signoff-3`` read them. The table below is
 derived from that file and the power grid script.
 
 ==== ==== ============== ================== ================== ===== ========= ===========
@@ -183,15 +213,15 @@ currents are derived at 0.7 V and flow in each rail.
 ================================ ======== ============ ============ ======================
 level                            revision power (mW)   current (mA) run
 ================================ ======== ============ ============ ======================
-slice                            A0       56.7         81.0         ``slice-signoff-6``
-slice                            B0       56.8         81.2         ``slice-b0-4``
-top with its four slices         A0       253.3        361.8        ``top-signoff-6``
+slice                            A0       56.6         80.9         ``slice-signoff-7``
+slice                            B0       56.8         81.1         ``slice-b0-5``
+top with its four slices         A0       253.1        361.6        ``top-signoff-7``
 top with its four slices         B0       253.8        362.6        ``top-b0-signoff-3``
 ================================ ======== ============ ============ ======================
 
-The top's logic and SRAMs alone draw 26.5 mW in both revisions, of which
-its SRAMs are 9 mW (derived). Eight channels of B0 draw 2.03 W, or 2.90 A
-in each rail (derived).
+The top's logic and SRAMs alone draw 26.5 mW in A0, of which its SRAMs
+are 9 mW (derived). Eight channels of A0 draw 2.02 W, or 2.89 A in each
+rail (derived).
 
 3.2 Static Drop
 ---------------
@@ -200,19 +230,26 @@ The static drop of each rail may be at most 3% of the supply, and the
 budget is shared between the levels because their drops add. The slice
 takes 1.0%, measured from its M6 pins as ideal sources. The top takes
 2.0%, measured from the bump pads as ideal sources to its cells and to
-the slices' pins. The measured drops are listed below.
+the slices' pins. The drops of each rail are listed below, as a share of
+the 0.7 V supply and in mV.
 
-===== ======== ===== ========================================= ======================
-level revision share measured                                  run
-===== ======== ===== ========================================= ======================
-slice A0       1.0%  0.71%                                     ``slice-signoff-6``
-slice B0       1.0%  within 1.0%, figure not on record         ``slice-b0-4``
-top   A0       2.0%  1.64% on VSS, 1.56% on VDD                ``top-ir-1``
-top   B0       2.0%  1.64%, rail not on record                 ``top-b0-signoff-3``
-===== ======== ===== ========================================= ======================
+===== ======== ===== ================ ================ ======================
+level revision share VDD              VSS              run
+===== ======== ===== ================ ================ ======================
+slice A0       1.0%  1.28% (8.96 mV)  0.70% (4.92 mV)  ``slice-signoff-7``
+slice B0       1.0%  1.29% (9.04 mV)  0.70% (4.92 mV)  ``slice-b0-5``
+top   A0       2.0%  1.90% (13.3 mV)  1.86% (13.0 mV)  ``top-signoff-7``
+top   B0       2.0%  at most 1.64%    at most 1.64%    ``top-b0-signoff-3``
+===== ======== ===== ================ ================ ======================
 
-The drop check of ``top-signoff-6`` passed as well. In A0 the two levels
-add to 2.35% of the supply (derived).
+The VDD drop of the slice exceeds its share in both revisions, and
+sign-off fails the slice on it (section 11). The worst point of each
+rail lies at a buffer of the SRAM clock padding chains (``clock_pad_1``
+and ``clock_pad_0`` in the slice, ``clock_pad_2`` and ``clock_pad_5`` at
+the top). Before the padding chains were moved to the SRAM pins, the slice
+read 0.71% (``slice-signoff-6``) and the A0 top 1.56% on VDD and 1.64% on
+VSS (``top-ir-1``). The two levels of A0 now add to 3.18% on VDD, which
+is over the 3% of the supply (derived).
 
 3.3 Supply at the Bumps
 -----------------------
@@ -222,8 +259,8 @@ Because the drop analysis feeds each pad as an ideal source, the whole
 at the supply, and any drop in the package, the bumps and the chip's
 distribution is budgeted apart from the 3%. It must connect all pads of
 both rails, since the analysis assumed all of them. Each top then draws
-about 363 mA in each rail (B0, derived), on average 7.6 mA through a VDD
-pad and 9.1 mA through a VSS pad. The share of each pad follows the grid
+about 362 mA in each rail (A0, derived), on average 7.5 mA through a VDD
+pad and 9.0 mA through a VSS pad. The share of each pad follows the grid
 and the load, and no figure per pad is on record.
 
 4 Clocks
@@ -255,20 +292,50 @@ between ``clk`` and ``ctrl_clk``    37           21             25
 =================================== ============ ============== ==============
 
 Each input, the clock ports included, is timed as driven by a
-BUFx4_ASAP7_75t_R, and each output with a 10 fF load. Clock nets inside
-are held to 80 ps of transition in both revisions. The clock insertion
-delay of each level is in its Liberty models, and no figure of it is on
-record for the signed-off builds. The skews measured inside the top are
-listed below.
+BUFx4_ASAP7_75t_R, and each output with a 10 fF load. Each input that
+reaches logic has a buffer at its port, put in at placement, and so does
+each output that logic drives, put in by the routed ECO of the A0 top.
+The only such output is ``cmd_valid`` at the top, and the slice has none.
 
-=========================== ======= ============================= ============
-figure                      limit   measured                      run
-=========================== ======= ============================= ============
-skew within a slice, A0     60 ps   16.3 ps                       ``own-a0-2``
-skew across levels, A0      120 ps  31.3 ps                       ``own-a0-2``
-skew within a slice, B0     60 ps   passed, figure not on record  ``own-b0-2``
-skew across levels, B0      120 ps  passed, figure not on record  ``own-b0-2``
-=========================== ======= ============================= ============
+Clock nets inside are held to 80 ps of transition in both revisions. The
+padding chain of each SRAM clock pin stands just outside the SRAM beside
+that pin, and the last buffer of every chain is a BUFx8. The own clock
+transition check walks every pin that a clock reaches, tree and padding
+buffers included, at SS and FF. It read the worst clock pin of the flat
+layout at 71.9 ps at SS in both revisions (``top-a0-1``, ``own-b0-3``),
+and sign-off's timer read more on the B0 top of the release run
+(section 11).
+The clock checks of sign-off judge the clock pins of the registers at TT
+only (47.1 ps at the top, 34.0 ps in the slice, ``top-signoff-7``,
+``slice-signoff-7``), and its electrical check judges no clock pin
+(section 11).
+
+Sign-off measures the mean clock arrival at the port registers of each
+level, from which the port budgets of section 5 are counted. These
+insertion delays are listed below.
+
+===== ======== ============ ======== ======== ======== ======================
+level revision clock        SS (ps)  TT (ps)  FF (ps)  run
+===== ======== ============ ======== ======== ======== ======================
+slice A0       ``clk``      237.3    178.0    144.5    ``slice-signoff-7``
+slice B0       ``clk``      237.4    178.1    144.5    ``slice-b0-5``
+top   A0       ``clk``      410.2    306.2    246.8    ``top-signoff-7``
+top   A0       ``ctrl_clk`` 390.0    287.2    226.0    ``top-signoff-7``
+===== ======== ============ ======== ======== ======== ======================
+
+The skews are listed below. Sign-off measures the slice alone, and the
+own check measures the flat layout of the top with its slices.
+
+=============================== ======= ============================= ======================
+figure                          limit   measured                      run
+=============================== ======= ============================= ======================
+skew of the slice alone, A0     60 ps   15.8 ps                       ``slice-signoff-7``
+skew of the slice alone, B0     60 ps   15.8 ps                       ``slice-b0-5``
+skew within a slice, flat A0    60 ps   16.3 ps                       ``own-a0-2``
+skew across levels, flat A0     120 ps  31.3 ps                       ``own-a0-2``
+skew within a slice, flat B0    60 ps   passed, figure not on record  ``own-b0-3``
+skew across levels, flat B0     120 ps  passed, figure not on record  ``own-b0-3``
+=============================== ======= ============================= ======================
 
 5 Port Budgets
 ==============
@@ -386,22 +453,29 @@ output only), except the stages of the reset synchronizers and of the
 port gates at the top. The chains exist only in the final netlists,
 because the flow stitches them after placement. The RTL drives
 ``scan_out`` low and ties the slices' scan inputs. The chains are listed
-below.
+below, with their lengths in flops. The lengths are those that the scan
+stitch of each level reported in the build of ``ci-check-3``, and the
+lengths of the top's first 16 chains add chain i of each slice to the
+top's segment (derived).
 
-============= ============ ======================================================= ===============
+============= ============ ======================================================= ======================
 chains        clock        path                                                    length
-============= ============ ======================================================= ===============
-top 0 to 15   ``clk``      ``scan_in[i]``, top segment i, chain i of               not on record
+============= ============ ======================================================= ======================
+top 0 to 14   ``clk``      ``scan_in[i]``, top segment i, chain i of               576 + 4 x 560 = 2,816
                            ``u_slice_nw``, ``u_slice_ne``, ``u_slice_sw`` and
                            ``u_slice_se``, ``scan_out[i]``
-top 16, 17    ``ctrl_clk`` ``scan_in[i]``, the top's ``ctrl_clk`` flops,           not on record
-                           ``scan_out[i]``
-slice 0 to 15 ``clk``      ``scan_in[i]`` to ``scan_out[i]`` of the slice          not on record
-============= ============ ======================================================= ===============
+top 15        ``clk``      the same                                                567 + 4 x 545 = 2,747
+top 16        ``ctrl_clk`` ``scan_in[16]``, the top's ``ctrl_clk`` flops,          143
+                           ``scan_out[16]``
+top 17        ``ctrl_clk`` the same for chain 17                                   142
+slice 0 to 14 ``clk``      ``scan_in[i]`` to ``scan_out[i]`` of the slice          560
+slice 15      ``clk``      the same                                                545
+============= ============ ======================================================= ======================
 
 No chain mixes the clocks. The flops of one clock in one level are cut in
 placement order into chains of equal length, the last taking the
-remainder. The flops shift through their QN outputs, and a chain may
+remainder. The B0 ECOs add no flop, so the chains are the same in both
+revisions. The flops shift through their QN outputs, and a chain may
 therefore invert its data. ``make check-scan`` traces each chain in the
 final netlists and prints its length and polarity. The scan shift
 simulation flushed every chain of both levels in both revisions
@@ -420,22 +494,38 @@ low.
 
 ``make handoff`` builds the views of each revision and level under
 ``build/handoff/REVISION/LEVEL/``, with REVISION A0 or B0 and LEVEL
-``misty_slice`` or ``misty_top``. The views are listed below.
+``misty_slice`` or ``misty_top``. The views are written from the final
+database of each level. The final A0 slice is its detailed route. The
+final A0 top is its stage ``14_vt``, which follows the routed ECO and two
+routed slew rounds. It gives each cell of a path under 10 ps of setup its
+LVT twin, which has the same outline and pins, so no wire changes, and it
+takes back any swap that brings hold under 5 ps (162 cells in the build
+of ``ci-check-3``). The final B0 databases are those of section 8.2. The
+files of a level are listed below, with LEVEL standing for the name of
+the level.
 
-========= =================================================================== ==========================
-view      contents                                                            corner or mode
-========= =================================================================== ==========================
-GDS       layout of the level, with the top holding its slices' layout        \-
-LEF       abstract with the outline, the signal pins on their layers and      \-
-          edges, the supply pins and obstructions over the routing layers
-          that the level uses (section 2.1)
-Liberty   timing model of the functional mode, extracted from the routed      SS, TT, FF
-          database
-netlist   final netlist, the top holding the four slices as instances          \-
-SPEF      parasitics of the routed level                                      one file per extraction
-                                                                              corner
-SDC       constraints as signed off                                           ``func``, ``shift``
-========= =================================================================== ==========================
+========= ============================== ========================================================
+view      files                          contents
+========= ============================== ========================================================
+GDS       ``LEVEL.gds``                  layout of the level, with the top holding its slices'
+                                         layout
+LEF       ``LEVEL.lef``                  abstract with the outline, the signal pins on their
+                                         layers and edges, the supply pins and obstructions
+                                         over the routing layers that the level uses
+                                         (section 2.1)
+Liberty   ``LEVEL_SS.lib``,              timing models at SS, TT and FF of the functional mode,
+          ``LEVEL_TT.lib``,              with ``scan_en`` and ``test_mode`` held at 0
+          ``LEVEL_FF.lib``
+netlist   ``LEVEL.v``                    final netlist, the top holding the four slices as
+                                         instances
+SPEF      ``LEVEL_rcmax.spef``,          parasitics of the routed level, one extraction in all
+          ``LEVEL_typical.spef``,        three files
+          ``LEVEL_rcmin.spef``
+SDC       ``LEVEL_func.sdc``,            constraints of both modes as signed off, in B0 with
+          ``LEVEL_shift.sdc``, in B0     the A0 files that they read
+          also ``LEVEL_func_b0.sdc``
+          and ``LEVEL_shift_b0.sdc``
+========= ============================== ========================================================
 
 The corners of the Liberty models are those of the kit's cell libraries.
 
@@ -455,14 +545,37 @@ The following points apply to the views.
   did.
 * The SRAM Liberty views are typical only (0.7 V, 25 C), and the SDCs
   derate their delays by 10% at each corner.
+* The three SPEF files of a level are the same extraction, because the
+  kit's extraction rules hold a single process corner. They are named
+  for the corners that usually pair with them (maximum RC with SS,
+  typical with TT, minimum RC with FF).
+* The top's abstract and models are written from its final database, its
+  models one corner per session with the slice model of the same corner
+  and revision. The slice's abstract and models are the views with which
+  the top of the same revision was built and signed off.
+* The models hold no scan arcs, because they are of the functional mode
+  with ``scan_en`` and ``test_mode`` held at 0. Shift timing must be taken
+  from the netlist and SPEF with the ``shift`` SDC.
+* The B0 slice models are written with the A0 functional constraints,
+  whose port budgets B0 keeps. They therefore carry the A0 limits, such
+  as pin transition limits up to 120 ps where B0 allows 90 ps.
 * The B0 top contains SLVT cells of the kit (asap7sc7p5t_28_SL). Chip
-  views that read the B0 top must include the kit's SLVT library.
+  views that read the B0 top must include the kit's SLVT library. The A0
+  top uses only the LVT and RVT cells that both levels use.
 * The B0 SDCs read those of A0 and change only the hold uncertainty and
   the data transition limit.
-* The signed-off SDCs count the port budgets from the mean clock arrival
-  at the port registers through a procedure that the sign-off
-  installation supplies. A chip timer must provide it, or replace it by
-  the clock latency that it stands for.
+* Every delivered SDC sources ``/opt/signoff/sdc.tcl``, the procedure of
+  the sign-off installation that counts the port budgets from the mean
+  clock arrival at the port registers. A chip timer must provide it, or
+  replace it by the clock latencies of section 4 that it stands for.
+
+``make handoff`` ends with the check of the top's views in each revision
+(``checks/top_views.tcl``). It compares the top's LEF, SS model and
+netlist with its DEF on all 240 pins, and the SS model's port constraints
+and output arcs with the extracted top, which the model may not beat by
+more than 1 ps nor trail by more than 30 ps. ``make check-views-wrong``
+gives the FF model as the SS one, and passes only when the check rejects
+it on timing alone. Section 11 gives what ran.
 
 8.2 The B0 ECO
 --------------
@@ -478,13 +591,23 @@ level stage      script                      action
 ===== ========== =========================== =================================================
 slice ``1_eco``  ``flow/eco.tcl``, repair    transitions and capacitance, then setup, then hold
                                              with 8 ps in hand, on the routed A0 slice
-top   ``1_eco``  ``flow/eco.tcl``, repair    the same on the A0 top after its slew rounds
-top   ``2_vt``   ``flow/vt_swap.tcl``        SLVT twin for the driver of each net over 90 ps
+top   ``1_eco``  ``flow/eco.tcl``, repair    the same on the final A0 top, with 4 ps of hold
+                                             in hand
+top   ``2_vt``   ``flow/vt_swap.tcl``        SLVT twin for the driver of each net over 85 ps
                                              and each cell of a path within 10 ps of setup
 top   ``3_slew`` ``flow/eco.tcl``, slew      stronger drivers and new routes for the nets
-                                             that swaps cannot mend
+                                             over 85 ps that swaps cannot mend
 top   ``4_vt``   ``flow/vt_swap.tcl``        swaps for what ``3_slew`` leaves
 ===== ========== =========================== =================================================
+
+The repair bound of 85 ps lies 5 ps under the B0 limit of 90 ps, to
+cover the difference between the flow's extraction and sign-off's. No
+stage swaps or resizes a cell that drives a clock net, so B0 keeps the
+A0 clock tree as built. The top repairs hold with 4 ps in hand and the
+slice with 8 ps. Flat timing reads hold inside the slice up to 6 ps
+worse than the slice alone, while the top's own paths do not carry that
+difference, and with 8 ps the top's ECO added 705 hold buffers and its
+route did not close (``top-b0-4``).
 
 The make targets of B0 are listed below. The B0 top is built and timed
 with the B0 slice views.
@@ -503,9 +626,24 @@ target                    result
 The constraints of B0 are ``constraints/*_b0.sdc``, and its sign-off
 configurations are ``signoff/slice_b0.toml`` and ``signoff/top_b0.toml``,
 which add ``signoff/b0.limits.toml`` and a ``[frozen]`` table on the A0
-database. The last recorded build of the B0 chain (``top-b0-3``, ``make
-b0`` on 257dac2) swapped 430 cells in ``2_vt``, routed 187 nets again in
-``3_slew`` with no router violation and swapped 3 cells in ``4_vt``.
+database. The changes that each stage made in the build of
+``make-signoff-2`` are listed below, as the flow reported them.
+
+===== ========== ================================================================ =======
+level stage      changes                                                          share
+===== ========== ================================================================ =======
+slice ``1_eco``  1,122 hold buffers added, 142 cells resized, of 77,731           1.63%
+top   ``1_eco``  263 buffers added (64 for transitions, 199 for hold), 130 cells  0.50%
+                 resized, of 79,164
+top   ``2_vt``   119 cells to SLVT (71 drivers over 85 ps, the rest for setup)    0.15%
+top   ``3_slew`` 2 drivers upsized and their nets routed again, 37 hold buffers   0.07%
+                 added, 14 cells resized in all and 1 moved, no router violation
+top   ``4_vt``   8 cells to SLVT                                                  0.01%
+===== ========== ================================================================ =======
+
+By the flow's extraction one data net of the final B0 top stays over
+85 ps (88.0 ps at ``_086504_/A``). Its driver, a BUFx12f, is already
+SLVT and has no stronger twin.
 
 9 Estimates
 ===========
@@ -519,16 +657,16 @@ only. The figures that rest on them are estimates. These are:
 * the padding of each SRAM clock pin to the mean register arrival, and
   the skews that include those pins,
 * the supply power of both levels, in which each SRAM is taken at the
-  fixed power of the specification (16 mW of each slice's 56.7 mW, 9 mW
-  of the top's 26.5 mW),
+  fixed power of the specification (16 mW of each slice's 56.6 mW in A0,
+  9 mW of the top's 26.5 mW),
 * the static drops, which are taken at that power.
 
 10 Changes from A0 to B0
 ========================
 
 The table below compares the revisions. Function, ports, pins and their
-order, outlines, SRAMs, power grid, port budgets and scan chains are the
-same in both.
+order, outlines, SRAMs, power grid, clock tree, port budgets and scan
+chains are the same in both.
 
 =============================== ================= ============================= ===================================
 item                            A0                B0                            run
@@ -536,44 +674,91 @@ item                            A0                B0                            
 hold uncertainty                6 ps              10 ps                         constraints
 hold uncertainty between clocks 21 ps             25 ps                         constraints
 data transition limit           120 ps            90 ps                         constraints
-slice cells changed             \-                1.60%                         ``slice-b0-2``
-top cells changed               \-                1.98% (897 added, 685         ``top-b0-signoff-3``
-                                                  resized, 11 moved of 80,622)
-SLVT cells of the top           none              0.56%                         ``own-b0-2``
-clock tree                      as built          2 padding buffers SLVT        ``top-b0-signoff-3``
-slice setup, hold               +15.7, +13.3 ps   +15.7, +11.2 ps               ``slice-signoff-6``, ``slice-b0-4``
-top setup, hold                 +10.0, +14.2 ps   +15.3, +10.3 ps               ``top-signoff-6``, ``top-b0-signoff-3``
-worst top data transition, SS   under 120 ps      89.6 ps                       ``top-signoff-6``, ``top-b0-signoff-3``
-slice cell area                 9,464.1 um²       9,549.4 um²                   ``slice-signoff-6``, ``slice-b0-4``
-top cell area                   10,193.3 um²      10,262.8 um²                  ``top-signoff-6``, ``top-b0-signoff-3``
-slice power                     56.7 mW           56.8 mW                       ``slice-signoff-6``, ``slice-b0-4``
-top power with slices           253.3 mW          253.8 mW                      ``top-signoff-6``, ``top-b0-signoff-3``
+transition bound of the repair  105 ps (top)      85 ps                         Makefile
+hold kept in hand by the ECO    \-                8 ps slice, 4 ps top          Makefile
+slice cells changed             \-                1.63% (1,122 added, 142       ``make-signoff-2``
+                                                  resized of 77,731)
+top cells changed               \-                0.72% (572 cells, derived)    ``make-signoff-2``
+SLVT cells of the top           none              127 (0.16%, derived)          ``make-signoff-2``
+clock tree                      as built          unchanged                     ``slice-b0-5``, ``top-b0-signoff-4``
+slice setup, hold               +17.1, +13.4 ps   +17.1, +11.3 ps               ``slice-signoff-7``, ``slice-b0-5``
+top setup, hold                 +3.3, +7.7 ps     +15.3, +10.3 ps               ``top-signoff-7``, ``top-b0-signoff-3``
+worst slice data transition, SS 80.4 ps           80.9 ps                       ``slice-signoff-7``, ``slice-b0-5``
+worst top data transition, SS   98.4 ps           at most 87.7 ps               ``top-signoff-7``, ``top-b0-signoff-4``
+slice cell area                 9,438.4 um²       9,524.7 um²                   ``slice-signoff-7``, ``slice-b0-5``
+top cell area                   10,109.9 um²      10,262.8 um²                  ``top-signoff-7``, ``top-b0-signoff-3``
+slice power                     56.6 mW           56.8 mW                       ``slice-signoff-7``, ``slice-b0-5``
+top power with slices           253.1 mW          253.8 mW                      ``top-signoff-7``, ``top-b0-signoff-3``
 =============================== ================= ============================= ===================================
 
-The two clock padding buffers are ``clock_pad_6`` and ``clock_pad_11``
-ahead of SRAM clock pins, whose A0 transitions of 92.8 and 90.6 ps exceed
-the B0 limit. They take their SLVT twin in the same place, and the rest
-of the clock tree is unchanged. Sign-off proved the final B0 netlist of
-each level equal to the same synthesized netlist as A0 (``slice-b0-4``,
-``top-b0-signoff-3``).
+B0 changes no cell of the clock tree. Its stages leave every cell that
+drives a clock net as A0 built it, and the frozen check of sign-off
+found no change to the clock tree of either level (``slice-b0-5``,
+``top-b0-signoff-4``). Sign-off proved the final B0 slice netlist equal
+to the same synthesized netlist as A0 (``slice-b0-5``). The B0 top
+failed that proof at ``cmd_valid``, as the A0 top did (section 11).
 
 11 Not Run or Not Verified
 ==========================
 
-The following were not run, or were run but not verified in full.
+The CI command passed on the fresh clone (``ci-check-3``, 51 min), and
+``make signoff`` then rebuilt every level from it, the ECOs included. The
+release run signed off no level. Its failures are the following.
 
-* No run of ``make handoff`` is on record. The top's LEF and Liberty
-  models, the hand-off SPEF and SDC files and the layout of
-  ``build/handoff/`` have not been checked by any run. The slice's
+* The slice fails ``ir`` in both revisions (``slice-signoff-7``,
+  ``slice-b0-5``). Its VDD drop is 1.28% in A0 and 1.29% in B0, against
+  its share of 1.0%, with the worst point at ``clock_pad_1`` (48.6,
+  53.19 um), a buffer of the padding chains that now stand beside the
+  SRAM clock pins. Its VSS drop passes at 0.70%. With the top's 1.90%,
+  A0 exceeds the 3% of the supply on VDD (section 3.2).
+* The A0 top fails ``structure``, ``equiv`` and ``rtl`` at ``cmd_valid``
+  (``top-signoff-7``). Sign-off finds a combinational loop through the
+  gate ``_055564_``, drivers that can fight on ``cmd_valid``, and the
+  output ``cmd_valid`` different from the synthesized netlist and from the
+  RTL. In the final DEF, the net from that gate to the output buffer that
+  the routed ECO put in still carries the port's name ``cmd_valid``, while
+  the port itself is on the net ``cmd_valid_port``. The written netlist
+  names the gate's net ``net_cmd_valid`` and holds no loop, and the
+  equivalence step of ``ci-check-3``, which reads that netlist, passed.
+  The RTL check of ``top-signoff-7`` also left 266 of 9,500 registers
+  undecided. The top fails ``levels`` as well, because the slice failed.
+* The B0 top fails ``structure``, ``equiv`` and ``rtl`` in the same way,
+  as its ECO starts from the A0 database (``top-b0-signoff-4``). Its
+  ``frozen``, ``electrical``, ``slack`` and ``power`` checks passed. The
+  run had not ended when these notes were written, so its verdict,
+  figures and drop are not on record, and the B0 top figures of sections
+  1 to 3 and 10 are those of ``top-b0-signoff-3``, on the layout of
+  ``make-signoff-1``.
+* The own checks of the release run (``own-a0-3``, ``own-b0-4``) and
+  ``make handoff`` (``handoff-1``) had not ended when these notes were
+  written. The flat timing, skew, clock transition and scan flush figures
+  therefore keep earlier runs. No recorded run has built the hand-off
+  views of section 8.1 or run the check of the top's views, and ``make
+  check-views-wrong`` is not part of the release run. The slice's
   abstract and timing views were built and read by the top's flow and
   sign-off in both revisions.
-* ``make signoff`` ran once (``make-signoff-1``) on a build in which all
-  stages were current, not from a clean checkout. Clean clones were rebuilt
-  through A0 only (``ci-check-1``, ``ci-check-2``), and the B0 chain was
-  rebuilt from the A0 top by ``make b0`` (``top-b0-3``).
+
+Commit bbda9f3 mends both failures. The padding chains stand 10 um clear
+of their SRAMs, and the slice's drop read 0.49% on VDD and 0.50% on VSS
+by sign-off's ``ir`` check on a slice built from it (``dev-slice-ir-1``).
+The routed ECO keeps the port on its own net and moves the gate to a new
+one (``eco-port-2``). The next release run, ``make-signoff-3``, from a
+fresh clone of bbda9f3, had not ended when these notes were written.
+
+The following were not run, or were run but not verified in full.
+
+* The lock check compared nothing in the four sign-off runs of the
+  release, because the fresh clone had no locked copy of the limits
+  beside it.
+* Sign-off's electrical check applies no transition limit to the pins of
+  a propagated clock network. This stands in ``signoff/pending`` as a row
+  whose reason starts with ``tool:``, and the own check ``clock
+  transition`` of ``make check-skew`` stands in for it at SS and FF. Its
+  latest figures are those of section 4 (``top-a0-1``, ``own-b0-3``).
 * The equivalence and RTL checks of the top hold the slices' scan inputs
-  at 0, as the RTL ties them, and the RTL check rests 8 of 29,332 compare
-  points on random cycles (``top-try-2``).
+  at 0, as the RTL ties them. The RTL check rests 4 of 28,765 compare
+  points of the slice on random cycles (``slice-signoff-7``), and rested
+  8 of 29,332 of the top on them (``top-try-2``).
 * The four-state reset check simulates the RTL, not a netlist. The scan
   shift simulation does not time the shift, which sign-off times in shift
   mode. No test patterns were generated, and no capture mode (``test_mode``
@@ -583,15 +768,20 @@ The following were not run, or were run but not verified in full.
   layout.
 * Antennas were not judged, because the kit has no antenna rules.
 * The drop is static. Dynamic drop and current density were not judged.
-* The worst data transition of the B0 top at SS is 89.6 ps by sign-off's
-  extraction, 0.4 ps under the limit, while the flow's extraction read up
-  to 93 ps on the same nets.
-* The ECO and swap stages of the top read the slices' SS timing view at
-  the fast corner as well, which makes the hold figures that these stages
-  report inside the top estimates. Sign-off and the flat timing read the
-  views of each corner.
+* Sign-off's SS timing report of the B0 top in the release run lists
+  ``clkbuf_leaf_0_sram_clock/A``, a pin of the clock tree, at 87.7 ps,
+  which is over the 80 ps of clock nets, and the A0 top reads the same.
+  The pin ends the 221 um net from the root of the SRAM branch, which the
+  flow's extraction reads at 71.1 ps, so the own check, which reads the
+  flow's extraction, passes it. This miss is open: the SRAM branch needs
+  a buffer on that net, and the own check a margin for the difference
+  between the extractions on long clock nets.
+* By the flow's extraction the B0 data transitions were repaired to
+  85 ps, but for one net at 88.0 ps (section 8.2). The worst pin of any
+  kind in sign-off's SS report of the B0 top is the clock pin above, so
+  no data pin exceeds 87.7 ps there (``top-b0-signoff-4``).
 * The 15 ps skew between the clock ports is assumed of the chip's clock
   controller, and no chip-level clock has been timed with the top.
-* Not on record are the scan chain lengths, the static drop of the B0
-  slice, the rail of the B0 top's drop, the skews of B0, the clock
-  insertion delays and any per-pad current.
+* Not on record are the release figures of the B0 top's sign-off, of the
+  own checks and of the hand-off, the flat skews of B0 and any per-pad
+  current.

@@ -37,7 +37,8 @@ slice ``u_likelihood_high``      66.9     66.9      33.9     33.9      88.1
 slice ``u_likelihood_low``       67.6     67.6      34.2     34.1      89.2
 ================================ ======== ========= ======== ========= =========
 
-Both extractions agree within 0.4 ps. The SRAM pins themselves meet 80 ps,
+Both extractions agree within 0.4 ps at these pins (on a long clock net
+of the top they do not: section 7). The SRAM pins themselves meet 80 ps,
 but A0 misses it at the output of the last padding buffer of all nine
 chains, at both levels: the chains were placed at the branch point, so
 their last BUFx4 drove the whole wire to the SRAM and its 25 fF pin.
@@ -71,3 +72,209 @@ reads the worst clock pin of the flat A0 layout at 71.9 ps at SS
 ``clock_pad_6`` and ``clock_pad_11`` have left ``frozen.except``, and the
 B0 swaps and slew round leave every cell that drives a clock net as it
 is.
+
+2 Fast-Corner Views
+===================
+
+The top's stages from the clock tree on, and the ECO and swap stages of
+B0, read the slices' SS view at both corners, so the top's hold repair
+judged fast-corner hold from slow delays. Each corner now reads its own
+view (``FAST_ADDITIONAL_LIBS``), as sign-off and the flat timing do. The
+hold figures before and after are given in the table below, in ps. The
+flat figures are the own check's at FF, where hold binds.
+
+======================== ====== ==================== ====== ====================
+figure                   before run                  after  run
+======================== ====== ==================== ====== ====================
+A0 top, sign-off         +14.2  ``top-signoff-6``    +7.7   ``top-signoff-7``
+A0 flat, own check       +13.0  ``own-a0-2``         +13.3  ``top-a0-1``
+B0 top, flow             +11.3  ``top-b0-3``         +3.0   ``top-b0-5``
+B0 top, sign-off         +10.3  ``top-b0-signoff-3`` +4.7   ``dev-top-b0-1``
+B0 flat, own check       +11.3  ``own-b0-2``         +10.4  ``own-b0-3``
+======================== ====== ==================== ====== ====================
+
+The B0 top's ECO repaired hold with 8 ps in hand, the margin that the
+specification derives for the slice, where flat timing reads hold up to
+6 ps worse than the slice alone. With the corrected views it added 705
+hold buffers at the top, and its route ended with 33 shorts at the
+crossing (``top-b0-4``); two more rip-up rounds there routed 2,448 nets
+again and still left 51 violations when they were stopped
+(``route-rounds-1``). The top's own paths do not carry that 6 ps, and the
+flow read the B0 top's hold 1.0 ps above sign-off (``top-b0-3`` against
+``top-b0-signoff-3``), so the top now repairs with 4 ps in hand and the
+slice keeps 8: 196 hold buffers, a clean route, and flat hold of
++10.4 ps in B0 (``own-b0-3``).
+
+3 A0 Setup After the Fast Views
+===============================
+
+With the corrected views the A0 top's last slew round read -3.2 ps at SS
+(``top-a0-1``) on ``u_axi_regs.core_data[29]``, a path of 600 ps from
+``readback_word[29]`` whose last 58 ps are two hold buffers placed at the
+clock tree stage for a short path to the same register. The own flat
+check failed with it. A new stage, ``14_vt``, swaps the cells of the paths
+under 10 ps to their LVT twins, whose layout is the same, so no wire
+changes, and takes back any swap that brings hold under 5 ps.
+
+======== ============= ============ =========== ========== =====================
+stage    cells swapped setup (ps)   hold (ps)   flat setup run
+======== ============= ============ =========== ========== =====================
+13_slew  \-            -3.16        +7.01       -3.2       ``top-a0-1``
+14_vt    154           +3.57        +7.01       +1.4       ``top-a0-1``
+======== ============= ============ =========== ========== =====================
+
+Without the hold guard the swaps reached +10.0 ps and took hold to
++2.0 ps. Five swaps were taken back, which left the path through the
+hold buffers at +3.6 ps.
+
+4 B0 Transition Margin
+======================
+
+In ``make-signoff-1`` the B0 top's worst data transition was 89.6 ps by
+sign-off's extraction and 93.2 ps by the flow's on the same net. The nets
+that the swaps could not help ran east to west through the crossing, with
+wire of up to twice their pin box (69 um for a 33 um box, driven by a
+BUFx3 already swapped to SLVT). The swaps and the routed slew round of B0
+now repair to 85 ps, and the table below gives the stages of
+``top-b0-5``.
+
+======== =================================== ============= ==========
+stage    transition work                     cells changed router DRC
+======== =================================== ============= ==========
+1_eco    repair and hold (4 ps)              378 (0.48%)   0
+2_vt     68 drivers over 85 ps, 56 setup     119 (0.15%)   \-
+3_slew   6 drivers upsized, 5 nets rerouted  61 (0.08%)    0
+4_vt     2 drivers, 34 setup                 31 (0.04%)    \-
+======== =================================== ============= ==========
+
+By the flow's extraction no data net of the final database is over
+85 ps. Sign-off's figure is in section 6.
+
+5 Output Port Buffers
+=====================
+
+A quick sign-off of the B0 top (``dev-top-b0-1``: frozen, slack,
+electrical and clocks) passed setup at +2.4 ps, hold at +4.7 ps and the
+clock checks, but failed ``port_buffers`` on ``cmd_valid``, which came
+straight from its reset gate. Placement buffered only the inputs, and an
+earlier build had had a repair buffer there by chance. A buffer put in at
+placement (``top-a0-2``) left the top's detailed route with 49 violations
+after 23 iterations and 24 minutes, where the same layout without it had
+routed in six, so that run was stopped. The A0 ECO on the routed top now
+puts a buffer at each output that logic drives and routes its two nets
+incrementally (``eco-port-1``: one buffer, no router violation, setup
+-2.0 ps before the slew rounds and swaps).
+
+6 Release Run make-signoff-2
+============================
+
+The release run started from a fresh clone of 3d60b74 in a new empty
+build folder under ``/var/cache``, with an empty home folder:
+``.ci/run``, then ``make signoff SIGNOFF_FLAGS=--record``, then
+``make handoff``. The phases and their results are listed below.
+
+================================ ====== ==============================================
+part                             time   result
+================================ ====== ==============================================
+``.ci/run`` (``ci-check-3``)     51 min passed (exit 0)
+slice A0 (``slice-signoff-7``)   \-     SIGNOFF FAIL: 26 checks passed, ``ir`` failed
+top A0 (``top-signoff-7``)       \-     SIGNOFF FAIL: 24 checks passed, ``structure``,
+                                        ``equiv``, ``rtl`` and ``levels`` failed
+================================ ====== ==============================================
+
+The slice's static drop on VDD was 1.28% against its 1% budget, at
+``clock_pad_1`` (48.6, 53.19 um)::
+
+    FAIL  ir           1 of 2 items passed, 875 s
+            fail drop/VDD: 1.2796 % (at most 1), 8.96 mV at clock_pad_1 (48.6, 53.19)
+
+The padding chain of ``u_bank_b`` stood 2 um east of the SRAM, in the
+pocket under the overhang of ``u_entropy_low`` above it, and every cell of
+that row segment read 0.691 to 0.692 V: the rails there are fed from far,
+and the chain's BUFx8 added its current. The chains now stand 10 um clear
+of the macro (bbda9f3).
+
+At the top the ECO had moved the ``cmd_valid`` port to a new net. The old
+net kept the port's name, and read back from the DEF it became a second
+driver of the port::
+
+    FAIL  structure    5 of 7 items passed, 41 s
+            fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (_055564_)
+            fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": cmd_valid
+    FAIL  equiv        5 of 7 items passed, 160 s
+            fail outputs: 1 of 129 outputs differ from the synthesised netlist: cmd_valid
+
+The logic now moves to a new net, and the port keeps its own
+(``eco-port-2``: the DEF holds ``cmd_valid`` with the port and the buffer
+alone, ``cmd_valid_logic`` with the gate and the buffer, and the route is
+clean). Every other check of the top passed, among them ``electrical``
+(with the port buffer in place), ``slack`` (setup +3.3 ps, hold +7.7 ps),
+``clocks``, ``ir`` (1.90%), ``goals`` and ``drc``. The top's ``levels``
+check failed because the slice's run did.
+
+The slice built from bbda9f3 read a drop of 0.49% on VDD and 0.50% on
+VSS by sign-off's ``ir`` check (``dev-slice-ir-1``), with the worst point
+still at ``clock_pad_1``, now at (56.97, 54.81 um). The port buffer of
+bbda9f3 was tried on the routed top of ``top-a0-1`` (``eco-port-2``): the
+DEF holds ``cmd_valid`` with the port and the buffer alone, and
+``cmd_valid_logic`` with the gate and the buffer, and the route is clean.
+
+The B0 levels failed the same checks as A0 (``slice-b0-5``: ``ir``;
+``top-b0-signoff-4``: ``structure``, ``equiv``, ``rtl``), since they start
+from the A0 databases. The B0 top passed ``frozen``, ``electrical`` and
+``slack``.
+
+7 Open After make-signoff-2
+===========================
+
+Sign-off's SS report of the B0 top lists ``clkbuf_leaf_0_sram_clock/A``
+as its worst transition, at 87.7 ps against the 90 ps data limit. It is a
+clock pin, so the 80 ps clock limit holds there, and it misses it. The
+A0 top of the same run reads the same. The pin ends
+``clknet_0_sram_clock``, 221 um of wire with the tree's non-default rule
+from the first buffer of the SRAM branch to two of its leaves. The table
+below compares the two extractions on that path at SS, in ps.
+
+============================== ======== ======
+pin                            sign-off flow
+============================== ======== ======
+``sram_clock_branch/Y``        30.0     35.0
+``clkbuf_0_sram_clock/Y``      52.2     49.8
+``clkbuf_leaf_0_sram_clock/A`` 87.7     71.1
+============================== ======== ======
+
+The flow's extraction reads the net 16.6 ps faster than sign-off's (its
+capacitance 32.2 against 35.7 fF), so the own clock check, which reads the
+flow's extraction, passes the pin. The miss stays open: the SRAM branch
+needs a buffer on that net, and the own check a margin for the gap
+between the extractions on long clock nets, or sign-off's own SPEF.
+
+``make-signoff-3`` started from a fresh clone of bbda9f3 at 07:55 UTC
+(CI first, then sign-off and the hand-off); it had not ended when these
+records were written, and it keeps the branch as it is.
+
+8 Hand-off Views
+================
+
+``make handoff`` built every view of both revisions on the development
+build of dbc33bd (``handoff-dev-1``), and the check of the top's views
+passed in both. Its timing lines compare the top's SS model with the
+routed, extracted top::
+
+    PASS  setup at SS        130 arcs, model adds up to 5.76 ps (s_axi_awvalid/ctrl_clk/fall) and takes up to 0.01 ps
+    PASS  hold at SS         130 arcs, model adds up to 0.36 ps (cmd_ready/clk/rise) and takes up to 0.00 ps
+    PASS  output late at SS  254 arcs, model adds up to 0.54 ps and takes up to 0.28 ps
+    PASS  output early at SS 254 arcs, model adds up to 0.73 ps and takes up to 0.00 ps
+
+Given the FF model as the SS one (``make check-views-wrong``, run
+``views-wrong-1`` on the A0 views of ``top-a0-1``), the check failed on
+timing and on nothing else::
+
+    FAIL  setup at SS         130 arcs, model adds up to 84.60 ps (s_axi_wdata[26]) and takes up to 12.23 ps (s_axi_arvalid)
+    FAIL  hold at SS          130 arcs, model adds up to 0.00 ps (none) and takes up to 121.35 ps (s_axi_rready)
+
+The model may be optimistic by 1 ps and pessimistic by 30 ps. The
+pessimistic bound covers the extra setup that the model writer gives the
+AXI valid inputs, 5.8 ps in A0 and 25.9 ps in B0, whose cause was not
+found. The three SPEF files of a level are one extraction, since the
+platform's rules hold one process corner.

@@ -354,3 +354,72 @@ before.
 Run ``ci-check-2`` was ``.ci/run`` (``make ci``) in a fresh clone of
 76258fc with an empty home folder: it passed (exit 0), and the final DEF
 of both routed A0 levels was byte for byte that of ``build/``.
+
+10 Closure Findings and the Release Run
+=======================================
+
+The runs below answered the closure findings of ``release.rst``. The
+first two judged the A0 layouts of ``make-signoff-1``, rebuilt from
+6c54e4b in a scratch folder (their final DEFs as recorded). The
+``top-*`` runs built ``build/`` at twelve threads, the ``*-probe-*``,
+``route-rounds-1`` and ``eco-port-1`` runs ran scripts on copies of its
+databases, and the quick sign-off ran a few groups of sign-off on it.
+
+======================== ======== =====================================================
+run                      commit   result
+======================== ======== =====================================================
+``clock-slew-probe-1``   6c54e4b  sign-off's extraction of both A0 levels: SRAM clock
+                                  pins 63.8 to 70.5 ps at SS, padding buffer outputs
+                                  84.8 to 92.5 ps; sign-off's timer flags no clock
+                                  pin at any limit
+``own-clock-fail-1``     c967f23  own clock transition check on that layout: FAIL,
+                                  92.2 ps at ``clock_pad_6/Y`` over 48,959 pins
+``top-a0-1``             a46127a  A0 with padding beside the SRAMs and FF views:
+                                  clock pins 71.9 ps at SS; 13_slew -3.16 ps,
+                                  14_vt +3.57 ps setup, +7.01 ps hold; flat own
+                                  check +1.4 ps setup, +13.3 ps hold
+``top-b0-4``             69aebed+ B0 top, hold margin 8 ps: 705 hold buffers,
+                                  33 router shorts, extraction refused
+``route-rounds-1``       69aebed+ two more rip-up rounds on it (2,448 nets): 51
+                                  violations left when stopped
+``top-b0-5``             a46127a  B0 top, hold margin 4 ps and 85 ps bound: 196 hold
+                                  buffers, router clean, no data net over 85 ps,
+                                  setup +3.51 ps, hold +3.04 ps, 1.0% changed
+``own-b0-3``             a46127a  own checks of B0: all passed, flat setup +1.4 ps,
+                                  hold +10.4 ps, SLVT 0.20%
+``handoff-dev-1``        dbc33bd  ``make handoff`` on that build: every view, the
+                                  check of the top's views passed in both revisions
+``views-wrong-1``        bd0e8e7  the check of the top's views with the FF model given
+                                  as SS: the setup, hold and output lines failed, the
+                                  pin lines passed
+``dev-top-b0-1``         dbc33bd  sign-off of the B0 top, four groups: frozen, slack
+                                  (+2.4, +4.7 ps) and clocks passed; electrical
+                                  failed ``port_buffers`` on ``cmd_valid``
+``top-a0-2``             091e145  A0 top with a port buffer put in at placement:
+                                  detailed route at 49 violations after 23
+                                  iterations, stopped
+``eco-port-1``           3d60b74  A0 ECO with the port buffer on the routed top of
+                                  ``top-a0-1``: 1 buffer, router clean, -2.0 ps
+                                  before the slew rounds
+``ci-check-3``           3d60b74  ``.ci/run`` on a fresh clone with an empty home
+                                  folder: passed in 51 min (``make-signoff-2``)
+``slice-signoff-7``      3d60b74  slice A0: SIGNOFF FAIL, 26 passed, ``ir`` 1.28%
+                                  on VDD at ``clock_pad_1``
+``top-signoff-7``        3d60b74  top A0: SIGNOFF FAIL, 24 passed; ``structure``,
+                                  ``equiv``, ``rtl`` at ``cmd_valid``, ``levels``
+``slice-b0-5``           3d60b74  slice B0: SIGNOFF FAIL, 27 passed, ``ir`` 1.29%
+``top-b0-signoff-4``     3d60b74  top B0: fails as top A0; ``frozen``, ``electrical``,
+                                  ``slack`` passed; worst slew 87.7 ps at a clock pin
+``dev-slice-ir-1``       bbda9f3  slice with chains 10 um clear of the SRAMs,
+                                  sign-off ``ir`` alone: 0.49% VDD, 0.50% VSS
+``eco-port-2``           bbda9f3  A0 ECO on the routed top of ``top-a0-1``: the port
+                                  keeps its net, one buffer, router clean
+``make-signoff-3``       bbda9f3  release run from a fresh clone, started 07:55 UTC;
+                                  not ended when recorded
+======================== ======== =====================================================
+
+The rows from ``ci-check-3`` to ``top-b0-signoff-4`` are the release run
+``make-signoff-2``, from a fresh clone of 3d60b74 with an empty build
+folder under ``/var/cache``; its causes and fixes are in ``release.rst``,
+section 6. The run ``top-a0-2`` was stopped, and with it a first
+try of that release run, which had reached the top's detailed route.
