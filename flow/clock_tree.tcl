@@ -80,9 +80,15 @@ foreach sram $srams {
   [$sram findITerm clk] connect $sram_clock
 }
 
+# The branch's nets are kept short: with the tree builder's own spacing
+# its first net ran 221 um to two leaves, and sign-off's extraction read
+# 87.7 ps at the far pin, over the 80 ps clock limit, where the flow's
+# read 71.1 ps (make-signoff-2).
 clock_tree_synthesis \
   -clk_nets sram_clock \
-  -buf_list $clock_buffers
+  -buf_list $clock_buffers \
+  -distance_between_buffers 60 \
+  -max_slew 50
 
 # Legal places for the tree's cells
 detailed_placement
