@@ -225,6 +225,8 @@ showed on a second reading, with the run records in ``runs/release.rst``.
        extraction, over the 80 ps clock limit, but 71.1 ps by the
        flow's, which the own check reads.
      - serious
-     - Open. The branch needs a buffer on that net, and the own check a
-       margin for the gap between the extractions, or sign-off's SPEF.
-     - run ``top-b0-signoff-4`` (its SS slew report)
+     - The branch is built with at most 60 um between buffers and 50 ps
+       of slew (abacccb), which left no branch net over 102 um of pin
+       box at the clock tree stage. Open until a release run signs it
+       off. The own check still reads the flow's extraction.
+     - run ``top-b0-signoff-4`` (its SS slew report); ``cts-branch-1``

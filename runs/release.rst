@@ -248,6 +248,11 @@ capacitance 32.2 against 35.7 fF), so the own clock check, which reads the
 flow's extraction, passes the pin. The miss stays open: the SRAM branch
 needs a buffer on that net, and the own check a margin for the gap
 between the extractions on long clock nets, or sign-off's own SPEF.
+Commit abacccb builds the branch with at most 60 um between buffers and
+50 ps of slew: on a copy of the placed top of this run, the clock tree
+stage then left no net of the branch over 102 um of pin box, where the
+longest had 220 um (``cts-branch-1``). No later stage or sign-off has run
+on it.
 
 ``make-signoff-3`` started from a fresh clone of bbda9f3 at 07:55 UTC
 (CI first, then sign-off and the hand-off); it had not ended when these

@@ -414,6 +414,9 @@ run                      commit   result
                                   sign-off ``ir`` alone: 0.49% VDD, 0.50% VSS
 ``eco-port-2``           bbda9f3  A0 ECO on the routed top of ``top-a0-1``: the port
                                   keeps its net, one buffer, router clean
+``cts-branch-1``         abacccb  clock tree stage with the short SRAM branch on the
+                                  placed top of ``make-signoff-2``: longest branch
+                                  net 102 um of pin box, against 220 um
 ``make-signoff-3``       bbda9f3  release run from a fresh clone, started 07:55 UTC;
                                   not ended when recorded
 ======================== ======== =====================================================
