@@ -725,18 +725,20 @@ release run signed off no level. Its failures are the following.
 * The B0 top fails ``structure``, ``equiv`` and ``rtl`` in the same way,
   as its ECO starts from the A0 database (``top-b0-signoff-4``). Its
   ``frozen``, ``electrical``, ``slack`` and ``power`` checks passed. The
-  run had not ended when these notes were written, so its verdict,
-  figures and drop are not on record, and the B0 top figures of sections
-  1 to 3 and 10 are those of ``top-b0-signoff-3``, on the layout of
+  run's verdict was SIGNOFF FAIL with 25 checks passed. Its figures were
+  not carried into these notes, so the B0 top figures of sections 1 to 3
+  and 10 are those of ``top-b0-signoff-3``, on the layout of
   ``make-signoff-1``.
 * The own checks of the release run (``own-a0-3``, ``own-b0-4``) and
-  ``make handoff`` (``handoff-1``) had not ended when these notes were
-  written. The flat timing, skew, clock transition and scan flush figures
-  therefore keep earlier runs. No recorded run has built the hand-off
-  views of section 8.1 or run the check of the top's views, and ``make
-  check-views-wrong`` is not part of the release run. The slice's
-  abstract and timing views were built and read by the top's flow and
-  sign-off in both revisions.
+  ``make handoff`` (``handoff-1``) ran to the end. Their flat
+  ``parasitics`` lines failed on the net of the gate ahead of the
+  ``cmd_valid`` port buffer, named differently in the netlist and the
+  SPEF, and so did the check of the top's views, which passed every pin
+  and timing line. The flat setup of B0 at SS read -0.0 ps at
+  ``u_shot_if.shot_ready_q``, a miss that rounds to zero. Flat setup of
+  A0 read +1.6 ps, hold +13.3 ps (A0) and +10.4 ps (B0), and the worst
+  clock pin 71.9 ps at SS by the flow's extraction. Every hand-off view
+  was built.
 
 Commit bbda9f3 mends both failures. The padding chains stand 10 um clear
 of their SRAMs, and the slice's drop read 0.49% on VDD and 0.50% on VSS

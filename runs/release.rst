@@ -224,6 +224,27 @@ The B0 levels failed the same checks as A0 (``slice-b0-5``: ``ir``;
 from the A0 databases. The B0 top passed ``frozen``, ``electrical`` and
 ``slack``.
 
+The own checks and the hand-off of the same run ended as follows, 103
+minutes for sign-off and the own checks together, and 51 s for the
+hand-off.
+
+- Own checks of A0 (``own-a0-3``): flat setup +1.6 ps and hold +13.3 ps,
+  skew and clock transition (71.9 ps at SS, 56.7 ps at FF), hold buffers
+  (3.24% of the slice's cell area) and scan flush passed; the flat
+  ``parasitics`` line failed on the net of ``_055564_/Y``, the gate
+  ahead of the ``cmd_valid`` port buffer, whose name differed between the
+  netlist and the SPEF.
+- Own checks of B0 (``own-b0-4``): the same ``parasitics`` failure, and
+  flat setup at SS of -0.0 ps at ``u_shot_if.shot_ready_q``, a miss that
+  rounds to zero; hold +10.4 ps at FF, SLVT 0.00%.
+- ``make handoff`` (``handoff-1``) built every view, and the check of the
+  top's views passed every pin and timing line but failed ``parasitics``
+  on the same net in both revisions.
+
+The B0 top's flat setup miss is on the path from ``shot_valid`` through
+two hold buffers to ``shot_ready_q``, which the hold margin of the port
+budget binds (section 3). It is open for the next release run.
+
 7 Open After make-signoff-2
 ===========================
 

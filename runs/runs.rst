@@ -410,6 +410,13 @@ run                      commit   result
 ``slice-b0-5``           3d60b74  slice B0: SIGNOFF FAIL, 27 passed, ``ir`` 1.29%
 ``top-b0-signoff-4``     3d60b74  top B0: fails as top A0; ``frozen``, ``electrical``,
                                   ``slack`` passed; worst slew 87.7 ps at a clock pin
+``own-a0-3``             3d60b74  own checks of A0: flat setup +1.6 ps, hold +13.3 ps,
+                                  clock pins 71.9 ps; ``parasitics`` failed at
+                                  ``_055564_/Y``
+``own-b0-4``             3d60b74  own checks of B0: as A0, and flat setup -0.0 ps at
+                                  ``u_shot_if.shot_ready_q``
+``handoff-1``            3d60b74  ``make handoff``: every view built; the views check
+                                  failed ``parasitics`` at ``_055564_/Y`` alone
 ``dev-slice-ir-1``       bbda9f3  slice with chains 10 um clear of the SRAMs,
                                   sign-off ``ir`` alone: 0.49% VDD, 0.50% VSS
 ``eco-port-2``           bbda9f3  A0 ECO on the routed top of ``top-a0-1``: the port
@@ -421,7 +428,7 @@ run                      commit   result
                                   not ended when recorded
 ======================== ======== =====================================================
 
-The rows from ``ci-check-3`` to ``top-b0-signoff-4`` are the release run
+The rows from ``ci-check-3`` to ``handoff-1`` are the release run
 ``make-signoff-2``, from a fresh clone of 3d60b74 with an empty build
 folder under ``/var/cache``; its causes and fixes are in ``release.rst``,
 section 6. The run ``top-a0-2`` was stopped, and with it a first
