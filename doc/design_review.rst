@@ -162,10 +162,11 @@ showed on a second reading, with the run records in ``runs/release.rst``.
        clock limit of both revisions, since the chains stood at the branch
        point and their BUFx4 drove the whole wire.
      - serious
-     - The chains stand 10 um outside each SRAM, level with its clock
-       pin, and the last buffer is sized for the pin (clock tree stage).
-       Right at the macro, a slice's chain broke the 1% drop budget
-       (``slice-signoff-7``).
+     - The chains stand just outside each SRAM at its clock pin, and the
+       last buffer is sized for the pin (clock tree stage). There a
+       slice's chain broke the 1% drop budget (``slice-signoff-7``); 10 um
+       further out it met it, but the top built over that slice did not
+       route (``make-signoff-3``), so the drop is open.
      - own check ``clock transition`` in ``make check-skew``; runs
        ``clock-slew-probe-1``, ``top-a0-1``
    * - K2
@@ -225,8 +226,8 @@ showed on a second reading, with the run records in ``runs/release.rst``.
        extraction, over the 80 ps clock limit, but 71.1 ps by the
        flow's, which the own check reads.
      - serious
-     - The branch is built with at most 60 um between buffers and 50 ps
-       of slew (abacccb), which left no branch net over 102 um of pin
-       box at the clock tree stage. Open until a release run signs it
-       off. The own check still reads the flow's extraction.
+     - Open. With at most 60 um between buffers and 50 ps of slew, the
+       clock tree stage left no branch net over 102 um of pin box, but
+       that change was withdrawn untried past the tree (fca2207). The own
+       check still reads the flow's extraction.
      - run ``top-b0-signoff-4`` (its SS slew report); ``cts-branch-1``

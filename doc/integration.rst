@@ -740,12 +740,13 @@ release run signed off no level. Its failures are the following.
   clock pin 71.9 ps at SS by the flow's extraction. Every hand-off view
   was built.
 
-Commit bbda9f3 mends both failures. The padding chains stand 10 um clear
-of their SRAMs, and the slice's drop read 0.49% on VDD and 0.50% on VSS
-by sign-off's ``ir`` check on a slice built from it (``dev-slice-ir-1``).
-The routed ECO keeps the port on its own net and moves the gate to a new
-one (``eco-port-2``). The next release run, ``make-signoff-3``, from a
-fresh clone of bbda9f3, had not ended when these notes were written.
+Commit bbda9f3 mends the port net: the routed ECO keeps the port on its
+own net and moves the gate to a new one (``eco-port-2``). It also moved
+the padding chains 10 um clear of their SRAMs, and the slice's drop then
+read 0.49% on VDD and 0.50% on VSS by sign-off's ``ir`` check alone
+(``dev-slice-ir-1``), but the top built over that slice did not route
+(``make-signoff-3``: 365 shorts after the detailed route). That move is
+withdrawn (fca2207), so the slice's drop of 1.28% is open.
 
 The following were not run, or were run but not verified in full.
 

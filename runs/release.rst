@@ -191,8 +191,8 @@ The slice's static drop on VDD was 1.28% against its 1% budget, at
 The padding chain of ``u_bank_b`` stood 2 um east of the SRAM, in the
 pocket under the overhang of ``u_entropy_low`` above it, and every cell of
 that row segment read 0.691 to 0.692 V: the rails there are fed from far,
-and the chain's BUFx8 added its current. The chains now stand 10 um clear
-of the macro (bbda9f3).
+and the chain's BUFx8 added its current. Commit bbda9f3 moved the chains
+10 um clear of the macro, and fca2207 took that back (section 7).
 
 At the top the ECO had moved the ``cmd_valid`` port to a new net. The old
 net kept the port's name, and read back from the DEF it became a second
@@ -275,9 +275,15 @@ stage then left no net of the branch over 102 um of pin box, where the
 longest had 220 um (``cts-branch-1``). No later stage or sign-off has run
 on it.
 
-``make-signoff-3`` started from a fresh clone of bbda9f3 at 07:55 UTC
-(CI first, then sign-off and the hand-off); it had not ended when these
-records were written, and it keeps the branch as it is.
+``make-signoff-3`` started from a fresh clone of bbda9f3 at 07:55 UTC.
+Its ``.ci/run`` stopped after 37 minutes in the top's detailed route,
+whose last pass left 365 shorts, so extraction refused the layout
+(``RCX-0577``). The slice's chains, now 10 um from the SRAMs, had changed
+the slice's views, and with them the top's synthesis and placement. The
+clock tree is back to that of 3d60b74 (fca2207), with the short branch of
+abacccb, and the slice's drop and the branch's clock pin stay open until
+the detailed route rips up and routes again the nets of its last
+violations, as the ECO does.
 
 8 Hand-off Views
 ================

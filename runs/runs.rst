@@ -424,8 +424,9 @@ run                      commit   result
 ``cts-branch-1``         abacccb  clock tree stage with the short SRAM branch on the
                                   placed top of ``make-signoff-2``: longest branch
                                   net 102 um of pin box, against 220 um
-``make-signoff-3``       bbda9f3  release run from a fresh clone, started 07:55 UTC;
-                                  not ended when recorded
+``make-signoff-3``       bbda9f3  release run from a fresh clone: ``.ci/run``
+                                  stopped in the top's detailed route, 365
+                                  shorts, extraction refused
 ======================== ======== =====================================================
 
 The rows from ``ci-check-3`` to ``handoff-1`` are the release run
