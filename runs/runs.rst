@@ -424,6 +424,10 @@ run                      commit   result
 ``cts-branch-1``         abacccb  clock tree stage with the short SRAM branch on the
                                   placed top of ``make-signoff-2``: longest branch
                                   net 102 um of pin box, against 220 um
+``verify-1``             fca2207  the top's ECO stages of fca2207 on a copy of the
+                                  routed top of ``make-signoff-2``: router clean,
+                                  setup +3.42 ps, hold +7.04 ps, routed check passed,
+                                  ``cmd_valid`` on its own net with the port
 ``make-signoff-3``       bbda9f3  release run from a fresh clone: ``.ci/run``
                                   stopped in the top's detailed route, 365
                                   shorts, extraction refused
