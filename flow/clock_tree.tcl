@@ -80,9 +80,15 @@ foreach sram $srams {
   [$sram findITerm clk] connect $sram_clock
 }
 
+# The branch's nets are kept short: with the tree builder's own spacing
+# its first net ran 221 um to two leaves, and sign-off's extraction read
+# 87.7 ps at the far pin, over the 80 ps clock limit, where the flow's
+# read 71.1 ps (make-signoff-2).
 clock_tree_synthesis \
   -clk_nets sram_clock \
-  -buf_list $clock_buffers
+  -buf_list $clock_buffers \
+  -distance_between_buffers 60 \
+  -max_slew 50
 
 # Legal places for the tree's cells
 detailed_placement
@@ -190,21 +196,25 @@ set registers [register_pins clk]
 set target    [mean_arrival $registers]
 puts [format "Mean register arrival of clk: %.1f ps over %d registers" $target [llength $registers]]
 
-# An SRAM's chain stands just outside the macro at its clock pin, so
-# that the branch's own buffers drive the long wire and the chain's last
-# buffer only the pin. Stacked at the branch, the last buffer drove the
-# whole wire and the pin at 92.8 ps, over the 80 ps clock limit.
+# An SRAM's chain stands 10 um outside the macro, level with its clock
+# pin, so that the branch's own buffers drive the long wire and the
+# chain's last buffer only the pin. Stacked at the branch, the last
+# buffer drove the whole wire and the pin at 92.8 ps, over the 80 ps
+# clock limit. Right at the macro's edge, a slice's chain stood in the
+# pocket under the overhang of the SRAM above, where the rails are fed
+# from far, and its drop was 1.28% against 1% (slice-signoff-7).
 proc beside_pin {inst iterm} {
   set pin  [$iterm getBBox]
   set cell [$inst getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set gap [expr {[$::block getDbUnitsPerMicron] + [$::pad_buffer getWidth]}]
+  set away  [expr {10 * [$::block getDbUnitsPerMicron]}]
+  set width [$::pad_buffer getWidth]
   set sides [list \
-    [list [expr {$x - [$cell xMin]}] [expr {[$cell xMin] - $gap}] $y] \
-    [list [expr {[$cell xMax] - $x}] [expr {[$cell xMax] + $gap / 2}] $y] \
-    [list [expr {$y - [$cell yMin]}] $x [expr {[$cell yMin] - $gap}]] \
-    [list [expr {[$cell yMax] - $y}] $x [expr {[$cell yMax] + $gap / 2}]]]
+    [list [expr {$x - [$cell xMin]}] [expr {[$cell xMin] - $away - $width}] $y] \
+    [list [expr {[$cell xMax] - $x}] [expr {[$cell xMax] + $away}] $y] \
+    [list [expr {$y - [$cell yMin]}] $x [expr {[$cell yMin] - $away - [$::pad_buffer getHeight]}]] \
+    [list [expr {[$cell yMax] - $y}] $x [expr {[$cell yMax] + $away}]]]
   lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2
 }
 
