@@ -84,8 +84,13 @@ LEVELS := slice top
 # Floorplan
 export CORE_MARGIN   := 1.08
 
-# Placement, with whitespace spread for the hold and transition ECO
-export PLACE_DENSITY := 0.62
+# Placement density of each level, with whitespace spread for the repair
+# after placement and for the hold and transition ECO. At the top, repair,
+# the tree and hold buffers took the bins at the centre of the crossing
+# from 0.62 to 0.88, and detailed routing there ended with 1,216
+# violations in make-signoff-3 (the router: "more nets than tracks").
+slice_PLACE_DENSITY := 0.62
+top_PLACE_DENSITY   := 0.45
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -141,6 +146,7 @@ $$($(1)_DIR)/%: export FAST_ADDITIONAL_LIBS = $$(foreach m,$$($(1)_MACROS),$(LIB
 $$($(1)_DIR)/%: export CORE_UTILIZATION = $$($(1)_UTILIZATION)
 $$($(1)_DIR)/%: export SCAN_EXCLUDE     = $$($(1)_SCAN_EXCLUDE)
 $$($(1)_DIR)/%: export SYNTH_MARGIN     = $$($(1)_SYNTH_MARGIN)
+$$($(1)_DIR)/%: export PLACE_DENSITY    = $$($(1)_PLACE_DENSITY)
 $$($(1)_DIR)/%: export RESULTS_DIR      = $$($(1)_DIR)
 $$($(1)_DIR)/%: export REPORTS_DIR      = $$($(1)_DIR)/reports
 
