@@ -615,7 +615,8 @@ $(ROOT)/signoff/top_bumps.toml: $(top_DIR)/3_power_grid.odb
 # runs, and the target fails at the end if any part failed.
 B0_CHECK_SETTINGS := CHECK_REVISION=_b0 CHECK_DIR=$(BUILD_DIR)/checks_b0 \
   CHECK_SLICE_DIR=$(BUILD_DIR)/slice_b0 CHECK_TOP_DIR=$(BUILD_DIR)/top_b0 \
-  CHECK_SLICE_LEF=$(slice_b0_VIEWS)/misty_slice.lef CHECK_TWIN_VT=$(TWIN_VT)
+  CHECK_SLICE_LEF=$(slice_b0_VIEWS)/misty_slice.lef CHECK_TWIN_VT=$(TWIN_VT) \
+  CHECK_SLICE_CONFIG=slice_b0 CHECK_TOP_CONFIG=top_b0
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=

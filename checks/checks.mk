@@ -17,11 +17,22 @@ CHECK_CORNERS := SS FF
 # Inputs
 # ---------------------------------------------------------------------------
 CHECK_SLICE_NETLIST  ?= $(CHECK_SLICE_DIR)/final.v
-CHECK_SLICE_SPEF     ?= $(CHECK_SLICE_DIR)/final.spef
 CHECK_SLICE_DATABASE ?= $(CHECK_SLICE_DIR)/final.def
 CHECK_TOP_NETLIST    ?= $(CHECK_TOP_DIR)/final.v
-CHECK_TOP_SPEF       ?= $(CHECK_TOP_DIR)/final.spef
 CHECK_TOP_DATABASE   ?= $(CHECK_TOP_DIR)/final.def
+
+# The parasitics are those that sign-off extracted for each corner, so
+# the checks run after sign-off of both levels (CHECK_SLICE_CONFIG and
+# CHECK_TOP_CONFIG name its configurations). The flow's own extraction
+# reads the layout differently: on the top's first SRAM-branch net it
+# gave 71.1 ps at the far clock pin where sign-off's gave 87.7
+# (make-signoff-2), and on the B0 top's worst path flat setup read
+# -0.0 ps with it and +4.3 ps with sign-off's (flat-signoff-spef-1).
+CHECK_SLICE_CONFIG ?= slice
+CHECK_TOP_CONFIG   ?= top
+check_spef = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
+check_spefs = CHECK_SLICE_SPEF=$(call check_spef,$(CHECK_SLICE_CONFIG),$(1)) \
+  CHECK_TOP_SPEF=$(call check_spef,$(CHECK_TOP_CONFIG),$(1))
 
 # The top's DEF holds the slices as blocks, read from their abstract.
 CHECK_SLICE_LEF ?= $(slice_VIEWS)/misty_slice.lef
@@ -39,10 +50,8 @@ CHECK_TARGETS := check-flat check-skew check-cells check-b0 check-scan
 
 $(CHECK_TARGETS): export CHECK_LEFS = $(CHECK_LEF_FILES)
 $(CHECK_TARGETS): export CHECK_SLICE_NETLIST  := $(CHECK_SLICE_NETLIST)
-$(CHECK_TARGETS): export CHECK_SLICE_SPEF     := $(CHECK_SLICE_SPEF)
 $(CHECK_TARGETS): export CHECK_SLICE_DATABASE := $(CHECK_SLICE_DATABASE)
 $(CHECK_TARGETS): export CHECK_TOP_NETLIST    := $(CHECK_TOP_NETLIST)
-$(CHECK_TARGETS): export CHECK_TOP_SPEF       := $(CHECK_TOP_SPEF)
 
 # One session of a check. Its log is kept and its result lines shown, and
 # a failure is noted so that the remaining sessions still run.
@@ -61,7 +70,7 @@ check-flat:
 	@status=0; \
 	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
 	  $(call check_session,env CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
-	    CHECK_LIBS="$(call check_libs,$(corner))" \
+	    CHECK_LIBS="$(call check_libs,$(corner))" $(call check_spefs,$(corner)) \
 	    CHECK_SDC=$(ROOT)/constraints/misty_top_$(mode)$(CHECK_REVISION).sdc \
 	    CHECK_HOLD_LIST=$(CHECK_DIR)/hold_$(mode)_$(corner).txt, \
 	    flat_timing.tcl,flat_$(mode)_$(corner)))) \
@@ -76,12 +85,12 @@ check-skew:
 	@status=0; \
 	$(foreach corner,$(CHECK_CORNERS), \
 	  $(call check_session,env CHECK_SCOPE=slice CHECK_CORNER=$(corner) \
-	    CHECK_LIBS="$(call check_libs,$(corner))" \
+	    CHECK_LIBS="$(call check_libs,$(corner))" $(call check_spefs,$(corner)) \
 	    CHECK_SDC=$(ROOT)/constraints/misty_slice_func$(CHECK_REVISION).sdc, \
 	    clock_skew.tcl,skew_slice_$(corner))) \
 	$(foreach corner,$(CHECK_CORNERS), \
 	  $(call check_session,env CHECK_SCOPE=flat CHECK_MODE=func CHECK_CORNER=$(corner) \
-	    CHECK_LIBS="$(call check_libs,$(corner))" \
+	    CHECK_LIBS="$(call check_libs,$(corner))" $(call check_spefs,$(corner)) \
 	    CHECK_SDC=$(ROOT)/constraints/misty_top_func$(CHECK_REVISION).sdc, \
 	    clock_skew.tcl,skew_flat_$(corner))) \
 	exit $$status
@@ -108,7 +117,7 @@ check-b0:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	$(call check_session,env CHECK_MODE=func CHECK_CORNER=SS \
-	  CHECK_LIBS="$(call check_libs,SS)" \
+	  CHECK_LIBS="$(call check_libs,SS)" $(call check_spefs,SS) \
 	  CHECK_SDC=$(ROOT)/constraints/misty_top_func.sdc \
 	  CHECK_HOLD_LISTS="$(strip $(CHECK_HOLD_LISTS))",b0_estimate.tcl,b0_estimate) \
 	exit $$status
