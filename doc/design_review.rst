@@ -13,7 +13,8 @@ The plan was reviewed twice before design work, each time by readers who
 had no part in it and worked from the requirements and the plan alone. The
 first round gave findings R1 to R10. The second gave cases C1 to C5, found
 by reading only. The findings K1 to K9 of section 3 came from reading the
-signed-off layouts of both revisions before the hand-off. Every finding below is stated as its failing case, with
+signed-off layouts of both revisions before the hand-off, and K10 to K12
+from the release runs and trials after it. Every finding below is stated as its failing case, with
 its severity, the fix that the specification now carries (or the reason
 for none), and the test or run that covers it.
 
@@ -145,7 +146,9 @@ The table below lists the findings of both rounds.
 ==================
 
 The table below lists what the signed-off layouts of ``make-signoff-1``
-showed on a second reading, with the run records in ``runs/release.rst``.
+showed on a second reading (K1 to K9) and what the release runs and
+trials after it showed (K10 to K12), with the run records in
+``runs/release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -162,13 +165,14 @@ showed on a second reading, with the run records in ``runs/release.rst``.
        clock limit of both revisions, since the chains stood at the branch
        point and their BUFx4 drove the whole wire.
      - serious
-     - The chains stand just outside each SRAM at its clock pin, and the
-       last buffer is sized for the pin (clock tree stage). There a
-       slice's chain broke the 1% drop budget (``slice-signoff-7``); 10 um
-       further out it met it, but the top built over that slice did not
-       route (``make-signoff-3``), so the drop is open.
+     - The chains stand 10 um outside each SRAM, level with its clock
+       pin, and the last buffer is sized for the pin (clock tree stage).
+       Right at the macro a slice's chain broke the 1% drop budget
+       (``slice-signoff-7``); 10 um out the slice reads 0.49%
+       (``dev-slice-signoff-1``). The top over that slice routes since
+       K10 is fixed.
      - own check ``clock transition`` in ``make check-skew``; runs
-       ``clock-slew-probe-1``, ``top-a0-1``
+       ``clock-slew-probe-1``, ``top-a0-1``, ``dev-slice-signoff-1``
    * - K2
      - The own clock transition check took the ``is_clock`` property,
        which marks only the sinks' clock pins, and so never judged a
@@ -226,8 +230,49 @@ showed on a second reading, with the run records in ``runs/release.rst``.
        extraction, over the 80 ps clock limit, but 71.1 ps by the
        flow's, which the own check reads.
      - serious
-     - Open. With at most 60 um between buffers and 50 ps of slew, the
-       clock tree stage left no branch net over 102 um of pin box, but
-       that change was withdrawn untried past the tree (fca2207). The own
-       check still reads the flow's extraction.
-     - run ``top-b0-signoff-4`` (its SS slew report); ``cts-branch-1``
+     - The SRAM branch is built with at most 60 um between buffers and
+       50 ps of slew (3b642c4), and the own checks read sign-off's
+       parasitics (4c132d2). On the build of ``dev-route-3`` the worst
+       clock pin of the flat layout reads 73.3 ps at SS and 60.0 ps at FF
+       with them, at a register leaf; no SRAM branch pin is the worst.
+     - run ``top-b0-signoff-4`` (its SS slew report); ``cts-branch-1``,
+       ``own-a0-5``
+   * - K10
+     - The top's detailed route stopped with 1,216 violations at the
+       centre of the crossing in ``make-signoff-3`` and with 37 in
+       ``dev-route-2``: repair, the tree and hold buffers filled the
+       central bins to 0.84 to 0.88 of cell area, and the router found
+       more nets than tracks there. Rip-up rounds after the first route
+       made it worse (``route-ripup-1``).
+     - serious
+     - The top is placed at a density of 0.45 (the slice keeps 0.62).
+       Its densest bin then holds 0.71 and the route ends clean.
+     - run ``dev-route-3``; router DRC in the routed check
+   * - K11
+     - The own flat checks read the flow's extraction, which differs from
+       sign-off's: on the B0 top of ``make-signoff-2`` flat setup read
+       -0.0 ps with it and +4.3 ps with sign-off's SPEF (sign-off
+       +5.0 ps).
+     - moderate
+     - ``check-flat``, ``check-skew`` and ``check-b0`` read sign-off's
+       SPEF of each corner, and run after sign-off.
+     - run ``flat-signoff-spef-1``
+   * - K12
+     - On the A0 top of ``dev-route-3`` the project's timer, given the
+       same netlist, constraints and sign-off's SPEF, reads setup at SS
+       of -6.8 ps from ``u_grid_ctrl.operand_b[3]`` to
+       ``u_grid_ctrl.crumb[106]``, both flat and with the slices' views;
+       sign-off's own timing lists +34.7 ps for the same pair. Both clock
+       paths lie inside the top's gated ``u_grid_ctrl`` branch.
+     - serious
+     - Open. The project's timer adds a term for inputs that switch
+       together: on the path's AO332x2 its delay calculation gives table
+       delays of 45.0 ps (rise) and 52.7 ps (fall) and adds 18.0 and
+       21.5 ps for that, and the path holds two such cells. With that
+       term off (each input timed alone, as Liberty's tables are made)
+       the same session reads +34.8 ps, sign-off's figure. The flow's
+       stages, with two corners loaded, did not list the path under
+       +11.4 ps. Whether the own check keeps the term, and the flow then
+       repairs for it, is not decided; the own flat setup check fails on
+       this layout.
+     - run ``own-a0-5``

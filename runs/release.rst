@@ -310,3 +310,104 @@ pessimistic bound covers the extra setup that the model writer gives the
 AXI valid inputs, 5.8 ps in A0 and 25.9 ps in B0, whose cause was not
 found. The three SPEF files of a level are one extraction, since the
 platform's rules hold one process corner.
+
+9 Routing the Crossing
+======================
+
+``make-signoff-3`` had stopped in the top's detailed route. Its router
+log ended::
+
+    [WARNING DRT-9910] 1216 violations are left after 10 rounds; this call does not close the route.
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (849 to 910 in 16 passes). Cure: more room at the places above: a lower density or more padding, a larger die, or more layers.
+
+and it named the places: 52, 39, 32 and 29 violations in boxes of about
+1.3 um at x 165 to 171 um, y 191 to 220 um, "more nets than tracks", on
+the east side of the centre of the crossing, over scan flops and full
+adders of the top's reduction logic.
+
+Three trials followed, each judged on its router log and on the cell
+area per 10 um bin of the global-routed top:
+
+- ``route-ripup-1``: the rip-up rounds of the ECO, run after the first
+  detailed route on a copy of that global route. With the nets of the
+  violations and the cells within 1, 3 and 3 um, the count went from
+  1,216 to 13,172, 20,851 and 21,951: each further call of the router ran
+  two passes only. Not taken.
+- ``dev-route-2``: 3b642c4, the chains 10 um clear of the SRAMs and the
+  short SRAM branch, at the placement density of 0.62. The densest bins
+  at the centre held 0.84 of cell area (0.88 in ``make-signoff-3``), and
+  the route stopped at 37 violations at x 166 um, y 193 to 200 um.
+- ``dev-route-3``: the same with the top placed at a density of 0.45
+  (cb0ebd1). The top's cells fill 35% of the free area, and at 0.45 the
+  densest bin held 0.71. The detailed route ended with no violation
+  after six iterations, at +2.35 ps setup and +8.55 ps hold by the
+  flow's timing, and the A0 ECO stages ended at +11.39 ps and +14.28 ps,
+  router clean, the ECO changing 0.26% of cells. The B0 stages ended
+  router clean with 0.44% and 0.03% of the top's cells changed, and 1.57%
+  of the slice's.
+
+The own flat and clock checks now read sign-off's parasitics
+(4c132d2). The flow's extraction had read the first net of the top's
+SRAM branch 16.6 ps faster at its far clock pin than sign-off's
+(section 7), and on the B0 top of ``make-signoff-2`` the same flat check
+read setup at -0.0 ps with the flow's SPEF and +4.3 ps with sign-off's
+(``flat-signoff-spef-1``; sign-off +5.0 ps). The ``tool:`` row of
+``signoff/pending`` was tried again with sign-off 1.6d
+(``elec-retry-1``): its electrical check still judged no clock pin.
+
+On the build of ``dev-route-3`` each configuration was signed off alone:
+
+- slice A0 (``dev-slice-signoff-1``, in a copy of the slice's folder):
+  SIGNOFF PASS, 28 checks; setup +23.2 ps, hold +13.7 ps, static drop
+  0.49% on both rails (at ``clock_pad_1``, 56.97, 54.81), outline
+  20,865 um² against 20,866.
+- slice B0 (``dev-slice-b0-1``): SIGNOFF PASS, 29 checks; setup
+  +23.1 ps, hold +10.3 ps, drop 0.49%, worst data transition 76.1 ps.
+- top A0 (``dev-top-signoff-1``): 26 checks passed, among them slack
+  (setup +10.2 ps, hold +14.1 ps), electrical (worst data pin 101.3 ps
+  against 120), clocks (port skew 8.8 ps, register clock slew 40.1 ps at
+  TT), drc, lvs, structure, equiv and rtl (``cmd_valid`` on its own net),
+  and both outline goals. Three failed for reasons of this trial, not of
+  the layout: ``routing`` lost one tile's process (exit -9) while the
+  slice B0 run and the own checks shared the memory; ``levels`` and
+  ``record`` found no run of the slice on this GDS, since the slice's run
+  was copied from another folder, and so the top's power (26.2 mW) and
+  drop (0.99%) leave out the four slices' own current. A whole
+  ``make signoff`` runs the slice in the same folder first.
+
+- top B0 (``dev-top-b0-1``, after the slice B0 in the same folder): 29
+  checks passed, among them slack (setup +12.0 ps, hold +10.1 ps),
+  electrical (worst data transition 84.7 ps against 90, so 5.3 ps in
+  hand), frozen (clock tree, ports, logic, pins and outline unchanged),
+  ir (1.64% on VSS, 1.57% on VDD, at the slices), drc, lvs, levels and
+  both goals. ``record`` failed on the top's synthesized cells, 48,482
+  against the 45,692 recorded in ``make-signoff-1``: the slices' new
+  views changed the top's synthesis; a run with ``--record`` renews the
+  figure.
+
+The own checks of A0 on this build, with sign-off's SPEF (``own-a0-5``),
+passed clock transition (73.3 ps at SS and 60.0 ps at FF, at
+``clkbuf_leaf_9_clk/A``), skew, flat hold (+28.5 ps at SS, +6.4 ps at
+FF), hold buffers, SLVT share, utilization and the scan traces and
+shifts, and failed flat setup at SS::
+
+    FAIL  setup func SS                   WNS -6.8 ps at u_grid_ctrl.crumb[106]$_DFF_P_/D, TNS -10.7 ps
+
+Sign-off's SS timing of the same layout lists that endpoint, from
+``u_grid_ctrl.operand_b[3]``, at +34.7 ps. The project's timer gives
+-6.8 ps for it with the slices' views too, and -11.0 ps with the flow's
+SPEF. Its delay calculation adds a term for inputs that switch together
+on the path's two AO332/OA332 cells (18.0 and 21.5 ps on the AO332x2
+alone). With that term off, each input timed alone as Liberty's tables
+are made, the same session reads +34.8 ps, sign-off's figure. The flow's
+stages, with both corners loaded, did not list the path under +11.4 ps.
+That is finding K12 of the design review, open.
+
+The own checks of B0 (``own-b0-5``) gave the same flat setup failure at
+the same endpoint, and passed the rest: flat hold +2.3 ps at FF, clock
+transition 73.4 ps at SS, SLVT 0.10% and hold buffers 3.00% of the top's
+cell area.
+
+Still outstanding for issues 10 and 11: K12, then one release run from a
+fresh clone (``.ci/run``, ``make signoff SIGNOFF_FLAGS=--record``,
+``make handoff``), the README's release section and the tag.

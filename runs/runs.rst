@@ -438,3 +438,60 @@ The rows from ``ci-check-3`` to ``handoff-1`` are the release run
 folder under ``/var/cache``; its causes and fixes are in ``release.rst``,
 section 6. The run ``top-a0-2`` was stopped, and with it a first
 try of that release run, which had reached the top's detailed route.
+
+11 Routing the Crossing and the Checks' Parasitics
+==================================================
+
+The runs below follow ``make-signoff-3``. ``route-ripup-1`` ran the
+detailed route stage with rip-up rounds on a copy of that run's global
+route; ``dev-route-2`` and ``dev-route-3`` built the slice and the top in
+scratch folders at seven and eight threads; the ``dev-*-signoff-*`` runs
+are whole sign-off runs of one configuration on the build of
+``dev-route-3``, whose layout is that of 19e040c.
+
+======================== ======== =====================================================
+run                      commit   result
+======================== ======== =====================================================
+``elec-retry-1``         3d60b74  sign-off 1.6d, ``electrical`` alone, on the A0 top of
+                                  ``make-signoff-2``: passed, worst pin a data pin at
+                                  98.4 ps (limit 120); the clock pin at 87.7 ps by
+                                  its extraction not judged
+``flat-signoff-spef-1``  3d60b74  own ``check-flat`` of B0 on ``make-signoff-2`` with
+                                  sign-off's SPEF: setup +4.3 ps at SS (-0.0 ps with
+                                  the flow's), hold +9.0 ps at FF
+``route-ripup-1``        bbda9f3+ the top's detailed route of ``make-signoff-3`` with
+                                  three rip-up rounds (windows 1, 3, 3 um): 1,216
+                                  violations, then 13,172, 20,851 and 21,951
+``dev-route-2``          3b642c4  slice and top at density 0.62 with the chains
+                                  10 um clear and the short SRAM branch: the top's
+                                  detailed route stopped at 37 violations at the
+                                  centre of the crossing, 35 after rip-up rounds
+``dev-route-3``          cb0ebd1  as ``dev-route-2`` with the top at density 0.45:
+                                  densest bin 0.71 (0.84 before), detailed route
+                                  clean after 6 iterations; A0 top setup
+                                  +11.39 ps, hold +14.28 ps by the flow
+``dev-slice-signoff-1``  cb0ebd1  slice A0 of ``dev-route-3``: SIGNOFF PASS, 28 checks;
+                                  setup +23.2 ps, hold +13.7 ps, drop 0.49%,
+                                  outline 20,865 um²
+``dev-top-signoff-1``    cb0ebd1  top A0: SIGNOFF FAIL, 26 passed; ``routing`` (a
+                                  tile's process killed, exit -9, with other
+                                  runs sharing memory), ``levels``, ``record`` (the
+                                  slice's run was from another folder); setup
+                                  +10.2 ps, hold +14.1 ps, drc and lvs clean
+``dev-slice-b0-1``       cb0ebd1  slice B0: SIGNOFF PASS, 29 checks; setup +23.1 ps,
+                                  hold +10.3 ps, drop 0.49%, worst data slew 76.1 ps
+``own-a0-5``             19e040c  own checks of A0 with sign-off's SPEF: clock
+                                  transition 73.3 ps SS, 60.0 ps FF; skew 15.6 and
+                                  30.5 ps; flat hold +28.5 ps SS, +6.4 ps FF; flat
+                                  setup -6.8 ps at ``u_grid_ctrl.crumb[106]``
+                                  (sign-off +34.7 ps there); cells and scan passed
+``dev-top-b0-1``         cb0ebd1  top B0: SIGNOFF FAIL, 29 passed, ``record`` alone
+                                  (synthesized cells 48,482 against 45,692
+                                  recorded); setup +12.0 ps, hold +10.1 ps, worst
+                                  data slew 84.7 ps (limit 90), drop 1.64% VSS,
+                                  frozen passed
+``own-b0-5``             19e040c  own checks of B0 with sign-off's SPEF: as
+                                  ``own-a0-5``; flat hold +2.3 ps at FF, clock
+                                  transition 73.4 ps, SLVT 0.10%, hold buffers
+                                  3.00% of the top's cell area
+======================== ======== =====================================================
