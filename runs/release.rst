@@ -373,7 +373,8 @@ On the build of ``dev-route-3`` each configuration was signed off alone:
   ``record`` found no run of the slice on this GDS, since the slice's run
   was copied from another folder, and so the top's power (26.2 mW) and
   drop (0.99%) leave out the four slices' own current. A whole
-  ``make signoff`` runs the slice in the same folder first.
+  ``make signoff`` runs the slice in the same folder first. Run alone
+  afterwards (``dev-top-routing-1``), ``routing`` passed.
 
 - top B0 (``dev-top-b0-1``, after the slice B0 in the same folder): 29
   checks passed, among them slack (setup +12.0 ps, hold +10.1 ps),

@@ -494,4 +494,6 @@ run                      commit   result
                                   ``own-a0-5``; flat hold +2.3 ps at FF, clock
                                   transition 73.4 ps, SLVT 0.10%, hold buffers
                                   3.00% of the top's cell area
+``dev-top-routing-1``    cb0ebd1  top A0 of ``dev-route-3``, sign-off's ``routing``
+                                  group alone: passed, 6 items, 454 s
 ======================== ======== =====================================================
