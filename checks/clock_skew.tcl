@@ -23,6 +23,7 @@ check "design" {
   } else {
     set database $::env(CHECK_SLICE_DATABASE)
     foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
+    source $::env(CHECK_DELAY_SETTINGS)
     if {[file extension $database] eq ".def"} {
       foreach lef $::env(CHECK_LEFS) { read_lef $lef }
       read_def $database

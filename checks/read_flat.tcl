@@ -5,6 +5,9 @@
 foreach lef $::env(CHECK_LEFS) { read_lef $lef }
 foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
 
+# Delays are those of the Liberty tables alone, as in sign-off's timing.
+source $::env(CHECK_DELAY_SETTINGS)
+
 read_verilog $::env(CHECK_SLICE_NETLIST)
 read_verilog $::env(CHECK_TOP_NETLIST)
 link_design -hier misty_top

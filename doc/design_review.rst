@@ -265,14 +265,15 @@ trials after it showed (K10 to K12), with the run records in
        sign-off's own timing lists +34.7 ps for the same pair. Both clock
        paths lie inside the top's gated ``u_grid_ctrl`` branch.
      - serious
-     - Open. The project's timer adds a term for inputs that switch
+     - The project's timer adds a term for inputs that switch
        together: on the path's AO332x2 its delay calculation gives table
        delays of 45.0 ps (rise) and 52.7 ps (fall) and adds 18.0 and
        21.5 ps for that, and the path holds two such cells. With that
        term off (each input timed alone, as Liberty's tables are made)
-       the same session reads +34.8 ps, sign-off's figure. The flow's
-       stages, with two corners loaded, did not list the path under
-       +11.4 ps. Whether the own check keeps the term, and the flow then
-       repairs for it, is not decided; the own flat setup check fails on
-       this layout.
-     - run ``own-a0-5``
+       the same session reads +34.8 ps, sign-off's figure. The own
+       timing checks now time with the Liberty delays alone, as sign-off
+       does; the flow keeps the term. Flat setup then reads +8.1 ps (A0)
+       and +6.3 ps (B0). Listed weakness: should those gates switch as
+       late as the term says, the path misses by up to 6.8 ps, and
+       sign-off would not show it.
+     - runs ``own-a0-5``, ``own-a0-6``, ``own-b0-6``, ``own-delay-fail-1``

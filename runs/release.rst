@@ -409,6 +409,43 @@ the same endpoint, and passed the rest: flat hold +2.3 ps at FF, clock
 transition 73.4 ps at SS, SLVT 0.10% and hold buffers 3.00% of the top's
 cell area.
 
-Still outstanding for issues 10 and 11: K12, then one release run from a
+10 Own timing checks timed as sign-off times
+=============================================
+
+K12 is decided for the Liberty delays. The cell library's tables time each
+input of a gate alone, sign-off's timing takes them so, and the own checks
+read sign-off's parasitics to stand beside its figures; an added term that
+neither the library nor sign-off holds would make their verdicts differ
+from sign-off's for a reason that no limit names. The own timing checks
+(flat timing, skew and clock transition, the B0 estimate) now source a
+delay settings file, which turns the term off; the flow's stages keep it,
+which is the more pessimistic for setup. The same checks on the
+``dev-route-3`` build, with sign-off's SPEF (``own-a0-6``,
+``own-b0-6``)::
+
+    PASS  setup func SS                   WNS 8.1 ps at u_shot_if.outcome_q$_DFF_P_/D, TNS 0.0 ps
+    PASS  hold func FF                    WNS 6.4 ps at cmd_delay[15], TNS 0.0 ps
+    PASS  clock transition SS             73.3 ps at clkbuf_leaf_9_clk/A (at most 80), over 49211 clock pins
+
+and for B0 setup +6.3 ps at SS and hold +2.3 ps at FF. Hold did not
+move. With the settings file missing the check fails
+(``own-delay-fail-1``)::
+
+    FAIL  design                          not measured: couldn't read file "/nonexistent/check_delay.tcl": no such file or directory
+
+===================== ============== ============== =============== ===============
+figure                own-a0-5       own-a0-6       own-b0-5        own-b0-6
+===================== ============== ============== =============== ===============
+flat setup, SS        -6.8 ps        +8.1 ps        -6.8 ps         +6.3 ps
+flat hold, FF         +6.4 ps        +6.4 ps        +2.3 ps         +2.3 ps
+clock transition, SS  73.3 ps        73.3 ps        73.4 ps         73.4 ps
+===================== ============== ============== =============== ===============
+
+The weakness stays listed: if gates whose inputs one net drives do switch
+later than their tables say, as the project's timer estimates, the path
+to ``u_grid_ctrl.crumb[106]`` misses setup at SS by up to 6.8 ps in both
+revisions, and nothing in sign-off would show it.
+
+Still outstanding for issues 10 and 11: one release run from a
 fresh clone (``.ci/run``, ``make signoff SIGNOFF_FLAGS=--record``,
 ``make handoff``), the README's release section and the tag.
