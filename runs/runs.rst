@@ -496,14 +496,14 @@ run                      commit   result
                                   3.00% of the top's cell area
 ``dev-top-routing-1``    cb0ebd1  top A0 of ``dev-route-3``, sign-off's ``routing``
                                   group alone: passed, 6 items, 454 s
-``own-a0-6``             47b6771  own checks of A0 on ``dev-route-3`` timed with the
+``own-a0-6``             b4db291  own checks of A0 on ``dev-route-3`` timed with the
                                   Liberty delays alone (K12): flat setup +8.1 ps
                                   at ``u_shot_if.outcome_q`` (SS), hold +6.4 ps
                                   (FF), clock transition 73.3 ps, skew and the B0
                                   estimate passed; ``crumb[106]`` no longer worst
-``own-b0-6``             47b6771  own checks of B0, as ``own-a0-6``: flat setup
+``own-b0-6``             b4db291  own checks of B0, as ``own-a0-6``: flat setup
                                   +6.3 ps (SS), hold +2.3 ps (FF), clock transition
                                   73.4 ps, skew passed
-``own-delay-fail-1``     47b6771  ``check-flat`` with the delay settings file
+``own-delay-fail-1``     b4db291  ``check-flat`` with the delay settings file
                                   missing: every ``design`` line FAIL
 ======================== ======== =====================================================
