@@ -148,7 +148,9 @@ The table below lists the findings of both rounds.
 The table below lists what the signed-off layouts of ``make-signoff-1``
 showed on a second reading (K1 to K9) and what the release runs and
 trials after it showed (K10 to K12), with the run records in
-``runs/release.rst``.
+``runs/release.rst``. The release run ``make-signoff-4`` (1f96a86)
+carries every fix below and signed off all four configurations, with
+every own check passing (``runs/release.rst``, section 11).
 
 .. list-table::
    :header-rows: 1

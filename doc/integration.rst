@@ -24,58 +24,38 @@ its GDS holds that revision's slice layout.
 Each measured figure in these notes names the run that made it, as the
 run records in ``runs/`` name runs, and a figure marked as derived is
 computed from such figures or from the flow scripts. The release run
-``make-signoff-2`` started from a fresh clone of commit 3d60b74 with an
-empty build folder. It consists of the CI command (``ci-check-3``),
+``make-signoff-4`` started from a fresh clone of commit 1f96a86 with an
+empty build folder. It consists of the CI command (``ci-check-4``),
 then ``make signoff`` with its record, which builds both levels in both
-revisions and runs the sign-off of each (``slice-signoff-7``,
-``top-signoff-7``, ``slice-b0-5`` and ``top-b0-signoff-4``) and the
-project's own checks of A0 and B0 (``own-a0-3``, ``own-b0-4``), and then
-``make handoff`` (``handoff-1``). A figure that the release run did not make keeps the
-name of the earlier run that made it.
+revisions and runs the sign-off of each (``slice-signoff-8``,
+``top-signoff-8``, ``slice-b0-6`` and ``top-b0-signoff-5``) and the
+project's own checks of A0 and B0 (``own-a0-7``, ``own-b0-7``), and then
+``make handoff`` (``handoff-2``). Every step passed. A figure that the
+release run did not make keeps the name of the earlier run that made it.
 
 The table below gives the verdict of each level and revision in the
 release run, with the worst slack over both modes and the corners that
 each run times. The flat rows time the top with its four slices as one
-netlist at SS and FF.
-
-===== ======== ============ ====== ============================= ========== ========= ======================
-level revision verdict      passed failed                        setup (ps) hold (ps) run
-===== ======== ============ ====== ============================= ========== ========= ======================
-slice A0       SIGNOFF FAIL 26     ``ir``                        +17.1      +13.4     ``slice-signoff-7``
-top   A0       SIGNOFF FAIL 24     ``structure``, ``equiv``,     +3.3       +7.7      ``top-signoff-7``
-                                   ``rtl``, ``levels``
-flat  A0       passed       \-     \-                            +1.4       +13.3     ``top-a0-1``
-slice B0       SIGNOFF FAIL 27     ``ir``                        +17.1      +11.3     ``slice-b0-5``
-top   B0       not ended    \-     ``structure``, ``equiv``,     \-         \-        ``top-b0-signoff-4``
-                                   ``rtl``
-flat  B0       passed       \-     \-                            +1.4       +10.4     ``own-b0-3``
-===== ======== ============ ====== ============================= ========== ========= ======================
-
-No level signed off in the release run, and section 11 gives the failing
-checks. The flat rows come from the own checks of earlier builds
-(``top-a0-1`` and ``own-b0-3``, commit a46127a), which had the present
-clock tree and slice views but no output port buffer.
-
-The latest call of ``make signoff`` in which every level passed is
-``make-signoff-1``, on commit 257dac2. Its layouts predate the clock
-padding beside the SRAMs, the fast-corner slice views in the top's
-stages, the stage ``14_vt`` and the output port buffer. Its results are
-listed below.
+netlist at SS and FF, with sign-off's parasitics.
 
 ===== ======== ============ ====== ========== ========= ======================
 level revision verdict      checks setup (ps) hold (ps) run
 ===== ======== ============ ====== ========== ========= ======================
-slice A0       SIGNOFF PASS 27     +15.7      +13.3     ``slice-signoff-6``
-top   A0       SIGNOFF PASS 29     +10.0      +14.2     ``top-signoff-6``
-flat  A0       passed       \-     +1.8       +13.0     ``own-a0-2``
-slice B0       SIGNOFF PASS 28     +15.7      +11.2     ``slice-b0-4``
-top   B0       SIGNOFF PASS 30     +15.3      +10.3     ``top-b0-signoff-3``
-flat  B0       passed       \-     +10.5      +11.3     ``own-b0-2``
+slice A0       SIGNOFF PASS 28     +23.2      +13.7     ``slice-signoff-8``
+top   A0       SIGNOFF PASS 29     +10.2      +14.1     ``top-signoff-8``
+flat  A0       passed       \-     +8.1       +6.4      ``own-a0-7``
+slice B0       SIGNOFF PASS 29     +23.1      +10.3     ``slice-b0-6``
+top   B0       SIGNOFF PASS 30     +12.0      +10.1     ``top-b0-signoff-5``
+flat  B0       passed       \-     +6.3       +2.3      ``own-b0-7``
 ===== ======== ============ ====== ========== ========= ======================
+
+The flat hold slacks are taken against the hold uncertainty of each
+revision (6 ps in A0, 10 ps in B0, section 4); the worst is the output
+port ``cmd_delay[15]`` at FF in both.
 
 The decision time from an outcome to the next command is 290 ``clk``
 cycles in both revisions, against a bound of 300 (testbench workload run,
-recorded by ``top-signoff-7`` and ``slice-b0-5``).
+recorded by ``top-signoff-8`` and ``top-b0-signoff-5``).
 
 2 Outline and Pins
 ==================
@@ -86,15 +66,15 @@ recorded by ``top-signoff-7`` and ``slice-b0-5``).
 The floorplan scripts set both outlines, the slice from its synthesized
 area at 63% utilization and the top from the slice and the widths of its
 two arms. The areas in the table are those that sign-off measured, and B0
-has the same outlines (``slice-b0-5``, ``top-b0-signoff-3``). The top has
+has the same outlines (``slice-b0-6``, ``top-b0-signoff-5``). The top has
 no core margin, but its outermost row at the north and south edges is
 removed, because the rail there could take no via stack inside the die.
 
 ===== ================= ================= ================ ================== =====================
 level die (um)          core (um)         core origin (um) die, core (um²)    run
 ===== ================= ================= ================ ================== =====================
-slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-7``
-top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-7``
+slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-8``
+top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-8``
 ===== ================= ================= ================ ================== =====================
 
 The layers of each level are listed below. The abstract of the top
@@ -187,7 +167,7 @@ inside the south and north edges. The pads are not drawn in the layout
 of the top. Their positions are the feed points of the static drop
 analysis, three along each of the four straps under a pad, as
 ``signoff/top_bumps.toml`` lists them and as the drop checks of
-``top-signoff-7`` and ``top-b0-signoff-3`` read them. The table below is
+``top-signoff-8`` and ``top-b0-signoff-5`` read them. The table below is
 derived from that file and the power grid script.
 
 ==== ==== ============== ================== ================== ===== ========= ===========
@@ -213,14 +193,14 @@ currents are derived at 0.7 V and flow in each rail.
 ================================ ======== ============ ============ ======================
 level                            revision power (mW)   current (mA) run
 ================================ ======== ============ ============ ======================
-slice                            A0       56.6         80.9         ``slice-signoff-7``
-slice                            B0       56.8         81.1         ``slice-b0-5``
-top with its four slices         A0       253.1        361.6        ``top-signoff-7``
-top with its four slices         B0       253.8        362.6        ``top-b0-signoff-3``
+slice                            A0       56.8         81.1         ``slice-signoff-8``
+slice                            B0       56.9         81.3         ``slice-b0-6``
+top with its four slices         A0       253.2        361.7        ``top-signoff-8``
+top with its four slices         B0       253.7        362.4        ``top-b0-signoff-5``
 ================================ ======== ============ ============ ======================
 
-The top's logic and SRAMs alone draw 26.5 mW in A0, of which its SRAMs
-are 9 mW (derived). Eight channels of A0 draw 2.02 W, or 2.89 A in each
+The top's logic and SRAMs alone draw 26.2 mW in A0, of which its SRAMs
+are 9 mW (derived). Eight channels of A0 draw 2.03 W, or 2.89 A in each
 rail (derived).
 
 3.2 Static Drop
@@ -236,20 +216,18 @@ the 0.7 V supply and in mV.
 ===== ======== ===== ================ ================ ======================
 level revision share VDD              VSS              run
 ===== ======== ===== ================ ================ ======================
-slice A0       1.0%  1.28% (8.96 mV)  0.70% (4.92 mV)  ``slice-signoff-7``
-slice B0       1.0%  1.29% (9.04 mV)  0.70% (4.92 mV)  ``slice-b0-5``
-top   A0       2.0%  1.90% (13.3 mV)  1.86% (13.0 mV)  ``top-signoff-7``
-top   B0       2.0%  at most 1.64%    at most 1.64%    ``top-b0-signoff-3``
+slice A0       1.0%  0.49% (3.41 mV)  0.49% (3.40 mV)  ``slice-signoff-8``
+slice B0       1.0%  0.49% (3.42 mV)  0.49% (3.41 mV)  ``slice-b0-6``
+top   A0       2.0%  1.56% (10.9 mV)  1.64% (11.5 mV)  ``top-signoff-8``
+top   B0       2.0%  1.57% (11.0 mV)  1.64% (11.5 mV)  ``top-b0-signoff-5``
 ===== ======== ===== ================ ================ ======================
 
-The VDD drop of the slice exceeds its share in both revisions, and
-sign-off fails the slice on it (section 11). The worst point of each
-rail lies at a buffer of the SRAM clock padding chains (``clock_pad_1``
-and ``clock_pad_0`` in the slice, ``clock_pad_2`` and ``clock_pad_5`` at
-the top). Before the padding chains were moved to the SRAM pins, the slice
-read 0.71% (``slice-signoff-6``) and the A0 top 1.56% on VDD and 1.64% on
-VSS (``top-ir-1``). The two levels of A0 now add to 3.18% on VDD, which
-is over the 3% of the supply (derived).
+Each level keeps within its share in both revisions. The slice's worst
+point on both rails is the padding buffer ``clock_pad_1`` (56.97,
+54.81 um), which stands 10 um clear of its SRAM; the top's worst points
+are at the supply pins of ``u_slice_ne`` (VDD) and ``u_slice_se`` (VSS),
+at x 230.337 um. Added, the two levels of A0 drop 2.05% on VDD and 2.13%
+on VSS, within the 3% of the supply (derived).
 
 3.3 Supply at the Bumps
 -----------------------
@@ -297,18 +275,17 @@ reaches logic has a buffer at its port, put in at placement, and so does
 each output that logic drives, put in by the routed ECO of the A0 top.
 The only such output is ``cmd_valid`` at the top, and the slice has none.
 
-Clock nets inside are held to 80 ps of transition in both revisions. The
-padding chain of each SRAM clock pin stands just outside the SRAM beside
-that pin, and the last buffer of every chain is a BUFx8. The own clock
-transition check walks every pin that a clock reaches, tree and padding
-buffers included, at SS and FF. It read the worst clock pin of the flat
-layout at 71.9 ps at SS in both revisions (``top-a0-1``, ``own-b0-3``),
-and sign-off's timer read more on the B0 top of the release run
-(section 11).
-The clock checks of sign-off judge the clock pins of the registers at TT
-only (47.1 ps at the top, 34.0 ps in the slice, ``top-signoff-7``,
-``slice-signoff-7``), and its electrical check judges no clock pin
-(section 11).
+Clock nets inside are held to 80 ps of transition in both revisions.
+The padding chain of each SRAM clock pin stands 10 um outside the SRAM,
+level with that pin, and the last buffer of every chain is a BUFx8. The
+own clock transition check walks every pin that a clock reaches, tree
+and padding buffers included, at SS and FF with sign-off's parasitics.
+It read the worst clock pin of the flat layout, ``clkbuf_leaf_9_clk/A``,
+at 73.3 ps at SS in A0 and 73.4 ps in B0, and 60.0 and 60.1 ps at FF
+(``own-a0-7``, ``own-b0-7``). The clock checks of sign-off judge the
+clock pins of the registers at TT only (40.1 ps at the top, 33.5 ps in
+the slice, ``top-signoff-8``, ``slice-signoff-8``), and its electrical
+check judges no clock pin (section 11).
 
 Sign-off measures the mean clock arrival at the port registers of each
 level, from which the port budgets of section 5 are counted. These
@@ -317,10 +294,12 @@ insertion delays are listed below.
 ===== ======== ============ ======== ======== ======== ======================
 level revision clock        SS (ps)  TT (ps)  FF (ps)  run
 ===== ======== ============ ======== ======== ======== ======================
-slice A0       ``clk``      237.3    178.0    144.5    ``slice-signoff-7``
-slice B0       ``clk``      237.4    178.1    144.5    ``slice-b0-5``
-top   A0       ``clk``      410.2    306.2    246.8    ``top-signoff-7``
-top   A0       ``ctrl_clk`` 390.0    287.2    226.0    ``top-signoff-7``
+slice A0       ``clk``      241.0    181.1    147.2    ``slice-signoff-8``
+slice B0       ``clk``      241.1    181.1    147.2    ``slice-b0-6``
+top   A0       ``clk``      403.4    300.2    241.1    ``top-signoff-8``
+top   A0       ``ctrl_clk`` 396.5    291.1    228.6    ``top-signoff-8``
+top   B0       ``clk``      403.4    300.2    241.1    ``top-b0-signoff-5``
+top   B0       ``ctrl_clk`` 396.5    291.1    228.6    ``top-b0-signoff-5``
 ===== ======== ============ ======== ======== ======== ======================
 
 The skews are listed below. Sign-off measures the slice alone, and the
@@ -329,12 +308,12 @@ own check measures the flat layout of the top with its slices.
 =============================== ======= ============================= ======================
 figure                          limit   measured                      run
 =============================== ======= ============================= ======================
-skew of the slice alone, A0     60 ps   15.8 ps                       ``slice-signoff-7``
-skew of the slice alone, B0     60 ps   15.8 ps                       ``slice-b0-5``
-skew within a slice, flat A0    60 ps   16.3 ps                       ``own-a0-2``
-skew across levels, flat A0     120 ps  31.3 ps                       ``own-a0-2``
-skew within a slice, flat B0    60 ps   passed, figure not on record  ``own-b0-3``
-skew across levels, flat B0     120 ps  passed, figure not on record  ``own-b0-3``
+skew of the slice alone, A0     60 ps   17.2 ps                       ``slice-signoff-8``
+skew of the slice alone, B0     60 ps   17.3 ps                       ``slice-b0-6``
+skew within a slice, flat A0    60 ps   19.1 ps (FF), 15.6 ps (SS)    ``own-a0-7``
+skew across levels, flat A0     120 ps  33.7 ps (FF), 30.5 ps (SS)    ``own-a0-7``
+skew within a slice, flat B0    60 ps   19.3 ps (FF), 15.8 ps (SS)    ``own-b0-7``
+skew across levels, flat B0     120 ps  33.9 ps (FF), 30.7 ps (SS)    ``own-b0-7``
 =============================== ======= ============================= ======================
 
 5 Port Budgets
@@ -454,7 +433,7 @@ port gates at the top. The chains exist only in the final netlists,
 because the flow stitches them after placement. The RTL drives
 ``scan_out`` low and ties the slices' scan inputs. The chains are listed
 below, with their lengths in flops. The lengths are those that the scan
-stitch of each level reported in the build of ``ci-check-3``, and the
+stitch of each level reported in the build of ``make-signoff-4``, and the
 lengths of the top's first 16 chains add chain i of each slice to the
 top's segment (derived).
 
@@ -479,7 +458,7 @@ revisions. The flops shift through their QN outputs, and a chain may
 therefore invert its data. ``make check-scan`` traces each chain in the
 final netlists and prints its length and polarity. The scan shift
 simulation flushed every chain of both levels in both revisions
-(``own-a0-2``, ``own-b0-2``).
+(``own-a0-7``, ``own-b0-7``).
 
 Shifting needs ``scan_en`` and ``test_mode`` high and both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, and with
@@ -499,8 +478,8 @@ database of each level. The final A0 slice is its detailed route. The
 final A0 top is its stage ``14_vt``, which follows the routed ECO and two
 routed slew rounds. It gives each cell of a path under 10 ps of setup its
 LVT twin, which has the same outline and pins, so no wire changes, and it
-takes back any swap that brings hold under 5 ps (162 cells in the build
-of ``ci-check-3``). The final B0 databases are those of section 8.2. The
+takes back any swap that brings hold under 5 ps (7 cells swapped, none
+taken back, in the build of ``make-signoff-4``). The final B0 databases are those of section 8.2. The
 files of a level are listed below, with LEVEL standing for the name of
 the level.
 
@@ -627,23 +606,25 @@ The constraints of B0 are ``constraints/*_b0.sdc``, and its sign-off
 configurations are ``signoff/slice_b0.toml`` and ``signoff/top_b0.toml``,
 which add ``signoff/b0.limits.toml`` and a ``[frozen]`` table on the A0
 database. The changes that each stage made in the build of
-``make-signoff-2`` are listed below, as the flow reported them.
+``make-signoff-4`` are listed below, as the flow reported them.
 
 ===== ========== ================================================================ =======
 level stage      changes                                                          share
 ===== ========== ================================================================ =======
-slice ``1_eco``  1,122 hold buffers added, 142 cells resized, of 77,731           1.63%
-top   ``1_eco``  263 buffers added (64 for transitions, 199 for hold), 130 cells  0.50%
-                 resized, of 79,164
-top   ``2_vt``   119 cells to SLVT (71 drivers over 85 ps, the rest for setup)    0.15%
-top   ``3_slew`` 2 drivers upsized and their nets routed again, 37 hold buffers   0.07%
-                 added, 14 cells resized in all and 1 moved, no router violation
-top   ``4_vt``   8 cells to SLVT                                                  0.01%
+slice ``1_eco``  1,081 buffers added (2 for transitions, 1,079 for hold), 148     1.57%
+                 cells resized, of 78,101
+top   ``1_eco``  233 buffers added (30 for transitions, 203 for hold), 124 cells  0.44%
+                 resized, of 80,834
+top   ``2_vt``   75 cells to SLVT (46 drivers over 85 ps, 29 for setup)           0.09%
+top   ``3_slew`` 1 driver upsized and its net routed again, 16 hold buffers       0.03%
+                 added, 8 cells resized in all and 1 moved, no router violation
+top   ``4_vt``   1 cell to SLVT                                                   0.00%
 ===== ========== ================================================================ =======
 
-By the flow's extraction one data net of the final B0 top stays over
-85 ps (88.0 ps at ``_086504_/A``). Its driver, a BUFx12f, is already
-SLVT and has no stronger twin.
+By the flow's extraction no data net of the final B0 top is over the
+repair bound of 85 ps (``4_vt``); its last one, at 88.6 ps, got an SLVT
+driver there. Sign-off's worst data transition of the B0 top is 84.7 ps
+at SS (``top-b0-signoff-5``).
 
 9 Estimates
 ===========
@@ -657,8 +638,8 @@ only. The figures that rest on them are estimates. These are:
 * the padding of each SRAM clock pin to the mean register arrival, and
   the skews that include those pins,
 * the supply power of both levels, in which each SRAM is taken at the
-  fixed power of the specification (16 mW of each slice's 56.6 mW in A0,
-  9 mW of the top's 26.5 mW),
+  fixed power of the specification (16 mW of each slice's 56.8 mW in A0,
+  9 mW of the top's 26.2 mW),
 * the static drops, which are taken at that power.
 
 10 Changes from A0 to B0
@@ -676,92 +657,49 @@ hold uncertainty between clocks 21 ps             25 ps                         
 data transition limit           120 ps            90 ps                         constraints
 transition bound of the repair  105 ps (top)      85 ps                         Makefile
 hold kept in hand by the ECO    \-                8 ps slice, 4 ps top          Makefile
-slice cells changed             \-                1.63% (1,122 added, 142       ``make-signoff-2``
-                                                  resized of 77,731)
-top cells changed               \-                0.72% (572 cells, derived)    ``make-signoff-2``
-SLVT cells of the top           none              127 (0.16%, derived)          ``make-signoff-2``
-clock tree                      as built          unchanged                     ``slice-b0-5``, ``top-b0-signoff-4``
-slice setup, hold               +17.1, +13.4 ps   +17.1, +11.3 ps               ``slice-signoff-7``, ``slice-b0-5``
-top setup, hold                 +3.3, +7.7 ps     +15.3, +10.3 ps               ``top-signoff-7``, ``top-b0-signoff-3``
-worst slice data transition, SS 80.4 ps           80.9 ps                       ``slice-signoff-7``, ``slice-b0-5``
-worst top data transition, SS   98.4 ps           at most 87.7 ps               ``top-signoff-7``, ``top-b0-signoff-4``
-slice cell area                 9,438.4 um²       9,524.7 um²                   ``slice-signoff-7``, ``slice-b0-5``
-top cell area                   10,109.9 um²      10,262.8 um²                  ``top-signoff-7``, ``top-b0-signoff-3``
-slice power                     56.6 mW           56.8 mW                       ``slice-signoff-7``, ``slice-b0-5``
-top power with slices           253.1 mW          253.8 mW                      ``top-signoff-7``, ``top-b0-signoff-3``
+slice cells changed             \-                1.57% (1,081 added, 148       ``make-signoff-4``
+                                                  resized of 78,101)
+top cells changed               \-                0.57% (458 cells, derived)    ``make-signoff-4``
+SLVT cells of the top           none              75 (0.10%)                    ``own-b0-7``
+clock tree                      as built          unchanged                     ``slice-b0-6``, ``top-b0-signoff-5``
+slice setup, hold               +23.2, +13.7 ps   +23.1, +10.3 ps               ``slice-signoff-8``, ``slice-b0-6``
+top setup, hold                 +10.2, +14.1 ps   +12.0, +10.1 ps               ``top-signoff-8``, ``top-b0-signoff-5``
+worst slice data transition, SS 92.8 ps           76.1 ps                       ``slice-signoff-8``, ``slice-b0-6``
+worst top data transition, SS   101.3 ps          84.7 ps                       ``top-signoff-8``, ``top-b0-signoff-5``
+slice cell area                 9,460.9 um²       9,544.1 um²                   ``slice-signoff-8``, ``slice-b0-6``
+top cell area                   10,171.3 um²      10,191.3 um²                  ``top-signoff-8``, ``top-b0-signoff-5``
+slice power                     56.8 mW           56.9 mW                       ``slice-signoff-8``, ``slice-b0-6``
+top power with slices           253.2 mW          253.7 mW                      ``top-signoff-8``, ``top-b0-signoff-5``
 =============================== ================= ============================= ===================================
 
 B0 changes no cell of the clock tree. Its stages leave every cell that
 drives a clock net as A0 built it, and the frozen check of sign-off
-found no change to the clock tree of either level (``slice-b0-5``,
-``top-b0-signoff-4``). Sign-off proved the final B0 slice netlist equal
-to the same synthesized netlist as A0 (``slice-b0-5``). The B0 top
-failed that proof at ``cmd_valid``, as the A0 top did (section 11).
+found no change to the clock tree, ports, logic, pins or outline of
+either level (``slice-b0-6``, ``top-b0-signoff-5``). Sign-off proved the
+final B0 netlists of both levels equal to the synthesized netlists and
+the RTL, as it did those of A0.
 
 11 Not Run or Not Verified
 ==========================
 
-The CI command passed on the fresh clone (``ci-check-3``, 51 min), and
-``make signoff`` then rebuilt every level from it, the ECOs included. The
-release run signed off no level. Its failures are the following.
+The release run passed in full: the CI command (``ci-check-4``,
+1,126 s), SIGNOFF PASS at all four configurations with the locked limits
+compared, every own check of both revisions, and ``make handoff``
+(``handoff-2``), whose check of the top's views passed in both
+revisions. The following were not run, or were run but not verified in
+full.
 
-* The slice fails ``ir`` in both revisions (``slice-signoff-7``,
-  ``slice-b0-5``). Its VDD drop is 1.28% in A0 and 1.29% in B0, against
-  its share of 1.0%, with the worst point at ``clock_pad_1`` (48.6,
-  53.19 um), a buffer of the padding chains that now stand beside the
-  SRAM clock pins. Its VSS drop passes at 0.70%. With the top's 1.90%,
-  A0 exceeds the 3% of the supply on VDD (section 3.2).
-* The A0 top fails ``structure``, ``equiv`` and ``rtl`` at ``cmd_valid``
-  (``top-signoff-7``). Sign-off finds a combinational loop through the
-  gate ``_055564_``, drivers that can fight on ``cmd_valid``, and the
-  output ``cmd_valid`` different from the synthesized netlist and from the
-  RTL. In the final DEF, the net from that gate to the output buffer that
-  the routed ECO put in still carries the port's name ``cmd_valid``, while
-  the port itself is on the net ``cmd_valid_port``. The written netlist
-  names the gate's net ``net_cmd_valid`` and holds no loop, and the
-  equivalence step of ``ci-check-3``, which reads that netlist, passed.
-  The RTL check of ``top-signoff-7`` also left 266 of 9,500 registers
-  undecided. The top fails ``levels`` as well, because the slice failed.
-* The B0 top fails ``structure``, ``equiv`` and ``rtl`` in the same way,
-  as its ECO starts from the A0 database (``top-b0-signoff-4``). Its
-  ``frozen``, ``electrical``, ``slack`` and ``power`` checks passed. The
-  run's verdict was SIGNOFF FAIL with 25 checks passed. Its figures were
-  not carried into these notes, so the B0 top figures of sections 1 to 3
-  and 10 are those of ``top-b0-signoff-3``, on the layout of
-  ``make-signoff-1``.
-* The own checks of the release run (``own-a0-3``, ``own-b0-4``) and
-  ``make handoff`` (``handoff-1``) ran to the end. Their flat
-  ``parasitics`` lines failed on the net of the gate ahead of the
-  ``cmd_valid`` port buffer, named differently in the netlist and the
-  SPEF, and so did the check of the top's views, which passed every pin
-  and timing line. The flat setup of B0 at SS read -0.0 ps at
-  ``u_shot_if.shot_ready_q``, a miss that rounds to zero. Flat setup of
-  A0 read +1.6 ps, hold +13.3 ps (A0) and +10.4 ps (B0), and the worst
-  clock pin 71.9 ps at SS by the flow's extraction. Every hand-off view
-  was built.
-
-Commit bbda9f3 mends the port net: the routed ECO keeps the port on its
-own net and moves the gate to a new one (``eco-port-2``). It also moved
-the padding chains 10 um clear of their SRAMs, and the slice's drop then
-read 0.49% on VDD and 0.50% on VSS by sign-off's ``ir`` check alone
-(``dev-slice-ir-1``), but the top built over that slice did not route
-(``make-signoff-3``: 365 shorts after the detailed route). That move is
-withdrawn (fca2207), so the slice's drop of 1.28% is open.
-
-The following were not run, or were run but not verified in full.
-
-* The lock check compared nothing in the four sign-off runs of the
-  release, because the fresh clone had no locked copy of the limits
-  beside it.
 * Sign-off's electrical check applies no transition limit to the pins of
   a propagated clock network. This stands in ``signoff/pending`` as a row
   whose reason starts with ``tool:``, and the own check ``clock
-  transition`` of ``make check-skew`` stands in for it at SS and FF. Its
-  latest figures are those of section 4 (``top-a0-1``, ``own-b0-3``).
+  transition`` of ``make check-skew`` stands in for it at SS and FF
+  (section 4). On the release layout, with the clock limit of a scratch
+  copy of the constraints lowered to 60 ps, the electrical check still
+  named no clock pin (``elec-retry-2``).
 * The equivalence and RTL checks of the top hold the slices' scan inputs
-  at 0, as the RTL ties them. The RTL check rests 4 of 28,765 compare
-  points of the slice on random cycles (``slice-signoff-7``), and rested
-  8 of 29,332 of the top on them (``top-try-2``).
+  at 0, as the RTL ties them. The RTL check rests 5 of 28,765 compare
+  points of the slice and 9 of 29,332 of the top on 20,000 random cycles
+  (``slice-signoff-8``, ``top-signoff-8``).
 * The four-state reset check simulates the RTL, not a netlist. The scan
   shift simulation does not time the shift, which sign-off times in shift
   mode. No test patterns were generated, and no capture mode (``test_mode``
@@ -769,22 +707,15 @@ The following were not run, or were run but not verified in full.
 * LVS traces metal and vias to the cells' pins, since the kit has no LVS
   deck, and traces the slices to their pins at the top. The SRAMs have no
   layout.
+* DRC runs the flow's KLayout deck on a sample of 10 um windows: 46 of
+  the slice's 228 and 238 of the top's 1,189 in the release run. Further
+  draws are listed in the run records; no run covered every window.
 * Antennas were not judged, because the kit has no antenna rules.
 * The drop is static. Dynamic drop and current density were not judged.
-* Sign-off's SS timing report of the B0 top in the release run lists
-  ``clkbuf_leaf_0_sram_clock/A``, a pin of the clock tree, at 87.7 ps,
-  which is over the 80 ps of clock nets, and the A0 top reads the same.
-  The pin ends the 221 um net from the root of the SRAM branch, which the
-  flow's extraction reads at 71.1 ps, so the own check, which reads the
-  flow's extraction, passes it. This miss is open: the SRAM branch needs
-  a buffer on that net, and the own check a margin for the difference
-  between the extractions on long clock nets.
-* By the flow's extraction the B0 data transitions were repaired to
-  85 ps, but for one net at 88.0 ps (section 8.2). The worst pin of any
-  kind in sign-off's SS report of the B0 top is the clock pin above, so
-  no data pin exceeds 87.7 ps there (``top-b0-signoff-4``).
+* The own timing checks, like sign-off, take the Liberty delays alone.
+  The flow's timer adds a delay where one net drives several inputs of a
+  gate; with it, the path to ``u_grid_ctrl.crumb[106]`` misses setup at
+  SS by 6.8 ps in both revisions (``own-a0-5``, design review K12).
 * The 15 ps skew between the clock ports is assumed of the chip's clock
   controller, and no chip-level clock has been timed with the top.
-* Not on record are the release figures of the B0 top's sign-off, of the
-  own checks and of the hand-off, the flat skews of B0 and any per-pad
-  current.
+* No per-pad current is on record.

@@ -446,6 +446,82 @@ later than their tables say, as the project's timer estimates, the path
 to ``u_grid_ctrl.crumb[106]`` misses setup at SS by up to 6.8 ps in both
 revisions, and nothing in sign-off would show it.
 
-Still outstanding for issues 10 and 11: one release run from a
-fresh clone (``.ci/run``, ``make signoff SIGNOFF_FLAGS=--record``,
-``make handoff``), the README's release section and the tag.
+11 Release Run
+==============
+
+Run ``make-signoff-4`` started from a fresh clone of 1f96a86, placed
+beside the locked copy of the specification's limits so that sign-off's
+``lock`` check compared them, with its build folder a new empty folder
+under ``/var/cache`` and an empty HOME. Its steps and wall times:
+
+=========================================== ======== ========== ======================
+step                                        result   time       run
+=========================================== ======== ========== ======================
+``.ci/run``                                 passed   1,126 s    ``ci-check-4``
+``make signoff SIGNOFF_FLAGS=--record``     passed   4,785 s    four below, own checks
+``make handoff``                            passed   43 s       ``handoff-2``
+=========================================== ======== ========== ======================
+
+The four sign-off summaries, as the command printed them::
+
+    SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``record`` is not applicable in a run with ``--record``, which wrote the
+figures to ``runs/signoff.csv`` (committed from the clone). Below are a
+line of the printed summary and items of the reports' ``report.json``
+(check, item name and text), with the configuration added at the right
+(``slice-signoff-8``, ``top-signoff-8``, ``slice-b0-6``,
+``top-b0-signoff-5``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    [goals] die_area_um2: 20865 (at most 20866)                      slice, both revisions
+    [goals] die_area_um2: 1.1581e+05 (at most 1.1582e+05)            top, both revisions
+    [ir] drop/VDD: 0.48786 % (at most 1), 3.41 mV at clock_pad_1     slice A0
+    [ir] drop/VSS: 1.6411 % (at most 2), 11.5 mV at u_slice_se       top A0
+    [electrical] slew/func/SS: 0 pins over; worst load_slew30742/A 0.08465 ns (at most 0.09)   top B0
+    [frozen] clock_tree: 0 changes                                   slice B0, top B0
+
+=================================== ========== ========== ========== ==========
+figure                              slice A0   top A0     slice B0   top B0
+=================================== ========== ========== ========== ==========
+checks passed                       28         29         29         30
+setup, worst over modes and corners +23.2 ps   +10.2 ps   +23.1 ps   +12.0 ps
+hold, worst over modes and corners  +13.7 ps   +14.1 ps   +10.3 ps   +10.1 ps
+static drop, worse rail             0.49%      1.64%      0.49%      1.64%
+worst data transition, SS           92.8 ps    101.3 ps   76.1 ps    84.7 ps
+data transition limit               120 ps     120 ps     90 ps      90 ps
+power, workload at TT               56.8 mW    253.2 mW   56.9 mW    253.7 mW
+cell area                           9,460.9    10,171.3   9,544.1    10,191.3
+                                    um²        um²        um²        um²
+=================================== ========== ========== ========== ==========
+
+The top's power includes its four slices. The own checks of both
+revisions (``own-a0-7``, ``own-b0-7``) passed every line: flat setup
++8.1 ps (A0) and +6.3 ps (B0) at SS, flat hold +6.4 ps and +2.3 ps at FF,
+clock transition 73.3 and 73.4 ps at SS over 49,211 clock pins, skew
+within a slice 19.1 and 19.3 ps and across the levels 33.7 and 33.9 ps
+(FF), hold buffers 2.82% and 3.00% of the top's cell area, SLVT 0.10% of
+the B0 top's cells, the B0 estimate, every scan chain traced and shifted
+in both revisions, and the four-state reset check::
+
+    PASS  setup func SS                   WNS 8.1 ps at u_shot_if.outcome_q$_DFF_P_/D, TNS 0.0 ps
+    PASS  hold func FF                    WNS 6.4 ps at cmd_delay[15], TNS 0.0 ps
+    PASS  clock transition SS             73.3 ps at clkbuf_leaf_9_clk/A (at most 80), over 49211 clock pins
+    XCHECK PASS: no control output unknown in 500 cycles after reset
+
+The release layouts equal those of ``dev-route-3``: every sign-off figure
+above matches the single-configuration runs of section 9, and the figures
+that failed there (``levels``, ``record``, ``routing``) now pass or are
+renewed. The B0 stages changed 1.57% of the slice's instances (1,081 hold
+buffers added, 148 cells resized) and 0.44%, 0.09%, 0.03% and 0.00% of
+the top's in its four stages.
+
+The ``tool:`` row of ``signoff/pending`` was tried a third time on this
+layout (``elec-retry-2``): with the clock limit of a scratch copy of the
+top's functional constraints lowered from 80 to 60 ps, sign-off's
+``electrical`` check still passed and named no clock pin, while the own
+check reads the leaf buffer pin ``clkbuf_leaf_9_clk/A`` at 73.3 ps at SS
+with sign-off's SPEF. The row stays.

@@ -506,4 +506,38 @@ run                      commit   result
                                   73.4 ps, skew passed
 ``own-delay-fail-1``     b4db291  ``check-flat`` with the delay settings file
                                   missing: every ``design`` line FAIL
+``make-signoff-4``       1f96a86  release run: fresh clone beside the locked limits,
+                                  empty build folder, 99 min in all; ``.ci/run``,
+                                  ``make signoff SIGNOFF_FLAGS=--record`` and ``make
+                                  handoff`` passed; SIGNOFF PASS at all four
+                                  configurations, every own check passed
+``ci-check-4``           1f96a86  ``.ci/run`` of ``make-signoff-4``, empty HOME:
+                                  passed, 1,126 s
+``slice-signoff-8``      1f96a86  slice A0: SIGNOFF PASS, 28 checks; setup +23.2 ps,
+                                  hold +13.7 ps, drop 0.49%, outline 20,865 um²,
+                                  lock compared
+``top-signoff-8``        1f96a86  top A0: SIGNOFF PASS, 29 checks; setup +10.2 ps,
+                                  hold +14.1 ps, drop 1.64% VSS, 1.56% VDD, worst
+                                  data transition 101.3 ps (limit 120), power
+                                  253.2 mW with the slices
+``slice-b0-6``           1f96a86  slice B0: SIGNOFF PASS, 29 checks; setup +23.1 ps,
+                                  hold +10.3 ps, drop 0.49%, worst data transition
+                                  76.1 ps (limit 90), frozen passed
+``top-b0-signoff-5``     1f96a86  top B0: SIGNOFF PASS, 30 checks; setup +12.0 ps,
+                                  hold +10.1 ps, worst data transition 84.7 ps
+                                  (limit 90), drop 1.64%, frozen passed
+``own-a0-7``             1f96a86  own checks of A0 in ``make-signoff-4``: flat setup
+                                  +8.1 ps, hold +6.4 ps, clock transition 73.3 ps,
+                                  skew 15.6 and 33.7 ps, hold buffers 3.48% and
+                                  2.82%, scan traced and shifted, reset check
+``own-b0-7``             1f96a86  own checks of B0: flat setup +6.3 ps, hold +2.3 ps,
+                                  clock transition 73.4 ps, SLVT 0.10%, hold
+                                  buffers 4.32% and 3.00%, scan passed
+``handoff-2``            1f96a86  ``make handoff`` of ``make-signoff-4``: every view
+                                  of both levels and revisions built, the top's
+                                  views check passed in A0 and B0, 43 s
+``elec-retry-2``         1f96a86  sign-off 1.6d, ``parasitics`` and ``electrical`` on
+                                  the A0 top of ``make-signoff-4``, clock limit of a
+                                  scratch copy of the constraints at 60 ps: passed,
+                                  no clock pin judged (own check: 73.3 ps at SS)
 ======================== ======== =====================================================
