@@ -479,9 +479,9 @@ final A0 top is its stage ``14_vt``, which follows the routed ECO and two
 routed slew rounds. It gives each cell of a path under 10 ps of setup its
 LVT twin, which has the same outline and pins, so no wire changes, and it
 takes back any swap that brings hold under 5 ps (7 cells swapped, none
-taken back, in the build of ``make-signoff-4``). The final B0 databases are those of section 8.2. The
-files of a level are listed below, with LEVEL standing for the name of
-the level.
+taken back, in the build of ``make-signoff-4``). The final B0
+databases are those of section 8.2. The files of a level are listed
+below, with LEVEL standing for the name of the level.
 
 ========= ============================== ========================================================
 view      files                          contents
@@ -709,7 +709,8 @@ full.
   layout.
 * DRC runs the flow's KLayout deck on a sample of 10 um windows: 46 of
   the slice's 228 and 238 of the top's 1,189 in the release run. Further
-  draws are listed in the run records; no run covered every window.
+  draws passed and, with those, covered 159 and 405 windows of A0
+  (``drc-draws-1``); no run covered every window.
 * Antennas were not judged, because the kit has no antenna rules.
 * The drop is static. Dynamic drop and current density were not judged.
 * The own timing checks, like sign-off, take the Liberty delays alone.

@@ -525,3 +525,23 @@ top's functional constraints lowered from 80 to 60 ps, sign-off's
 ``electrical`` check still passed and named no clock pin, while the own
 check reads the leaf buffer pin ``clkbuf_leaf_9_clk/A`` at 73.3 ps at SS
 with sign-off's SPEF. The row stays.
+
+12 Further DRC Draws
+====================
+
+Sign-off's ``drc`` runs the flow's KLayout deck on a sample of 10 um
+windows of the die: 46 of the slice's 228 and 238 of the top's 1,189 in
+the release run. Its ``--seed`` option draws other windows. On the
+release build, ``signoff run --only drc`` was run again with seeds 2 to
+8 on the slice and 2 and 3 on the top (A0, ``drc-draws-1``); each draw
+passed::
+
+    PASS  drc          3 of 3 items passed, 477 s      slice, seed 2
+    PASS  drc          3 of 3 items passed, 1767 s     top, seed 2
+    PASS  drc          3 of 3 items passed, 1600 s     top, seed 3
+
+Counted by the extent of each window's layer-1 shapes, the eight draws
+of the slice covered 159 distinct windows of 228 (70%) and the three of
+the top 405 of 1,189 (34%). The rest of each die, and the B0 layouts
+beyond the release run's own draw, were not run through the deck. The
+router's own check found no violation on either level in either revision (its reports in the release build are empty).

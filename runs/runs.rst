@@ -540,4 +540,8 @@ run                      commit   result
                                   the A0 top of ``make-signoff-4``, clock limit of a
                                   scratch copy of the constraints at 60 ps: passed,
                                   no clock pin judged (own check: 73.3 ps at SS)
+``drc-draws-1``          1f96a86  sign-off ``drc`` alone on the A0 layouts of
+                                  ``make-signoff-4`` with seeds 2 to 8 (slice) and 2,
+                                  3 (top): all passed; 159 of 228 and 405 of 1,189
+                                  windows covered with the release run's draw
 ======================== ======== =====================================================
