@@ -695,7 +695,7 @@ full.
   transition`` of ``make check-skew`` stands in for it at SS and FF
   (section 4). On the release layout, with the clock limit of a scratch
   copy of the constraints lowered to 60 ps, the electrical check still
-  named no clock pin (``elec-retry-2``).
+  named no clock pin (``elec-retry-2``, and again in ``elec-retry-3``).
 * The equivalence and RTL checks of the top hold the slices' scan inputs
   at 0, as the RTL ties them. The RTL check rests 5 of 28,765 compare
   points of the slice and 9 of 29,332 of the top on 20,000 random cycles

@@ -545,3 +545,24 @@ of the slice covered 159 distinct windows of 228 (70%) and the three of
 the top 405 of 1,189 (34%). The rest of each die, and the B0 layouts
 beyond the release run's own draw, were not run through the deck. The
 router's own check found no violation on either level in either revision (its reports in the release build are empty).
+
+13 Tool Row Tried a Fourth Time
+===============================
+
+The ``tool:`` row of ``signoff/pending`` was tried again with sign-off
+1.6d (``elec-retry-3``), on the A0 top of ``make-signoff-4`` from a
+checkout of 4fc9195 whose functional constraints had their clock limit
+lowered from 80 to 60 ps (``set_max_transition 60 -clock_path``, a
+scratch change, not committed). ``signoff run signoff/top.toml --only
+parasitics,electrical -v`` passed; every slew item named a data pin and
+the data limit, and none named a clock pin or the clock limit::
+
+    PASS  electrical   13 of 13 items passed, 192 s
+            pass slew/func/SS: 0 pins over; worst load_slew47229/A 0.1013 ns (at most 0.12)
+            pass slew/func/FF: 0 pins over; worst rebuffer19834/A 0.0874 ns (at most 0.12)
+            note: nothing fails under the pending row *:electrical:clock_path_slew in signoff 1.6d: remove the row if its fault is mended
+
+The own check reads 73.3 ps at ``clkbuf_leaf_9_clk/A`` at SS on this
+layout (``own-a0-7``), which is over the scratch limit of 60 ps, so the
+check's pass shows the fault again rather than a mended one. The row
+stays, with this run named in it.

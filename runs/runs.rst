@@ -544,4 +544,8 @@ run                      commit   result
                                   ``make-signoff-4`` with seeds 2 to 8 (slice) and 2,
                                   3 (top): all passed; 159 of 228 and 405 of 1,189
                                   windows covered with the release run's draw
+``elec-retry-3``         4fc9195  sign-off 1.6d, ``parasitics`` and ``electrical`` on
+                                  the A0 top of ``make-signoff-4`` again, clock limit
+                                  of a scratch copy at 60 ps: passed, no clock pin
+                                  judged; its note: nothing fails under the row
 ======================== ======== =====================================================
