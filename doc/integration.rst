@@ -709,8 +709,10 @@ full.
   layout.
 * DRC runs the flow's KLayout deck on a sample of 10 um windows: 46 of
   the slice's 228 and 238 of the top's 1,189 in the release run. Further
-  draws passed and, with those, covered 159 and 405 windows of A0
-  (``drc-draws-1``); no run covered every window.
+  draws passed on both revisions (``drc-draws-1``, ``drc-draws-2``). In
+  B0 they covered 164 of the slice's 166 windows that lie mostly outside
+  its SRAMs and 242 of the top's 258 outside its slices and SRAMs (A0:
+  235). No run covered every window.
 * Antennas were not judged, because the kit has no antenna rules.
 * The drop is static. Dynamic drop and current density were not judged.
 * The own timing checks, like sign-off, take the Liberty delays alone.

@@ -543,7 +543,8 @@ passed::
 Counted by the extent of each window's layer-1 shapes, the eight draws
 of the slice covered 159 distinct windows of 228 (70%) and the three of
 the top 405 of 1,189 (34%). The rest of each die, and the B0 layouts
-beyond the release run's own draw, were not run through the deck. The
+beyond the release run's own draw, were not run through the deck here;
+section 14 adds draws on both revisions. The
 router's own check found no violation on either level in either revision (its reports in the release build are empty).
 
 13 Tool Row Tried a Fourth Time
@@ -566,3 +567,54 @@ The own check reads 73.3 ps at ``clkbuf_leaf_9_clk/A`` at SS on this
 layout (``own-a0-7``), which is over the scratch limit of 60 ps, so the
 check's pass shows the fault again rather than a mended one. The row
 stays, with this run named in it.
+
+14 DRC Draws on Both Revisions
+==============================
+
+Section 12 drew further DRC windows on the A0 layouts only. Run
+``drc-draws-2`` ran ``signoff run --only drc`` with further seeds on the
+release layouts of both revisions, from a checkout of 4fc9195 (the
+same configurations as the release commit), each seed with a folder of
+its own. Every draw passed with no violation; the longest took 3,843 s
+(top A0, seed 7, on 3 cores)::
+
+    PASS  drc          3 of 3 items passed, 846 s      slice B0, seed 14
+    PASS  drc          3 of 3 items passed, 3139 s     top B0, seed 6
+    PASS  drc          3 of 3 items passed, 3843 s     top A0, seed 7
+
+The draws are weighted, not uniform: further seeds kept drawing the
+windows that hold cells and seldom drew those over an SRAM (no layout,
+only straps and wires) or, at the top, over a slice. So the table
+below counts windows by what lies under them, each window taken as
+over a macro when more than half of it is. ``runs/drc_windows.py``
+counted them from the window GDS files of each run's ``drc`` folder and
+the final DEF, naming a window by the centre of its M5 and M6 shapes on
+the grid of the die in steps of at most 10 um (12 x 19 for the slice,
+29 x 41 for the top); for example, for the B0 slice::
+
+    python runs/drc_windows.py build/slice_b0/final.def \
+        fakeram7_256x32=8.36x42,fakeram_256x128=16.72x84,fakeram_256x64=16.72x42 \
+        build/signoff/slice_b0/drc OUT_OF_EACH_SEED/drc ...
+    drawn 172 of 228
+    outside the macros: drawn 164 of 166
+    over the macros: drawn 8 of 62
+
+The folders of ``drc-draws-1`` were not kept, so its A0 draws (seeds 2
+to 8 of the slice, 2 and 3 of the top) are left out of the A0 columns;
+that run counted 159 slice and 405 top windows with the release draw.
+
+=============================== =========== =========== ============ ============
+windows drawn                   slice B0    slice A0    top B0       top A0
+=============================== =========== =========== ============ ============
+seeds, besides the release run  2 to 14     9 to 14     2 to 7       4 to 7
+all windows                     172 of 228  155 of 228  566 of 1,189 484 of 1,189
+outside the macros              164 of 166  149 of 166  242 of 258   235 of 258
+over the SRAMs                  8 of 62     6 of 62     12 of 23     11 of 23
+over the slices                 \-          \-          312 of 908   238 of 908
+=============================== =========== =========== ============ ============
+
+A slice inside the top is the slice's own GDS, whose windows its own
+draws covered; what the top's draws add there is the slice's edge beside
+the top's wires. Windows over the SRAMs hold the straps and the routing
+that crosses them. The windows left undrawn were not run through the
+deck in any revision.

@@ -548,4 +548,9 @@ run                      commit   result
                                   the A0 top of ``make-signoff-4`` again, clock limit
                                   of a scratch copy at 60 ps: passed, no clock pin
                                   judged; its note: nothing fails under the row
+``drc-draws-2``          4fc9195  sign-off ``drc`` alone on the layouts of
+                                  ``make-signoff-4``: B0 slice seeds 2 to 14, B0 top
+                                  2 to 7, A0 slice 9 to 14, A0 top 4 to 7; all
+                                  passed; windows outside the macros covered: slice
+                                  164 of 166 (B0), top 242 (B0), 235 (A0) of 258
 ======================== ======== =====================================================
