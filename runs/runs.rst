@@ -553,4 +553,6 @@ run                      commit   result
                                   2 to 7, A0 slice 9 to 14, A0 top 4 to 7; all
                                   passed; windows outside the macros covered: slice
                                   164 of 166 (B0), top 242 (B0), 235 (A0) of 258
+``ci-check-5``           42c9b8d  ``.ci/run`` on a fresh clone, empty HOME folder and
+                                  empty build folder: passed, 1,351 s
 ======================== ======== =====================================================
