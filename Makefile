@@ -92,6 +92,17 @@ export CORE_MARGIN   := 1.08
 slice_PLACE_DENSITY := 0.62
 top_PLACE_DENSITY   := 0.45
 
+# Spare cells: groups of about 1% of each level's cell area, denser over
+# the control and sequencing units, the register file and the shot
+# interface (specification section 12)
+export SPARE_SHARE       := 1.0
+export SPARE_VT          := $(FLOP_VT)
+export SPARE_PIN_CHANNEL := 10
+export SPARE_PREFIX      := spare_
+slice_SPARE_DENSE_UNITS  := u_ctrl.*
+top_SPARE_DENSE_UNITS    := u_shot_ctrl.* u_grid_ctrl.* u_axi_regs.* u_shot_if.*
+SPARE_SETTINGS := SRAM_MASTERS SPARE_SHARE SPARE_VT SPARE_PIN_CHANNEL SPARE_PREFIX SPARE_DENSE_UNITS
+
 # ---------------------------------------------------------------------------
 # Content stamps
 # ---------------------------------------------------------------------------
@@ -149,6 +160,8 @@ $$($(1)_DIR)/%: export SYNTH_MARGIN     = $$($(1)_SYNTH_MARGIN)
 $$($(1)_DIR)/%: export PLACE_DENSITY    = $$($(1)_PLACE_DENSITY)
 $$($(1)_DIR)/%: export RESULTS_DIR      = $$($(1)_DIR)
 $$($(1)_DIR)/%: export REPORTS_DIR      = $$($(1)_DIR)/reports
+$$($(1)_DIR)/%: export SPARE_DENSE_UNITS = $$($(1)_SPARE_DENSE_UNITS)
+$$($(1)_DIR)/%: export SRAM_MASTERS      = $$($(1)_MACROS)
 
 # Synthesis
 $$($(1)_DIR)/1_synth.stamp: $$($(1)_RTL) $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc \
@@ -188,8 +201,14 @@ $$($(1)_DIR)/6_scan_stitch.stamp: $$($(1)_DIR)/5_global_place.odb $$(call stage_
 $$($(1)_DIR)/6_scan_stitch.odb: $$($(1)_DIR)/6_scan_stitch.stamp
 	$$(call run,$$(LAYOUT) $$(call stage_script,$$($(1)_DESIGN),scan_stitch))
 
+# Spare cell groups
+$$($(1)_DIR)/6_spare_cells.stamp: $$($(1)_DIR)/6_scan_stitch.odb $(ROOT)/flow/spare_cells.tcl FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS) $$(SPARE_SETTINGS))
+$$($(1)_DIR)/6_spare_cells.odb: $$($(1)_DIR)/6_spare_cells.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/spare_cells.tcl)
+
 # Repair and detailed placement
-$$($(1)_DIR)/7_place.stamp: $$($(1)_DIR)/6_scan_stitch.odb $(ROOT)/flow/place.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
+$$($(1)_DIR)/7_place.stamp: $$($(1)_DIR)/6_spare_cells.odb $(ROOT)/flow/place.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
 	$$(call stamp,$$(LAYOUT_SETTINGS) PLACE_DENSITY)
 $$($(1)_DIR)/7_place.odb: $$($(1)_DIR)/7_place.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/place.tcl)
@@ -303,7 +322,6 @@ ROUTE_SETTINGS := $(LAYOUT_SETTINGS) FAST_LIB_FILES FAST_ADDITIONAL_LIBS CTS_BUF
 define route_stages
 
 $$($(1)_DIR)/%: export MAX_ROUTING_LAYER = $$($(1)_MAX_ROUTING_LAYER)
-$$($(1)_DIR)/%: export SRAM_MASTERS      = $$($(1)_MACROS)
 
 # Clock tree and repair
 $$($(1)_DIR)/8_clock_tree.stamp: $$($(1)_DIR)/7_place.odb $(ROOT)/flow/clock_tree.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE

@@ -522,6 +522,213 @@ if {$level eq "top"} {
 }
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Every group holds one cell of each kind, inputs tied to its own tie-low
+# cell and outputs open (specification section 12). Groups take 0.8 to
+# 1.3% of the level's cell area, and every logic cell lies within the
+# stated distance of a group's middle.
+set spare_prefix $::env(SPARE_PREFIX)
+set spare_kinds {
+  tie_low  TIELOx1   tie_high TIEHIx1   nand2 NAND2x1   nor2 NOR2x1
+  inv_a    INVx1     inv_b    INVx1     buf   BUFx2     aoi21 AOI21x1
+  oai21    OAI21x1   mux_ao22 AO22x1    dff   DFFHQNx1
+}
+set spare_share_band {0.8 1.3}
+set spare_distances {
+  slice 20.0
+  top   40.0
+}
+set spare_channel 10.0
+
+set spares     [dict create]
+set logic      {}
+set logic_area 0.0
+foreach inst $cells {
+  set name [$inst getName]
+  if {[string match ${spare_prefix}* $name]} {
+    regexp "^(${spare_prefix}\\d+)_(.*)\$" $name -> group kind
+    dict set spares $group $kind $inst
+  } elseif {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} {
+    lappend logic $inst
+    set master [$inst getMaster]
+    set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+
+check "spare share" {
+  set area 0.0
+  dict for {group members} $spares {
+    dict for {kind inst} $members {
+      set master [$inst getMaster]
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set percent [expr {100.0 * $area / $logic_area}]
+  lassign $spare_share_band low high
+  list [expr {$percent >= $low && $percent <= $high}] \
+    [format "%d groups, %.1f um2, %.2f%% of %.0f um2 of logic cells (band %.1f to %.1f%%)" \
+      [dict size $spares] $area $percent $logic_area $low $high]
+}
+
+check "spare kinds" {
+  set problems {}
+  dict for {group members} $spares {
+    set low_net NULL
+    if {[dict exists $members tie_low]} {
+      set low_net [[[dict get $members tie_low] findITerm L] getNet]
+    }
+    foreach {kind cell} $spare_kinds {
+      if {![dict exists $members $kind]} {
+        lappend problems "$group has no $kind"
+        continue
+      }
+      set inst [dict get $members $kind]
+      if {![string match ${cell}_ASAP7_75t_* [[$inst getMaster] getName]]} {
+        lappend problems "$group $kind is [[$inst getMaster] getName]"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal] && ($low_net eq "NULL" || [$iterm getNet] ne $low_net)} {
+          lappend problems "$group $kind [[$iterm getMTerm] getName] not tied low"
+        }
+        if {[$iterm isOutputSignal] && $kind ne "tie_low" && [$iterm getNet] ne "NULL"} {
+          lappend problems "$group $kind output connected"
+        }
+      }
+      if {[$inst isDoNotTouch] != ($kind ne "dff")} {
+        lappend problems "$group $kind dont_touch [$inst isDoNotTouch]"
+      }
+    }
+    if {[dict size $members] != [llength $spare_kinds] / 2} {
+      lappend problems "$group holds [dict size $members] cells"
+    }
+  }
+  set measured "[dict size $spares] groups of [expr {[llength $spare_kinds] / 2}] cells"
+  if {[dict size $spares] == 0} { lappend problems "no spare groups" }
+  if {[llength $problems] > 0} {
+    append measured ", [llength $problems] problems, first: [lindex $problems 0]"
+  }
+  list [expr {[llength $problems] == 0}] $measured
+}
+
+# Group middles in 20 um buckets, searched ring by ring from a cell's own
+set bucket [expr {20.0 * $dbu}]
+set group_middles [dict create]
+dict for {group members} $spares {
+  set x0 Inf
+  set x1 -Inf
+  set y  0
+  dict for {kind inst} $members {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y  [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {($x0 + $x1) / 2}]
+  dict lappend group_middles [list [expr {int($x / $bucket)}] [expr {int($y / $bucket)}]] [list $x $y]
+}
+
+proc nearest_group {x y} {
+  set column [expr {int($x / $::bucket)}]
+  set row    [expr {int($y / $::bucket)}]
+  set best Inf
+  for {set ring 0} {$ring < 40} {incr ring} {
+    for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+      for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
+        if {max(abs($i - $column), abs($j - $row)) != $ring} continue
+        if {![dict exists $::group_middles [list $i $j]]} continue
+        foreach middle [dict get $::group_middles [list $i $j]] {
+          lassign $middle gx gy
+          set best [expr {min($best, hypot($gx - $x, $gy - $y))}]
+        }
+      }
+    }
+    if {$best <= $ring * $::bucket} break
+  }
+  return $best
+}
+
+check "spare distance" {
+  set limit [dict get $spare_distances $level]
+  set worst 0.0
+  set worst_name {}
+  foreach inst $logic {
+    set box [$inst getBBox]
+    set distance [microns [nearest_group \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_name [$inst getName]
+    }
+  }
+  list [expr {$worst <= $limit}] \
+    [format "%d logic cells, farthest %.1f um from a group (%s at %.1f %.1f um), at most %.1f" \
+      [llength $logic] $worst $worst_name {*}[lmap v [[$block findInst $worst_name] getLocation] {microns $v}] $limit]
+}
+
+# No group stands in the channel in front of an SRAM's pins, on the side
+# that holds them.
+check "spare keep-out" {
+  set channel [expr {$spare_channel * $dbu}]
+  set bad {}
+  foreach sram $srams {
+    set box [$sram getBBox]
+    set pin_x 0.0
+    set pins 0
+    foreach iterm [$sram getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [$iterm getBBox]
+      set pin_x [expr {$pin_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+      incr pins
+    }
+    set pin_x [expr {$pin_x / $pins}]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set zone [list [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+      set zone [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
+    }
+    lassign $zone zx0 zy0 zx1 zy1
+    dict for {group members} $spares {
+      dict for {kind inst} $members {
+        set cell [$inst getBBox]
+        if {[$cell xMin] < $zx1 && [$cell xMax] > $zx0 && [$cell yMin] < $zy1 && [$cell yMax] > $zy0} {
+          lappend bad "$group at [$sram getName]"
+          break
+        }
+      }
+    }
+  }
+  # At the top, none in the middle half in height of the crossing
+  if {[llength $blocks] == 4} {
+    set die [$block getDieArea]
+    set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
+    lassign [list [$die xMin] [$die xMax] [$die yMin] [$die yMax]] west east south north
+    foreach slice $blocks {
+      set box [$slice getBBox]
+      if {[$box xMax] <= $center_x} { set west  [expr {max($west,  [$box xMax])}] }
+      if {[$box xMin] >= $center_x} { set east  [expr {min($east,  [$box xMin])}] }
+      if {[$box yMax] <= $center_y} { set south [expr {max($south, [$box yMax])}] }
+      if {[$box yMin] >= $center_y} { set north [expr {min($north, [$box yMin])}] }
+    }
+    set quarter [expr {($north - $south) / 4}]
+    dict for {group members} $spares {
+      dict for {kind inst} $members {
+        set cell [$inst getBBox]
+        if {[$cell xMin] < $east && [$cell xMax] > $west \
+            && [$cell yMin] < $north - $quarter && [$cell yMax] > $south + $quarter} {
+          lappend bad "$group in the crossing"
+          break
+        }
+      }
+    }
+  }
+  list [expr {[llength $bad] == 0}] \
+    "[llength $bad] groups in front of SRAM pins or in the crossing's middle[expr {[llength $bad] ? ", first [lindex $bad 0]" : ""}]"
+}
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 set scan_exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
@@ -533,7 +740,7 @@ foreach inst $cells {
     lappend scan_flops $inst
   } elseif {[is_storage $master]} {
     set excluded 0
-    foreach pattern $scan_exclude {
+    foreach pattern [concat $scan_exclude ${spare_prefix}*] {
       if {[string match $pattern [$inst getName]]} { set excluded 1 }
     }
     if {!$excluded} { lappend plain_flops $inst }
@@ -541,7 +748,7 @@ foreach inst $cells {
 }
 
 check "scan flops" {
-  set measured "[llength $scan_flops] scan flops, [llength $plain_flops] other storage cells outside the exclusions"
+  set measured "[llength $scan_flops] scan flops, [dict size $spares] spare flops outside the chains, [llength $plain_flops] other storage cells outside the exclusions"
   if {[llength $plain_flops] > 0} {
     append measured ", first [[lindex $plain_flops 0] getName]"
   }

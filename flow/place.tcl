@@ -3,7 +3,7 @@
 # ===========================================================================
 
 foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty $lib }
-read_db $::env(RESULTS_DIR)/6_scan_stitch.odb
+read_db $::env(RESULTS_DIR)/6_spare_cells.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
