@@ -634,7 +634,9 @@ $(ROOT)/signoff/top_bumps.toml: $(top_DIR)/3_power_grid.odb
 B0_CHECK_SETTINGS := CHECK_REVISION=_b0 CHECK_DIR=$(BUILD_DIR)/checks_b0 \
   CHECK_SLICE_DIR=$(BUILD_DIR)/slice_b0 CHECK_TOP_DIR=$(BUILD_DIR)/top_b0 \
   CHECK_SLICE_LEF=$(slice_b0_VIEWS)/misty_slice.lef CHECK_TWIN_VT=$(TWIN_VT) \
-  CHECK_SLICE_CONFIG=slice_b0 CHECK_TOP_CONFIG=top_b0
+  CHECK_SLICE_CONFIG=slice_b0 CHECK_TOP_CONFIG=top_b0 \
+  CHECK_SLICE_START=$(call final_odb,slice) CHECK_SLICE_FINAL=$(call b0_final_odb,slice) \
+  CHECK_TOP_START=$(call final_odb,top) CHECK_TOP_FINAL=$(call b0_final_odb,top)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
@@ -645,7 +647,7 @@ signoff: slice-route slice-gds slice-views top-route top-gds $(ROOT)/signoff/top
 	$(foreach config,slice top slice_b0 top_b0, \
 	  cd $(ROOT) && signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	$(MAKE) -k check-flat check-skew check-cells check-b0 check-scan xcheck || status=1; \
-	$(MAKE) -k check-flat check-skew check-cells check-scan $(B0_CHECK_SETTINGS) || status=1; \
+	$(MAKE) -k check-flat check-skew check-cells check-scan check-keep $(B0_CHECK_SETTINGS) || status=1; \
 	exit $$status
 
 # Own checks of what sign-off does not measure

@@ -1,5 +1,5 @@
 # ===========================================================================
-# checks.mk  Own checks of timing, clocks and cells on final databases
+# checks.mk  Own checks of timing, cells and B0 databases
 # ===========================================================================
 
 CHECK_SLICE_DIR ?= $(slice_DIR)
@@ -120,4 +120,25 @@ check-b0:
 	  CHECK_LIBS="$(call check_libs,SS)" $(call check_spefs,SS) \
 	  CHECK_SDC=$(ROOT)/constraints/misty_top_func.sdc \
 	  CHECK_HOLD_LISTS="$(strip $(CHECK_HOLD_LISTS))",b0_estimate.tcl,b0_estimate) \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Macros and power grid of B0 against its A0 start
+# ---------------------------------------------------------------------------
+# B0 must keep the SRAMs, the slices and the grid of A0, which the frozen
+# check of sign-off does not cover. Only the B0 settings name a start, so
+# that the check fails when run without them.
+CHECK_SLICE_START ?=
+CHECK_TOP_START   ?=
+CHECK_SLICE_FINAL ?= $(call final_odb,slice)
+CHECK_TOP_FINAL   ?= $(call final_odb,top)
+
+.PHONY: check-keep
+check-keep:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call check_session,env CHECK_LEVEL=slice CHECK_START=$(CHECK_SLICE_START) \
+	  CHECK_DATABASE=$(CHECK_SLICE_FINAL),b0_keep.tcl,keep_slice) \
+	$(call check_session,env CHECK_LEVEL=top CHECK_START=$(CHECK_TOP_START) \
+	  CHECK_DATABASE=$(CHECK_TOP_FINAL),b0_keep.tcl,keep_top) \
 	exit $$status
