@@ -345,8 +345,12 @@ largest decision time over the workload         290
 5 Units
 =======
 
-Every unit is one module in a file of its own. The slice contains the
-units below.
+Every unit is one module in a file of its own.
+
+5.1 Slice units
+---------------
+
+The slice contains the units below.
 
 ======================= ==========================================================
 unit                    function
@@ -357,6 +361,9 @@ unit                    function
 ``misty_moments``       M0, M1 and M2
 ``misty_table_gen``     phase accumulators, cosine, entropy, Gaussian, row writes
 ======================= ==========================================================
+
+5.2 Top units
+-------------
 
 The top contains the units below.
 
@@ -376,6 +383,110 @@ unit                    function
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
 ``misty_sram``, ``misty_clock_gate`` and ``misty_reset_sync``.
+
+5.3 Planned size
+----------------
+
+The planned size of each level is its cell count after synthesis, with
+C at 16, given unit by unit below. The counts were made by
+``runs/cell_counts.py`` from the synthesized netlists of the release run
+``make-signoff-4`` (1f96a86), ``build/slice/1_synth.v`` and
+``build/top/1_synth.v``. Synthesis flattens each level and keeps the
+hierarchical names of registers and kept cells only. Every other cell is
+counted with the unit of most of the cells that it drives, so logic
+between two units counts with the unit whose registers it feeds. A cell
+that drives only ports, SRAMs or slice inputs counts with the unit of its
+drivers. The
+``logic`` column holds every cell but buffers and ties, registers and
+inverters included, as the sign-off size check counts. SRAMs, and the
+slices inside the top, are macros and are not counted. Cells of the
+wrappers count with the level or unit that instantiates them.
+
+The slice's cells are listed below.
+
+===================== ================================= ========= ========= ====== ======= ==== ====== ======
+unit                  instance                          registers inverters logic  buffers ties cells  share
+===================== ================================= ========= ========= ====== ======= ==== ====== ======
+``misty_lane``        ``g_candidate[*].u_zero_lane``    2,944     4,971     20,131 18      0    20,149 38.0%
+``misty_lane``        ``g_candidate[*].u_entropy_lane`` 1,648     2,925     13,304 16      0    13,320 25.1%
+``misty_table_gen``   ``u_table_gen``                   1,880     2,885     10,945 61      0    11,006 20.7%
+``misty_slice``       \-                                1,537     1,154     2,709  16      1    2,726  5.1%
+``misty_moments``     ``u_moments``                     369       628       2,620  6       0    2,626  5.0%
+``misty_post_update`` ``u_post_update``                 162       365       1,906  19      0    1,925  3.6%
+``misty_slice_ctrl``  ``u_ctrl``                        405       389       1,286  6       0    1,292  2.4%
+total                                                   8,945     13,317    52,901 142     1    53,044 100.0%
+===================== ================================= ========= ========= ====== ======= ==== ====== ======
+
+The lanes take 63% of the slice. Each of the 2C lanes multiplies the
+16-bit lane input by a 12-bit table entry in every cycle, through a
+carry-save tree of 12 partial products, and accumulates a 36-bit sum. The
+C lanes of the outcome-zero sums also form the whole product and its
+complement to 4096 times q, and track the leading one of each, so a zero
+lane has about 1,260 cells against 830 for an entropy lane. The table
+generator holds the phases and phase increments of the C candidates, a
+shared 32 x 16 multiplier, the cosine, entropy and power-of-two tables as
+logic, and the contrast product. The slice's own registers are the four
+stages of the likelihood and entropy rows between the SRAMs and the
+lanes.
+
+The top's cells are listed below.
+
+===================== ================= ========= ========= ====== ======= ==== ====== ======
+unit                  instance          registers inverters logic  buffers ties cells  share
+===================== ================= ========= ========= ====== ======= ==== ====== ======
+``misty_reduce``      ``u_reduce``      4,510     4,992     21,148 0       0    21,148 43.6%
+``misty_decide``      ``u_decide``      1,034     1,795     11,439 82      0    11,521 23.8%
+``misty_grid_ctrl``   ``u_grid_ctrl``   1,588     1,401     8,669  35      0    8,704  18.0%
+``misty_axi_regs``    ``u_axi_regs``    619       613       2,527  13      0    2,540  5.2%
+``misty_shot_ctrl``   ``u_shot_ctrl``   505       483       2,086  15      0    2,101  4.3%
+``misty_delay_table`` ``u_delay_table`` 775       264       1,410  3       0    1,413  2.9%
+``misty_shot_log``    ``u_shot_log``    429       307       902    23      1    926    1.9%
+``misty_shot_if``     ``u_shot_if``     28        41        102    0       0    102    0.2%
+``misty_clk_rst``     ``u_clk_rst``     12        12        26     0       1    27     0.1%
+total                                   9,500     9,908     48,309 171     2    48,482 100.0%
+===================== ================= ========= ========= ====== ======= ==== ====== ======
+
+Three units hold 85% of the top. The reduction adds the 1,414 result bits
+of each of the four slices in two register stages, the pair sums in the
+arms and the totals at the center. It holds 4,510 registers, the adders
+of 96 candidate sums of 36 and 38 bits, each added in two halves with
+separate carries, the adders of the moments and 96 exponent comparisons.
+The decision unit works on two candidates a cycle. For each candidate it
+selects the two 38-bit totals, shifts them to the mantissa, multiplies
+each by the 16-bit reciprocal in four nibble products and looks up the
+predicted-outcome entropy. It therefore holds four products, four
+shifters and two copies of the entropy table as logic, besides the
+reciprocal and the argmax. The joining of the reduction's
+halves feeds the decision unit's registers directly and is counted there.
+The grid controller holds a 52 x 16 multiplier in five stages, which
+forms the 72-bit products of the narrowing test and of the spread in
+turn, a 78-bit accumulator, and two restoring dividers for the mean and
+the Gaussian coefficient. The other six units take 7,100 cells together.
+
+The planned counts are the totals of these tables. They are given below
+for one copy of each level and for the block, with its four slices.
+
+======================== ============ ========================
+level                    cells        cells, buffers and ties
+                                      aside
+======================== ============ ========================
+slice                    53,044       52,901
+top                      48,482       48,309
+block, four slices       260,658      259,913
+======================== ============ ========================
+
+Spare cells, about 1% of the cell area of each level, are added by the
+layout flow after synthesis. They come on top of the planned counts and
+are counted apart. The layout adds further cells, among them repair
+buffers and the clock trees, so that sign-off's placement check counts
+74,785 cells in the slice and 76,131 in the top of ``make-signoff-4``
+(``slice-signoff-8``, ``top-signoff-8``).
+
+The sign-off size check holds each level to 1.5 times the planned size of
+the locked limits, which plan 150,000 cells for the slice and 60,000 for
+the top, twice the first estimates of 75,000 and 30,000. Each level must
+therefore synthesize to at most 225,000 and 90,000 cells, buffers and
+ties aside.
 
 6 Memories
 ==========

@@ -452,7 +452,8 @@ revisions, and nothing in sign-off would show it.
 Run ``make-signoff-4`` started from a fresh clone of 1f96a86, placed
 beside the locked copy of the specification's limits so that sign-off's
 ``lock`` check compared them, with its build folder a new empty folder
-under ``/var/cache`` and an empty HOME. Its steps and wall times:
+under ``/var/cache`` and an empty HOME. Its steps, with the wall time of
+each on the machine that ran it, were:
 
 =========================================== ======== ========== ======================
 step                                        result   time       run
