@@ -509,12 +509,14 @@ top_b0_TWIN_GDS := $(TWIN_GDS)
 $(foreach name,$(LEVELS),$(eval $(call b0_stages,$(name))))
 
 # B0 slice views, one corner a session, for the B0 top. The views take
-# the functional constraints of A0, whose port budgets B0 keeps.
+# the functional constraints of A0, whose port budgets B0 keeps, with the
+# data transition limit of B0.
 slice_b0_VIEWS := $(slice_b0_DIR)/views
 
 $(slice_b0_VIEWS)/%: export VIEW_DIR      = $(slice_b0_VIEWS)
 $(slice_b0_VIEWS)/%: export VIEW_DATABASE = $(slice_b0_DIR)/1_eco.odb
 $(slice_b0_VIEWS)/%: export SDC_FILE      = $(ROOT)/constraints/misty_slice_func.sdc
+$(slice_b0_VIEWS)/%: export VIEW_MAX_TRANSITION = $(B0_SLEW_LIMIT)
 
 $(slice_b0_VIEWS)/misty_slice.lef: $(slice_b0_DIR)/1_eco.odb $(ROOT)/flow/slice_views.tcl
 	$(call run,$(LAYOUT) $(ROOT)/flow/slice_views.tcl)

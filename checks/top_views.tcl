@@ -6,16 +6,31 @@ set check_dir [file dirname [file normalize [info script]]]
 source $check_dir/check_report.tcl
 
 set revision $::env(CHECK_REVISION)
-set title    "Views of misty_top $revision"
+set mode     $::env(CHECK_MODE)
 set design   misty_top
+if {$mode ni {func shift}} {
+  error "mode $mode is neither func nor shift"
+}
 
-# Agreement of the SS model with the extracted top, ps. The model may
-# take at most 1 ps from a margin, for the Liberty's rounding to 0.01 ps
-# and the interpolation over load (0.3 ps measured). It may add up to
-# 30 ps, because the model writer gives the AXI valid inputs more setup
-# than the extracted top shows (5.8 ps in A0, up to 25.9 ps in other
-# routed tops), with no cause found in the constraints, derates, case
-# analysis or parasitics.
+# The shift session compares the shift model's timing alone, and its
+# results carry the mode in their names. The abstract and the layout pins
+# are checked in the functional session.
+set title  [expr {$mode eq "func" ? "Views of misty_top $revision" : "Views of misty_top $revision, shift mode"}]
+set prefix [expr {$mode eq "func" ? "" : "shift "}]
+
+proc layout_check {name body} {
+  if {$::mode eq "func"} {
+    uplevel 1 [list check $name $body]
+  }
+}
+
+# Agreement of the SS model of either mode with the extracted top, ps.
+# The model may take at most 1 ps from a margin, for the Liberty's
+# rounding to 0.01 ps and the interpolation over load (0.3 ps measured).
+# It may add up to 30 ps, because the model writer gives the AXI valid
+# inputs more setup than the extracted top shows (5.8 ps in A0, up to
+# 25.9 ps in other routed tops), with no cause found in the constraints,
+# derates, case analysis or parasitics.
 set optimistic_limit  1.0
 set pessimistic_limit 30.0
 
@@ -32,7 +47,7 @@ set spef_file     $::env(CHECK_VIEW_SPEF)
 set def_file      $::env(CHECK_TOP_DEF)
 set sdc_file      $::env(CHECK_SDC)
 
-check "files" {
+check "${prefix}files" {
   set missing {}
   foreach path [concat $abstract_file $model_file $netlist_file $spef_file \
                   $def_file $sdc_file $::env(CHECK_LIBS)] {
@@ -66,7 +81,7 @@ proc box_sides {box width height} {
 # Abstract
 # ---------------------------------------------------------------------------
 # Each pin keeps its direction, use, layers and boxes.
-check "abstract" {
+layout_check "abstract" {
   set lef_pins     {}
   set obstructions {}
   set section      ""
@@ -160,7 +175,7 @@ check "abstract" {
 # Layout pins
 # ---------------------------------------------------------------------------
 # Only the outline and the PINS section of the DEF are read.
-check "layout pins" {
+layout_check "layout pins" {
   set def_pins  {}
   set units     ""
   set die       ""
@@ -266,7 +281,7 @@ check "layout pins" {
 # Pins with their direction and capacitance, supply pins, table templates
 # and the timing groups of each pin with their tables. The model writer
 # marks the early one of each pair of output arcs with an sdf_cond.
-check "model" {
+check "${prefix}model" {
   set templates {}
   set lib_pins  {}
   set lib_pg    {}
@@ -416,7 +431,7 @@ proc table_value {table point} {
 # Extracted top
 # ---------------------------------------------------------------------------
 set before $failures
-check "netlist" {
+check "${prefix}netlist" {
   foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
   read_verilog $netlist_file
   link_design $design
@@ -432,7 +447,7 @@ if {$failures > $before} {
 
 # A driver counts only where its net has a load: unused outputs and
 # unread ports carry no parasitics.
-check "parasitics" {
+check "${prefix}parasitics" {
   read_spef $spef_file
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   set missing {}
@@ -457,21 +472,36 @@ check "parasitics" {
 }
 
 # The SDC takes its port budgets from the mean register arrival, so it is
-# read after the parasitics.
-check "constraints" {
+# read after the parasitics. The functional check times the west and north
+# interfaces. The shift check times every port that the shift SDC gives a
+# delay, with the scan enable freed as in the shift model.
+check "${prefix}constraints" {
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
-  foreach name {west_inputs west_outputs north_inputs north_outputs} {
+  if {$mode eq "func"} {
+    set groups {west_inputs west_outputs north_inputs north_outputs}
+  } else {
+    set groups {core_inputs core_outputs control_inputs control_outputs}
+  }
+  foreach name $groups {
     if {![info exists ::$name]} { error "the SDC defines no $name" }
   }
-  set interfaces [dict create \
-    west  [lmap port [concat $::west_inputs $::west_outputs] { get_full_name $port }] \
-    north [lmap port [concat $::north_inputs $::north_outputs] { get_full_name $port }]]
-  set interface_inputs  [concat $::west_inputs $::north_inputs]
-  set interface_outputs [concat $::west_outputs $::north_outputs]
-  set interface_names   [concat {*}[dict values $interfaces]]
-  list 1 "[llength [dict get $interfaces west]] west and [llength [dict get $interfaces north]] north ports"
+  if {$mode eq "func"} {
+    set interfaces [dict create \
+      west  [lmap port [concat $::west_inputs $::west_outputs] { get_full_name $port }] \
+      north [lmap port [concat $::north_inputs $::north_outputs] { get_full_name $port }]]
+    set interface_inputs  [concat $::west_inputs $::north_inputs]
+    set interface_outputs [concat $::west_outputs $::north_outputs]
+    set interface_names   [concat {*}[dict values $interfaces]]
+    list 1 "[llength [dict get $interfaces west]] west and [llength [dict get $interfaces north]] north ports"
+  } else {
+    unset_case_analysis [get_ports scan_en]
+    set interface_inputs  [concat $::core_inputs $::control_inputs]
+    set interface_outputs [concat $::core_outputs $::control_outputs]
+    set interface_names   [lmap port [concat $interface_inputs $interface_outputs] { get_full_name $port }]
+    list 1 "[llength $interface_inputs] inputs and [llength $interface_outputs] outputs"
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -494,21 +524,21 @@ proc pin_result {rows count} {
   list [expr {[llength $rows] == 0}] $measured
 }
 
-check "abstract against layout" {
+layout_check "abstract against layout" {
   pin_result [differences $lef_signal $def_signal] [dict size $def_signal]
 }
 
-check "netlist against layout" {
+layout_check "netlist against layout" {
   set def_directions [dict map {pin row} $def_signal { lindex $row 0 }]
   pin_result [differences $net_pins $def_directions] [dict size $def_signal]
 }
 
-check "model against netlist" {
+check "${prefix}model against netlist" {
   set model_directions [dict map {pin fields} $lib_pins { string toupper [dict get $fields direction] }]
   pin_result [differences $model_directions $net_pins] [dict size $net_pins]
 }
 
-check "supply pins" {
+layout_check "supply pins" {
   set model_supply [dict map {pin type} $lib_pg {
     string map {primary_power POWER primary_ground GROUND} $type
   }]
@@ -517,14 +547,14 @@ check "supply pins" {
   pin_result $rows [dict size $def_supply]
 }
 
-check "outline" {
+layout_check "outline" {
   set same [expr {abs($lef_width - $def_width) < 0.0005 && abs($lef_height - $def_height) < 0.0005}]
   list $same "abstract $lef_width x $lef_height um, layout $def_width x $def_height um"
 }
 
 # Every routing layer up to the top's highest must be blocked over the
 # whole outline.
-check "obstructions" {
+layout_check "obstructions" {
   regexp {(\d+)$} $::env(CHECK_MAX_ROUTING_LAYER) -> highest
   set open {}
   for {set n 1} {$n <= $highest} {incr n} {
@@ -540,7 +570,7 @@ check "obstructions" {
   list [expr {[llength $open] == 0}] "M1 to M$highest, open: [expr {[llength $open] ? [join $open ,] : {none}}]"
 }
 
-check "interface sides" {
+layout_check "interface sides" {
   set rows {}
   dict for {side ports} $interfaces {
     foreach port $ports {
@@ -552,7 +582,7 @@ check "interface sides" {
 }
 
 # ---------------------------------------------------------------------------
-# Timing of the west and north ports
+# Timing of the ports
 # ---------------------------------------------------------------------------
 # The model counts from ports that switch at once, with its output arcs
 # indexed by the load and the output pin's own capacitance. Its checks
@@ -562,7 +592,7 @@ check "interface sides" {
 # Model values by {port clock kind edge}, kind being setup, hold, late or
 # early. The interface ports hold checks and rising-edge arcs alone.
 set before $failures
-check "model groups" {
+check "${prefix}model groups" {
   set expected   {}
   set unexpected {}
   foreach arc $arcs {
@@ -595,6 +625,32 @@ check "model groups" {
   set measured "[dict size $expected] values, [llength $unexpected] other groups"
   if {[llength $unexpected] > 0} { append measured ", first [lindex $unexpected 0]" }
   list [expr {[llength $unexpected] == 0}] $measured
+}
+
+# Every scan port must stand in the shift model with its arcs: setup and
+# hold at an input, late and early at an output.
+if {$mode eq "shift"} {
+  check "shift scan ports" {
+    set kinds_found {}
+    foreach key [dict keys $expected] {
+      dict set kinds_found [lindex $key 0] [lindex $key 2] 1
+    }
+    set scan_ports [lsort [lmap port [get_ports {scan_in* scan_out* scan_en}] { get_full_name $port }]]
+    set missing {}
+    foreach port $scan_ports {
+      if {![dict exists $lib_pins $port]} {
+        lappend missing "$port pin"
+        continue
+      }
+      set kinds [expr {[dict get $net_pins $port] eq "INPUT" ? {setup hold} : {late early}}]
+      foreach kind $kinds {
+        if {![dict exists $kinds_found $port $kind]} { lappend missing "$port $kind" }
+      }
+    }
+    set measured "[llength $scan_ports] ports, [llength $missing] arcs or pins missing"
+    if {[llength $missing] > 0} { append measured ", first [lindex $missing 0]" }
+    list [expr {[llength $scan_ports] > 0 && [llength $missing] == 0}] $measured
+  }
 }
 if {$failures > $before} {
   finish $title
@@ -667,12 +723,12 @@ proc compare {kind measured} {
 }
 
 set_clock_uncertainty 0 [all_clocks]
-check "setup at SS" { compare setup [measure setup] }
-check "hold at SS"  { compare hold  [measure hold] }
+check "${prefix}setup at SS" { compare setup [measure setup] }
+check "${prefix}hold at SS"  { compare hold  [measure hold] }
 
 unset_timing_derate
 set_load $output_load $interface_outputs
-check "output late at SS"  { compare late  [measure late] }
-check "output early at SS" { compare early [measure early] }
+check "${prefix}output late at SS"  { compare late  [measure late] }
+check "${prefix}output early at SS" { compare early [measure early] }
 
 finish $title

@@ -493,8 +493,10 @@ LEF       ``LEVEL.lef``                  abstract with the outline, the signal p
                                          over the routing layers that the level uses
                                          (section 2.1)
 Liberty   ``LEVEL_SS.lib``,              timing models at SS, TT and FF of the functional mode,
-          ``LEVEL_TT.lib``,              with ``scan_en`` and ``test_mode`` held at 0
+          ``LEVEL_TT.lib``,              with ``test_mode`` held at 0
           ``LEVEL_FF.lib``
+Liberty   ``LEVEL_shift_SS.lib``,        timing models at SS and FF of the scan shift mode,
+          ``LEVEL_shift_FF.lib``         with ``test_mode`` held at 1 and ``scan_en`` free
 netlist   ``LEVEL.v``                    final netlist, the top holding the four slices as
                                          instances
 SPEF      ``LEVEL_rcmax.spef``,          parasitics of the routed level, one extraction in all
@@ -532,12 +534,21 @@ The following points apply to the views.
   models one corner per session with the slice model of the same corner
   and revision. The slice's abstract and models are the views with which
   the top of the same revision was built and signed off.
-* The models hold no scan arcs, because they are of the functional mode
-  with ``scan_en`` and ``test_mode`` held at 0. Shift timing must be taken
-  from the netlist and SPEF with the ``shift`` SDC.
-* The B0 slice models are written with the A0 functional constraints,
-  whose port budgets B0 keeps. They therefore carry the A0 limits, such
-  as pin transition limits up to 120 ps where B0 allows 90 ps.
+* The functional models of the top hold ``scan_en`` at 0, while the
+  slice's leave it free, as the top was built with them. Chip-level scan
+  must time the scan ports with the shift models. These are written from
+  the ``shift`` SDC of their revision without its port drivers, one
+  corner per session, and the top's with the slice's shift model of the
+  same corner and revision. The SDC holds ``scan_en`` at 1, but the model
+  writer frees it, so that the shift models also hold its setup and hold
+  arcs into the scan flops.
+* Every model of B0 carries the B0 data transition limit of 90 ps, and
+  every model of A0 the limit of 120 ps. The B0 slice's functional models
+  are written with the A0 functional constraints, whose port budgets B0
+  keeps, and with the B0 limit. The four unused address inputs
+  ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` of the top reach no
+  timed path, and its models of both revisions give them the cell
+  library's default of 320 ps.
 * The B0 top contains SLVT cells of the kit (asap7sc7p5t_28_SL). Chip
   views that read the B0 top must include the kit's SLVT library. The A0
   top uses only the LVT and RVT cells that both levels use.
@@ -552,9 +563,14 @@ The following points apply to the views.
 (``checks/top_views.tcl``). It compares the top's LEF, SS model and
 netlist with its DEF on all 240 pins, and the SS model's port constraints
 and output arcs with the extracted top, which the model may not beat by
-more than 1 ps nor trail by more than 30 ps. ``make check-views-wrong``
-gives the FF model as the SS one, and passes only when the check rejects
-it on timing alone. Section 11 gives what ran.
+more than 1 ps nor trail by more than 30 ps. A second session of each
+revision compares the SS shift model in the same way with the extracted
+top in shift mode, on every port that the ``shift`` SDC gives a delay.
+It fails when a scan port (``scan_in``, ``scan_out`` or ``scan_en``) is
+missing from the model or lacks its setup and hold or output arcs.
+``make check-views-wrong`` gives the FF model of each mode as the SS one,
+and passes only when the check rejects both on timing alone. Section 11
+gives what ran.
 
 8.2 The B0 ECO
 --------------

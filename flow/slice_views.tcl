@@ -51,6 +51,12 @@ close $source
 close $sdc
 read_sdc $views/$::env(DESIGN_NAME)_$corner.sdc
 
+# A revision that keeps the port budgets but lowers the data transition
+# limit gives the new limit here.
+if {[info exists ::env(VIEW_MAX_TRANSITION)]} {
+  set_max_transition $::env(VIEW_MAX_TRANSITION) [current_design]
+}
+
 # The scan enable stays free, so that the view holds the shift arcs of
 # the scan ports as well as the functional ones.
 unset_case_analysis [get_ports scan_en]
