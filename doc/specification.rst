@@ -672,3 +672,74 @@ routed round then strengthens the few drivers that swaps cannot help,
 and swaps follow once more. The 5 ps under the 90 ps limit cover the
 difference between the flow's extraction and sign-off's. No cell that
 drives a clock net is swapped, so the clock tree stays as A0 built it.
+
+12 Spare cells
+==============
+
+Both levels carry spare cells, so that a logic fix after tapeout can be
+made in metal alone. They stand in groups, and every group holds the
+cells below, side by side in one row. The library has no 2:1
+multiplexer, so a multiplexer is built from the AO22 and the second
+inverter. The flop is the plain flop that the design uses outside the
+scan chains.
+
+========== ============== =====================================
+kind       cell           use
+========== ============== =====================================
+tie_low    TIELOx1        ties every input of the group
+tie_high   TIEHIx1        a constant one for a change
+nand2      NAND2x1        logic
+nor2       NOR2x1         logic
+inv_a      INVx1          logic, or the select of the multiplexer
+inv_b      INVx1          logic
+buf        BUFx2          a repeater or a delay
+aoi21      AOI21x1        logic
+oai21      OAI21x1        logic
+mux_ao22   AO22x1         2:1 multiplexer with ``inv_a``
+dff        DFFHQNx1       a state bit
+========== ============== =====================================
+
+All cells come in the flops' threshold flavour (LVT). A group is 4.0 um
+wide and 1.08 um2 in area. Every input is tied to the group's own tie-low
+cell and every output is left open. The combinational spares and the tie
+net are marked dont_touch, so that no repair resizes or removes them. The
+flop is not, because the clock tree builder stops on a dont_touch
+register. Its clock and data are tied low, so it has no clock and no
+timing path, and it is in no scan chain.
+
+The groups are placed by the stage after scan stitching, on a square grid
+over the rows. The pitch is chosen so that the groups take 1% of the
+level's cell area at that stage. The units where late changes are most
+likely get a second grid, offset by half a pitch, over the box that holds
+the middle 80% of their registers. These are the sequencing unit of the
+slice (``u_ctrl``), and at the top the shot controller, the grid
+controller, the AXI register file and the shot interface (``u_shot_ctrl``,
+``u_grid_ctrl``, ``u_axi_regs``, ``u_shot_if``). No group stands within
+10 um of an SRAM's pin side, where hold buffers and repair need the rows.
+At the top, none stands in the middle half in height of the crossing.
+There the horizontal wires of both arms cross the vertical ones, and the
+routed release layout carries 64 to 93 um of wire per um2 across the
+crossing, against a median of 28 over every bin that holds wire (top of
+``make-signoff-4``, ``runs/wire_density.py`` in 5 um bins).
+
+The table below gives the plan of each level and the figures of the
+placed layout (run ``spares-dev-1``).
+
+=============================== =========== ===========
+item                            slice       top
+=============================== =========== ===========
+grid pitch                      13.85 um    21.08 um
+groups                          81          91
+spare cells                     891         1,001
+share of the cell area          0.96%       1.04%
+allowed share                   0.8 to 1.3% 0.8 to 1.3%
+farthest logic cell from group  16.2 um     35.9 um
+allowed distance                20 um       40 um
+=============================== =========== ===========
+
+The distance follows from the pitch. Half a diagonal is 9.8 um in the
+slice and 14.9 um at the top, and the keep-outs and the ends of rows add
+to it. The top's arms are narrower than two pitches, so the groups stand
+in one or two lines along each arm, and its farthest cells lie in the
+strip of rows above the log banks. The floorplan check holds the share,
+the kinds and ties of every group, the keep-outs and the distance.

@@ -140,7 +140,8 @@ proc in_keep_out {x0 y0 x1 y1} {
 # Dense areas
 # ---------------------------------------------------------------------------
 # Units where late changes are likeliest get a second grid, offset by half
-# a pitch, over the box that holds the middle 80% of their placed cells.
+# a pitch, over the box that holds the middle 80% of their registers,
+# which alone keep their unit's name.
 set dense {}
 foreach pattern $::env(SPARE_DENSE_UNITS) {
   set xs {}
@@ -266,10 +267,17 @@ puts [format "pitch %.2f um: %d groups for the wanted %.0f" [microns $pitch] [ll
 # it joins no scan chain.
 set prefix $::env(SPARE_PREFIX)
 set index 0
+set dense_groups 0
+set listing [open $::env(RESULTS_DIR)/spare_groups.csv w]
+puts $listing "group,x_um,y_um,orientation,dense"
 foreach site $sites {
   lassign $site x y orient
   set kept {}
   set name [format "%s%03d" $prefix $index]
+  set dense_site [in_dense [expr {$x + $group_width / 2}] $y]
+  incr dense_groups $dense_site
+  puts $listing [format "%s,%.3f,%.3f,%s,%s" $name [microns $x] [microns $y] $orient \
+    [expr {$dense_site ? "yes" : "no"}]]
   set tie  [odb::dbNet_create $block ${name}_low]
   $tie setSigType SIGNAL
   foreach {kind cell inputs} $group_cells {
@@ -293,10 +301,11 @@ foreach site $sites {
   incr index
 }
 
+close $listing
 global_connect
 
-puts [format "Spare cells: %d groups of %d cells, %.1f um2, %.2f%% of %.0f um2 of cells, pitch %.2f um" \
-  $index [expr {[llength $group_cells] / 3}] [expr {$index * $group_area}] \
+puts [format "Spare cells: %d groups of %d cells (%d in dense areas), %.1f um2, %.2f%% of %.0f um2 of cells, pitch %.2f um" \
+  $index [expr {[llength $group_cells] / 3}] $dense_groups [expr {$index * $group_area}] \
   [expr {100.0 * $index * $group_area / $logic_area}] $logic_area [microns $pitch]]
 
 # ---------------------------------------------------------------------------
