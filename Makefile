@@ -206,6 +206,7 @@ $$($(1)_DIR)/6_spare_cells.stamp: $$($(1)_DIR)/6_scan_stitch.odb $(ROOT)/flow/sp
 	$$(call stamp,$$(LAYOUT_SETTINGS) $$(SPARE_SETTINGS))
 $$($(1)_DIR)/6_spare_cells.odb: $$($(1)_DIR)/6_spare_cells.stamp
 	$$(call run,$$(LAYOUT) $(ROOT)/flow/spare_cells.tcl)
+$$($(1)_DIR)/spare_groups.csv: $$($(1)_DIR)/6_spare_cells.odb ;
 
 # Repair and detailed placement
 $$($(1)_DIR)/7_place.stamp: $$($(1)_DIR)/6_spare_cells.odb $(ROOT)/flow/place.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE

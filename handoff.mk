@@ -93,7 +93,11 @@ $(1)_$(2)_FILES   := $(addprefix $(HANDOFF_DIR)/$(1)/$($(2)_DESIGN)/, \
   $(foreach corner,$(HANDOFF_CORNERS),$($(2)_DESIGN)_$(corner).lib) \
   $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(call model_lib,$($(2)_DESIGN),shift,$(corner))) \
   $(foreach corner,$(HANDOFF_EXTRACTION),$($(2)_DESIGN)_$(corner).spef) \
-  $(call handoff_sdc,$($(1)_$(2)_SIGNOFF)))
+  $(call handoff_sdc,$($(1)_$(2)_SIGNOFF)) $($(2)_DESIGN)_spares.csv)
+
+# The spare groups are placed in A0 and fixed, so B0 lists the same.
+$(HANDOFF_DIR)/$(1)/$($(2)_DESIGN)/$($(2)_DESIGN)_spares.csv: $($(2)_DIR)/spare_groups.csv
+	$$(copy)
 
 $(HANDOFF_DIR)/$(1)/$($(2)_DESIGN)/$($(2)_DESIGN).gds: $($(1)_$(2)_DIR)/final.gds
 	$$(copy)

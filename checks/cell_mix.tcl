@@ -45,6 +45,12 @@ proc area {master} {
 # Hold buffers are the cells that the hold repair inserted: it names them
 # hold followed by a number, and each is a buffer in Liberty. A cell with
 # that name and another function is counted as logic.
+#
+# Spare cells are counted apart, and the shares are taken over the logic
+# alone. Utilization counts both, since spares take row space.
+set spare_prefix $::env(SPARE_PREFIX)
+set spare_count 0
+set spare_area  0.0
 set cell_count 0
 set cell_area  0.0
 set hold_count 0
@@ -62,6 +68,11 @@ foreach inst [$block getInsts] {
   if {!$signal} continue
 
   set name [$master getName]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + [area $master]}]
+    continue
+  }
   incr cell_count
   set cell_area [expr {$cell_area + [area $master]}]
   if {[string match *_ASAP7_75t_SL $name]} { incr slvt_count }
@@ -83,7 +94,7 @@ foreach inst [$block getInsts] {
 check "hold buffers" {
   set share [expr {100.0 * $hold_area / $cell_area}]
   list [expr {$cell_count > 0 && $share < $hold_share_limit}] \
-    [format "%.2f%% of cell area (under %.0f%%), %d buffers of %.1f um2 in %.1f um2" \
+    [format "%.2f%% of logic cell area (under %.0f%%), %d buffers of %.1f um2 in %.1f um2" \
       $share $hold_share_limit $hold_count $hold_area $cell_area]
 }
 
@@ -93,7 +104,7 @@ check "hold buffers" {
 check "slvt share" {
   set share [expr {100.0 * $slvt_count / $cell_count}]
   list [expr {$share <= $slvt_share_limit}] \
-    [format "%.2f%% of cells (at most %.0f%%), %d of %d" \
+    [format "%.2f%% of logic cells (at most %.0f%%), %d of %d" \
       $share $slvt_share_limit $slvt_count $cell_count]
 }
 
@@ -108,10 +119,19 @@ check "utilization" {
     set box      [$row getBBox]
     set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
   }
-  set percent [expr {100.0 * $cell_area / $row_area}]
+  set percent [expr {100.0 * ($cell_area + $spare_area) / $row_area}]
   list [expr {$percent <= $utilization_limit}] \
     [format "%.1f%% of the rows (at most %.0f%%), %.0f of %.0f um2" \
-      $percent $utilization_limit $cell_area $row_area]
+      $percent $utilization_limit [expr {$cell_area + $spare_area}] $row_area]
+}
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+check "spare cells" {
+  list [expr {$spare_count > 0}] \
+    [format "%d spare cells of %.1f um2 beside %d logic cells of %.1f um2 (%.2f%% of their area)" \
+      $spare_count $spare_area $cell_count $cell_area [expr {100.0 * $spare_area / $cell_area}]]
 }
 
 finish "Cell check of $level"

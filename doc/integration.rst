@@ -285,7 +285,7 @@ at 73.3 ps at SS in A0 and 73.4 ps in B0, and 60.0 and 60.1 ps at FF
 (``own-a0-7``, ``own-b0-7``). The clock checks of sign-off judge the
 clock pins of the registers at TT only (40.1 ps at the top, 33.5 ps in
 the slice, ``top-signoff-8``, ``slice-signoff-8``), and its electrical
-check judges no clock pin (section 11).
+check judges no clock pin (section 12).
 
 Sign-off measures the mean clock arrival at the port registers of each
 level, from which the port budgets of section 5 are counted. These
@@ -429,7 +429,8 @@ released.
 
 Scan is full. Every flop of both levels is a scan flop (SDFH, with a QN
 output only), except the stages of the reset synchronizers and of the
-port gates at the top. The chains exist only in the final netlists,
+port gates at the top, and the spare flops (section 8), whose clock and
+data are tied low and which are in no chain. The chains exist only in the final netlists,
 because the flow stitches them after placement. The RTL drives
 ``scan_out`` low and ties the slices' scan inputs. The chains are listed
 below, with their lengths in flops. The lengths are those that the scan
@@ -465,10 +466,47 @@ Shifting needs ``scan_en`` and ``test_mode`` high and both clocks at
 ``scan_en`` it enables the clock gates. In functional mode both are held
 low.
 
-8 Hand-off
+8 Spare Cells
+=============
+
+Both levels hold groups of spare cells for a logic fix in metal alone.
+Each group stands in one row and holds a tie-low and a tie-high cell, a
+NAND2, a NOR2, two inverters, a buffer, an AOI21, an OAI21, an AO22 (with
+an inverter, a 2:1 multiplexer) and a plain flop, all LVT (specification,
+section 12). The table below gives the groups of each level, as the
+placement stage of ``spares-dev-1`` reported them. The dense areas are
+the boxes over the control units, where a second grid adds groups.
+
+====== ====== ============== ============= ============ ===========
+level  groups in dense areas spare cells   grid pitch   spare area
+====== ====== ============== ============= ============ ===========
+slice  81     22             891           13.85 um     87.4 um2
+top    91     44             1,001         21.08 um     98.2 um2
+====== ====== ============== ============= ============ ===========
+
+The four slice copies at the top hold 324 more groups, so the block
+holds 415 groups (4,565 cells). ``make handoff`` writes the place of every
+group of a level, its row orientation and whether it lies in a dense area
+to ``misty_slice_spares.csv`` and ``misty_top_spares.csv``. A group's
+cells are named ``spare_NNN_kind`` (``spare_017_nand2``, say), and its tie
+net ``spare_NNN_low``. B0 keeps every group of A0 in place.
+
+A metal-only change takes the nearest group to the logic it alters. Each
+spare input that the change uses is disconnected from the tie net and
+joined to its new signal, or to the group's tie-high cell for a constant
+one. Its output is joined to its load, and unused inputs stay on the tie
+net. The cells keep their masters and places, so only the wires change:
+the routed database is read, the touched nets' wires are removed, and
+the global and detailed routers rerun incrementally on them. The spare
+flop needs its clock pin on a leaf net of the tree of its domain, and
+its setup and hold are then timed like any other register. Sign-off's
+``frozen`` check with ``base_layers`` shows that the change kept every
+cell and place.
+
+9 Hand-off
 ==========
 
-8.1 Views
+9.1 Views
 ---------
 
 ``make handoff`` builds the views of each revision and level under
@@ -480,7 +518,7 @@ routed slew rounds. It gives each cell of a path under 10 ps of setup its
 LVT twin, which has the same outline and pins, so no wire changes, and it
 takes back any swap that brings hold under 5 ps (7 cells swapped, none
 taken back, in the build of ``make-signoff-4``). The final B0
-databases are those of section 8.2. The files of a level are listed
+databases are those of section 9.2. The files of a level are listed
 below, with LEVEL standing for the name of the level.
 
 ========= ============================== ========================================================
@@ -572,7 +610,7 @@ missing from the model or lacks its setup and hold or output arcs.
 and passes only when the check rejects both on timing alone. Section 11
 gives what ran.
 
-8.2 The B0 ECO
+9.2 The B0 ECO
 --------------
 
 B0 is delivered as scripts that run on the routed A0 databases, with no
@@ -642,8 +680,8 @@ repair bound of 85 ps (``4_vt``); its last one, at 88.6 ps, got an SLVT
 driver there. Sign-off's worst data transition of the B0 top is 84.7 ps
 at SS (``top-b0-signoff-5``).
 
-9 Estimates
-===========
+10 Estimates
+============
 
 The 27 SRAMs are the kit's fakeram macros, whose Liberty views are typical
 only. The figures that rest on them are estimates. These are:
@@ -658,7 +696,7 @@ only. The figures that rest on them are estimates. These are:
   9 mW of the top's 26.2 mW),
 * the static drops, which are taken at that power.
 
-10 Changes from A0 to B0
+11 Changes from A0 to B0
 ========================
 
 The table below compares the revisions. Function, ports, pins and their
@@ -695,7 +733,7 @@ either level (``slice-b0-6``, ``top-b0-signoff-5``). Sign-off proved the
 final B0 netlists of both levels equal to the synthesized netlists and
 the RTL, as it did those of A0.
 
-11 Not Run or Not Verified
+12 Not Run or Not Verified
 ==========================
 
 The release run passed in full: the CI command (``ci-check-4``,
