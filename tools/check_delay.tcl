@@ -1,13 +1,16 @@
 # ===========================================================================
-# check_delay.tcl  Delay calculation of the own timing checks (laypnr)
+# check_delay.tcl  Delay models of the own timing checks (laypnr)
 # ===========================================================================
-# Sourced by checks/read_flat.tcl and checks/clock_skew.tcl through
-# CHECK_DELAY_SETTINGS (tools.mk).
+# Sourced by the own timing checks through CHECK_DELAY_SETTINGS
+# (tools.mk). Each model is a name and the commands that set laypnr's
+# timer to it, and every check times with each model in turn.
 #
-# laypnr's timer times the inputs of a gate that one net drives as
-# switching together (set_joint_inputs 1, its default) and adds a delay
-# for it that the cell library's Liberty tables do not hold. Sign-off's
-# timing takes the Liberty delays alone. The own checks read sign-off's
-# parasitics and stand beside its figures, so they time the same way
-# (design review K12). The flow's stages keep the default.
-set_joint_inputs 0
+# default  laypnr's own delay calculation, which times the inputs of a
+#          gate that one net drives as switching together and adds a
+#          delay for it (set_joint_inputs 1). The flow's stages time so.
+# liberty  the Liberty tables alone, each input timed by itself, as
+#          sign-off's timing does (set_joint_inputs 0).
+set delay_models {
+  default {set_joint_inputs 1}
+  liberty {set_joint_inputs 0}
+}
