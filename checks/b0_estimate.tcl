@@ -51,16 +51,20 @@ check "instances" {
 # ---------------------------------------------------------------------------
 # Data nets above the limit
 # ---------------------------------------------------------------------------
-# A net is counted once, by its driver, at the level that holds the driver.
+# A net is counted once, by its driver, at the level that holds the driver,
+# where either delay model takes it above the limit.
 set slow_nets {slice {} top {}}
 check "slow nets $corner" {
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin is_hierarchical] || [get_property $pin is_clock]} continue
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $slew_limit} continue
-    foreach driver [sta::net_driver_pins [get_nets -of_objects $pin]] {
-      lassign [level_of [get_full_name $driver]] level name
-      dict set slow_nets $level $name 1
+  foreach {model setting} $delay_models {
+    eval $setting
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin is_hierarchical] || [get_property $pin is_clock]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $slew_limit} continue
+      foreach driver [sta::net_driver_pins [get_nets -of_objects $pin]] {
+        lassign [level_of [get_full_name $driver]] level name
+        dict set slow_nets $level $name 1
+      }
     }
   }
   list 1 "slice [dict size [dict get $slow_nets slice]], top [dict size [dict get $slow_nets top]] above $slew_limit ps"

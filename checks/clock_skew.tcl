@@ -77,65 +77,66 @@ proc skew_result {latencies limit} {
   list [expr {$skew <= $limit}] [format "%.1f ps (at most %.0f), %s" $skew $limit $text]
 }
 
-set registers [latencies clk]
+# ---------------------------------------------------------------------------
+# Measures with each delay model
+# ---------------------------------------------------------------------------
+# Either model failing fails the check (design review K12).
+foreach {model setting} $delay_models {
+  eval $setting
+  set registers [latencies clk]
 
-# ---------------------------------------------------------------------------
-# Slice alone
-# ---------------------------------------------------------------------------
-if {$scope ne "flat"} {
-  check "skew slice $corner" { skew_result $registers $slice_skew }
-  finish "Clock check, $scope at $corner"
-}
-
-# ---------------------------------------------------------------------------
-# Flat: within each slice, and each slice against the top
-# ---------------------------------------------------------------------------
-set top_registers {}
-set slice_registers {}
-dict for {pin latency} $registers {
-  set owner [lindex [split $pin /] 0]
-  if {$owner in $slice_instances} {
-    dict set slice_registers $owner $pin $latency
-  } else {
-    dict set top_registers $pin $latency
+  # Slice alone
+  if {$scope ne "flat"} {
+    check "skew slice $corner $model" { skew_result $registers $slice_skew }
+    continue
   }
-}
 
-foreach instance $slice_instances {
-  check "skew $instance $corner" {
-    skew_result [dict get $slice_registers $instance] $slice_skew
-  }
-}
-
-foreach instance $slice_instances {
-  check "skew top to $instance $corner" {
-    skew_result [dict merge $top_registers [dict get $slice_registers $instance]] $level_skew
-  }
-}
-
-# ---------------------------------------------------------------------------
-# Flat: clock transition
-# ---------------------------------------------------------------------------
-# The levels' own sign-off times each slice with an ideal driver on its
-# clock port. Here its clock nets are driven by the top's tree. The pins
-# are those that the clocks reach as clocks, buffer and gate pins of the
-# tree included: the is_clock property marks only the sinks' clock pins,
-# and a check over those missed the padding buffers' outputs.
-check "clock transition $corner" {
-  set worst 0.0
-  set worst_pin ""
-  set count 0
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin is_hierarchical] || [llength [get_property $pin clocks]] == 0} continue
-    incr count
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
+  # Flat: within each slice, and each slice against the top
+  set top_registers {}
+  set slice_registers {}
+  dict for {pin latency} $registers {
+    set owner [lindex [split $pin /] 0]
+    if {$owner in $slice_instances} {
+      dict set slice_registers $owner $pin $latency
+    } else {
+      dict set top_registers $pin $latency
     }
   }
-  list [expr {$count > 0 && $worst <= $clock_slew}] \
-    [format "%.1f ps at %s (at most %.0f), over %d clock pins" $worst $worst_pin $clock_slew $count]
+
+  foreach instance $slice_instances {
+    check "skew $instance $corner $model" {
+      skew_result [dict get $slice_registers $instance] $slice_skew
+    }
+  }
+
+  foreach instance $slice_instances {
+    check "skew top to $instance $corner $model" {
+      skew_result [dict merge $top_registers [dict get $slice_registers $instance]] $level_skew
+    }
+  }
+
+  # Flat: clock transition. The levels' own sign-off times each slice with
+  # an ideal driver on its clock port. Here its clock nets are driven by
+  # the top's tree. The pins are those that the clocks reach as clocks,
+  # buffer and gate pins of the tree included: the is_clock property marks
+  # only the sinks' clock pins, and a check over those missed the padding
+  # buffers' outputs.
+  check "clock transition $corner $model" {
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin is_hierarchical] || [llength [get_property $pin clocks]] == 0} continue
+      incr count
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    list [expr {$count > 0 && $worst <= $clock_slew}] \
+      [format "%.1f ps at %s (at most %.0f), over %d clock pins" $worst $worst_pin $clock_slew $count]
+  }
 }
 
 finish "Clock check, $scope at $corner"

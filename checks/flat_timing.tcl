@@ -47,42 +47,53 @@ check "parasitics" {
 }
 
 # ---------------------------------------------------------------------------
-# Slack
+# Slack and endpoints near hold, with each delay model
 # ---------------------------------------------------------------------------
-foreach {side path_delay} {setup max hold min} {
-  check "$side $mode $corner" {
-    set worst [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]
-    set total [sta::time_sta_ui [sta::total_negative_slack_cmd $path_delay]]
-    set path  [find_timing_paths -path_delay $path_delay -group_path_count 1 -sort_by_slack]
-    set pin   [get_full_name [get_property [lindex $path 0] endpoint]]
-    list [expr {$worst >= 0}] [format "WNS %.1f ps at %s, TNS %.1f ps" $worst $pin $total]
+# Either model failing fails the check. The router's own delay model adds
+# a delay where one net drives several inputs of a gate, which sign-off's
+# Liberty delays leave out (design review K12).
+#
+# Each endpoint under 10 ps of hold slack in either model is listed with
+# its lower slack, for the estimate of the B0 changes.
+set near_hold 10.0
+set hold_slacks {}
+
+foreach {model setting} $delay_models {
+  eval $setting
+
+  foreach {side path_delay} {setup max hold min} {
+    check "$side $mode $corner $model" {
+      set worst [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_cmd $path_delay]]
+      set path  [find_timing_paths -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+      set pin   [get_full_name [get_property [lindex $path 0] endpoint]]
+      list [expr {$worst >= 0}] [format "WNS %.1f ps at %s, TNS %.1f ps" $worst $pin $total]
+    }
+  }
+
+  check "near hold $model" {
+    set count 0
+    foreach path [find_timing_paths -path_delay min -slack_max $near_hold \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+      set pin   [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $hold_slacks $pin] || $slack < [dict get $hold_slacks $pin]} {
+        dict set hold_slacks $pin $slack
+      }
+      incr count
+    }
+    list 1 "$count endpoints under $near_hold ps"
   }
 }
 
-# ---------------------------------------------------------------------------
-# Endpoints near hold
-# ---------------------------------------------------------------------------
-# Each endpoint under 10 ps of hold slack is listed with its slack, for
-# the estimate of the B0 changes.
-set near_hold 10.0
-set hold_list $::env(CHECK_HOLD_LIST)
-
 check "hold list" {
-  set slacks {}
-  foreach path [find_timing_paths -path_delay min -slack_max $near_hold \
-                  -group_path_count 1000000 -endpoint_path_count 1] {
-    set pin   [get_full_name [get_property $path endpoint]]
-    set slack [get_property $path slack]
-    if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
-      dict set slacks $pin $slack
-    }
-  }
+  set hold_list $::env(CHECK_HOLD_LIST)
   set channel [open $hold_list w]
-  dict for {pin slack} $slacks {
+  dict for {pin slack} $hold_slacks {
     puts $channel [format "%s %.2f" $pin $slack]
   }
   close $channel
-  list 1 "[dict size $slacks] endpoints under $near_hold ps, listed in [file tail $hold_list]"
+  list 1 "[dict size $hold_slacks] endpoints under $near_hold ps, listed in [file tail $hold_list]"
 }
 
 finish "Flat timing, $mode at $corner"

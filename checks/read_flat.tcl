@@ -5,7 +5,7 @@
 foreach lef $::env(CHECK_LEFS) { read_lef $lef }
 foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
 
-# Delays are those of the Liberty tables alone, as in sign-off's timing.
+# The delay models that the checks time with, each in turn
 source $::env(CHECK_DELAY_SETTINGS)
 
 read_verilog $::env(CHECK_SLICE_NETLIST)

@@ -287,7 +287,12 @@ report_worst_slack -min
 # The tree builder sizes the clock gates up, which loads their enables
 # beyond the slew limit, so the design rules are repaired first.
 repair_design
+
+# Setup with the scan enable held low, as in placement
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # ---------------------------------------------------------------------------

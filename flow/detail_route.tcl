@@ -77,14 +77,20 @@ report_design_area
 report_clock_latency
 foreach corner {slow fast} {
   puts "Corner $corner"
-  report_checks -scenes $corner -path_delay max -group_path_count 1 -format end
   report_checks -scenes $corner -path_delay min -group_path_count 1 -format end
 }
-report_worst_slack -max
-report_tns -max
 report_worst_slack -min
 report_tns -min
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/10_detail_route_setup.txt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/10_detail_route_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/10_detail_route_electrical.txt
 report_cell_usage > $reports/10_detail_route_cells.txt
+
+# Setup with the scan enable held low, as in repair
+set_case_analysis 0 [get_ports scan_en]
+foreach corner {slow fast} {
+  puts "Corner $corner"
+  report_checks -scenes $corner -path_delay max -group_path_count 1 -format end
+}
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/10_detail_route_setup.txt

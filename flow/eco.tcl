@@ -48,9 +48,11 @@ read_spef -corner slow $results/${name}_start.spef
 read_spef -corner fast $results/${name}_start.spef
 
 puts "Start of the ECO"
-report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $reports/${name}_start_electrical.txt
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+unset_case_analysis [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # The start, for the count of changes
@@ -99,8 +101,15 @@ proc slew_violating_nets {limit margin} {
   foreach {match pin_name} [regexp -all -inline -line \
       {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-    if {$net eq ""} { error "slew report line names no net: $match" }
-    lappend nets [get_full_name $net]
+    if {$net ne ""} {
+      lappend nets [get_full_name $net]
+      continue
+    }
+    # An output port is reported by its own name, so its net is taken
+    # from the database.
+    set bterm [[ord::get_db_block] findBTerm $pin_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "slew report line names no net: $match" }
+    lappend nets [[$bterm getNet] getName]
   }
   # The constraints of the SDC come back.
   set_case_analysis 0 [get_ports test_mode]
@@ -191,7 +200,11 @@ if {$::env(ECO_MODE) eq "slew"} {
 } else {
   buffer_logic_outputs $block
   repair_design
+
+  # Setup with the scan enable held low, as in placement
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup
+  unset_case_analysis [get_ports scan_en]
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -375,14 +388,20 @@ read_spef -corner fast $results/${name}.spef
 report_design_area
 foreach corner {slow fast} {
   puts "Corner $corner"
-  report_checks -scenes $corner -path_delay max -group_path_count 1 -format end
   report_checks -scenes $corner -path_delay min -group_path_count 1 -format end
 }
-report_worst_slack -max
-report_tns -max
 report_worst_slack -min
 report_tns -min
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/${name}_setup.txt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/${name}_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/${name}_electrical.txt
 report_cell_usage > $reports/${name}_cells.txt
+
+# Setup with the scan enable held low, as in repair
+set_case_analysis 0 [get_ports scan_en]
+foreach corner {slow fast} {
+  puts "Corner $corner"
+  report_checks -scenes $corner -path_delay max -group_path_count 1 -format end
+}
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/${name}_setup.txt

@@ -48,7 +48,12 @@ global_route -verbose -allow_congestion -congestion_report_file $reports/9_globa
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+
+# Setup with the scan enable held low, as in placement
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental

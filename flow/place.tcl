@@ -22,7 +22,15 @@ estimate_parasitics -placement
 # port's driver and load are those of the constraints.
 buffer_ports -inputs
 repair_design
+
+# Setup is repaired with the scan enable held low, as the functional
+# constraints hold it. With the enable free, the router's timer leaves out
+# the delay that it adds where one net drives several inputs of a gate,
+# and the flow read +25.2 ps on a path that functional timing read at
+# -11.0 ps (design review K12).
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
+unset_case_analysis [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Legal placement
@@ -49,6 +57,7 @@ file mkdir $reports
 
 estimate_parasitics -placement
 report_design_area
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/7_place_setup.txt

@@ -59,9 +59,11 @@ read_spef -corner slow $results/${name}.spef
 read_spef -corner fast $results/${name}.spef
 
 puts "Start of the swaps"
-report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $reports/${name}_start_electrical.txt
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+unset_case_analysis [get_ports scan_en]
 
 set fill_masters $::env(FILL_CELLS)
 set start [dict create]
@@ -153,8 +155,15 @@ proc slew_violating_nets {limit margin report} {
       {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text] {
     if {$slew <= $bound} continue
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-    if {$net eq ""} { error "slew report line names no net: $match" }
-    lappend nets [get_full_name $net]
+    if {$net ne ""} {
+      lappend nets [get_full_name $net]
+      continue
+    }
+    # An output port is reported by its own name, so its net is taken
+    # from the database.
+    set bterm [[ord::get_db_block] findBTerm $pin_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "slew report line names no net: $match" }
+    lappend nets [[$bterm getNet] getName]
   }
   set_case_analysis 0 [get_ports test_mode]
   set_max_transition $limit [current_design]
@@ -189,7 +198,8 @@ for {set round 1} {$round <= 2} {incr round} {
 # ---------------------------------------------------------------------------
 # The logic cells of each path under the margin take their twins, for up
 # to five rounds. Registers, clock gates and clock buffers, the cells
-# with a pin on a clock net, keep their flavour, as do the blocks.
+# with a pin on a clock net, keep their flavour, as do the blocks. Setup
+# is timed with the scan enable held low, as in repair.
 proc logic_cell {inst} {
   if {[[$inst getMaster] isBlock]} { return 0 }
   foreach iterm [$inst getITerms] {
@@ -201,6 +211,7 @@ proc logic_cell {inst} {
 
 proc setup_rounds {margin} {
   global block
+  set_case_analysis 0 [get_ports scan_en]
   for {set round 1} {$round <= 5} {incr round} {
     set paths [find_timing_paths -path_delay max -slack_max $margin \
       -group_path_count 1000 -endpoint_path_count 1]
@@ -223,6 +234,7 @@ proc setup_rounds {margin} {
       $round [llength $paths] $margin $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     if {$swapped == 0} break
   }
+  unset_case_analysis [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------------
@@ -308,14 +320,20 @@ write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $r
 report_design_area
 foreach corner {slow fast} {
   puts "Corner $corner"
-  report_checks -scenes $corner -path_delay max -group_path_count 1 -format end
   report_checks -scenes $corner -path_delay min -group_path_count 1 -format end
 }
-report_worst_slack -max
-report_tns -max
 report_worst_slack -min
 report_tns -min
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/${name}_setup.txt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/${name}_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/${name}_electrical.txt
 report_cell_usage > $reports/${name}_cells.txt
+
+# Setup with the scan enable held low, as in repair
+set_case_analysis 0 [get_ports scan_en]
+foreach corner {slow fast} {
+  puts "Corner $corner"
+  report_checks -scenes $corner -path_delay max -group_path_count 1 -format end
+}
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/${name}_setup.txt
