@@ -267,15 +267,92 @@ every own check passing (``runs/release.rst``, section 11).
        sign-off's own timing lists +34.7 ps for the same pair. Both clock
        paths lie inside the top's gated ``u_grid_ctrl`` branch.
      - serious
-     - The project's timer adds a term for inputs that switch
-       together: on the path's AO332x2 its delay calculation gives table
-       delays of 45.0 ps (rise) and 52.7 ps (fall) and adds 18.0 and
-       21.5 ps for that, and the path holds two such cells. With that
-       term off (each input timed alone, as Liberty's tables are made)
-       the same session reads +34.8 ps, sign-off's figure. The own
-       timing checks now time with the Liberty delays alone, as sign-off
-       does; the flow keeps the term. Flat setup then reads +8.1 ps (A0)
-       and +6.3 ps (B0). Listed weakness: should those gates switch as
-       late as the term says, the path misses by up to 6.8 ps, and
-       sign-off would not show it.
-     - runs ``own-a0-5``, ``own-a0-6``, ``own-b0-6``, ``own-delay-fail-1``
+     - The project's timer adds a delay where one net drives several
+       inputs of a gate, and sign-off's Liberty delays leave it out. On
+       the path's AO332x2, whose A1, B1 and C1 one net drives, the C2 arc
+       takes 81.8 ps against 54.0 ps from the tables. The flow's stages timed with
+       ``scan_en`` free, where the timer leaves that delay out, so they
+       read the path at +25.2 ps against -11.0 ps in functional timing
+       on their own SPEF, and never repaired it. Every setup repair, the
+       swaps' setup rounds and the setup reports now hold ``scan_en``
+       low, as the functional constraints do. The own timing checks time
+       with both delay models, and either failing fails. On the rebuilt
+       layouts flat setup at SS reads +9.5 ps (A0) and +9.8 ps (B0) with both.
+     - runs ``own-a0-5``, ``own-delay-fail-2``, ``k12-route-1``,
+       ``own-a0-8``, ``own-b0-8``
+
+4 Hand-off Findings of Release 1.1
+==================================
+
+The table below lists what a reading of release 1.0 for the hand-off
+showed (K13 to K18). Release 1.1 carries every fix below, and its release
+run is recorded in ``runs/release.rst``, section 16. The timer finding
+K12 above is taken up again in release 1.1 (section 15 of the same
+record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - cover
+   * - K13
+     - Neither level held a spare cell, so any logic fix after tapeout
+       needed new base layers.
+     - serious
+     - A stage after scan stitching places groups of eleven spare cells
+       on a pitch sized to 1% of each level's cell area, denser over
+       the control units and clear of the SRAM pin channels and the
+       crossing's middle (specification, section 12). The floorplan
+       check holds their share, kinds, ties, keep-outs and distance,
+       and the cell check counts them apart.
+     - floorplan check in CI; run ``spare-check-fail-1`` (a copy with a
+       third of the groups fails share and distance)
+   * - K14
+     - B0 must keep A0's macros and power grid, but sign-off's frozen
+       check has no key for either, so a moved SRAM or a cut strap in
+       B0 would pass.
+     - moderate
+     - ``make check-keep`` compares every macro (master, place,
+       orientation, status) and all VDD and VSS special wiring of each
+       B0 database with its A0 start, in ``make signoff``.
+     - run ``keep-fail-1`` (one macro moved and one strap cut at each
+       level, four FAIL lines); ``make signoff``
+   * - K15
+     - The top's models were written in functional mode with
+       ``scan_en`` held, so they carried no arc of ``scan_en``, and
+       chip-level scan could not time the scan ports.
+     - moderate
+     - ``make handoff`` writes shift-mode models of both levels and
+       revisions at SS and FF from the shift constraints, and the check
+       of the top's views compares their scan port arcs with the
+       extracted top in shift mode, within its stated tolerance.
+     - ``make handoff``; ``make check-views-wrong`` (the FF shift model
+       given as SS fails on timing alone)
+   * - K16
+     - The B0 slice's models were written from A0's constraints and
+       carried the 120 ps transition limit, not B0's 90 ps.
+     - moderate
+     - The B0 slice views take B0's limit, and the B0 top's ECO reads
+       them. Every B0 model carries 90 ps on its data pins, except four
+       unread address bits of the top (``s_axi_araddr[1:0]``,
+       ``s_axi_awaddr[1:0]``), to which the model writer gives 320 ps in
+       both revisions.
+     - ``make handoff``, limits read from the written models
+   * - K17
+     - The README claimed a tag for release 1.0 that a fresh clone of
+       main did not hold.
+     - minor
+     - Each release is named by its commit, and no tag is claimed.
+     - fresh clone of the landed main in the release run
+   * - K18
+     - The README called 30,000 top cells planned, against 48,482 at
+       synthesis, and the specification gave no count by unit.
+     - minor
+     - Specification section 5.3 gives each level's cells unit by unit
+       from the synthesized netlists (``runs/cell_counts.py``), and the
+       README's planned figures follow it.
+     - ``runs/cell_counts.py`` on the netlists of ``make-signoff-4``

@@ -769,10 +769,11 @@ full.
   235). No run covered every window.
 * Antennas were not judged, because the kit has no antenna rules.
 * The drop is static. Dynamic drop and current density were not judged.
-* The own timing checks, like sign-off, take the Liberty delays alone.
-  The flow's timer adds a delay where one net drives several inputs of a
-  gate; with it, the path to ``u_grid_ctrl.crumb[106]`` misses setup at
-  SS by 6.8 ps in both revisions (``own-a0-5``, design review K12).
+* Sign-off takes the Liberty delays alone. The flow's timer adds a delay
+  where one net drives several inputs of a gate, and with it the path to
+  ``u_grid_ctrl.crumb[106]`` of the released layouts misses setup at SS
+  by 6.8 ps in both revisions (``own-delay-fail-2``, design review K12).
+  The own timing checks time with both delay models.
 * The 15 ps skew between the clock ports is assumed of the chip's clock
   controller, and no chip-level clock has been timed with the top.
 * No per-pad current is on record.

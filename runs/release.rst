@@ -619,3 +619,58 @@ draws covered; what the top's draws add there is the slice's edge beside
 the top's wires. Windows over the SRAMs hold the straps and the routing
 that crosses them. The windows left undrawn were not run through the
 deck in any revision.
+
+15 Setup Repaired in Functional Mode
+====================================
+
+With both delay models in the own checks, ``check-flat`` fails on the
+layouts of ``make-signoff-4`` in both revisions (``own-delay-fail-2``)::
+
+    FAIL  setup func SS default           WNS -6.8 ps at u_grid_ctrl.crumb[106]$_DFF_P_/D, TNS -10.7 ps
+    PASS  setup func SS liberty           WNS 8.1 ps at u_shot_if.outcome_q$_DFF_P_/D, TNS 0.0 ps
+
+The path runs from ``u_grid_ctrl.operand_b[3]`` through the AO332x2
+``_081108_``, whose A1, B1 and C1 one net drives. With the timer's own
+model its C2 arc takes 81.8 ps, against 54.0 ps from the Liberty tables,
+and the path loses 41.5 ps in all. ``crumb[107]`` follows at -4.0 ps.
+No other endpoint is negative with either model, at either level or
+flat, in either revision, and hold is the same with both.
+
+The flow's last stages did not see the path because every stage had the
+scan enable free, and with ``scan_en`` free the timer adds nothing on
+that arc. On the flow's own SPEF of ``14_vt`` the same session read the
+path at +25.2 ps with ``scan_en`` free and -11.0 ps with it held low,
+so the swaps, aiming at 10 ps, left it alone. Setup repair in placement,
+the clock tree stage, global routing and the routed ECO, the swaps'
+setup rounds and every stage's setup report now hold ``scan_en`` low, as
+the functional constraints do; hold repair and the transition rounds
+keep it free. The swap stage's transition rounds also take a port named
+in the slew report, which the rebuilt B0 top gave at ``cmd_delay[12]``.
+
+``k12-route-1`` rebuilt both levels and both revisions from placement
+on with these scripts, at four threads. The detailed route read the A0
+top at -15.24 ps in functional timing, and the routed ECO repaired it to
++0.17 ps with 211 cells added and 123 resized. Sign-off's parasitics
+were extracted anew for all four configurations, and the table below
+gives the worst setup slack at SS with each delay model, in ps, from a
+session at each level (the top with the slices' views) and from
+``check-flat``, and the worst flat hold at FF.
+
+============ ================= ================= ================= =================
+scope        before default    before Liberty    after default     after Liberty
+============ ================= ================= ================= =================
+slice A0     +21.6             +23.1             +18.6             +19.0
+top A0       -6.8              +11.6             +4.6              +4.6
+flat A0      -6.8              +8.1              +9.5              +9.5
+flat hold A0 +6.4              +6.4              +12.0             +12.0
+slice B0     +21.6             +23.1             +18.6             +19.0
+top B0       -6.8              +11.6             +3.9              +3.9
+flat B0      -6.8              +6.3              +9.8              +9.8
+flat hold B0 +2.3              +2.3              +10.7             +10.7
+============ ================= ================= ================= =================
+
+``check-cells`` passed in both revisions (hold buffers 3.89% and 3.22%
+of cell area in A0, 4.76% and 3.47% in B0, SLVT 0.18% of the B0 top's
+cells). Not run on ``k12-route-1``: sign-off beyond its parasitics,
+``check-b0``, ``check-scan``, the hand-off views and CI. The spare cells
+that placement will take were not yet in the flow.

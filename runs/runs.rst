@@ -555,4 +555,21 @@ run                      commit   result
                                   164 of 166 (B0), top 242 (B0), 235 (A0) of 258
 ``ci-check-5``           42c9b8d  ``.ci/run`` on a fresh clone, empty HOME folder and
                                   empty build folder: passed, 1,351 s
+``own-delay-fail-2``     05da3e5+ ``check-flat`` with both delay models on the
+                                  layouts of ``make-signoff-4``: FAIL ``setup func SS
+                                  default`` -6.8 ps at ``u_grid_ctrl.crumb[106]``
+                                  (A0) and -6.8 ps (B0); Liberty delays +8.1 and
+                                  +6.3 ps
+``k12-route-1``          05da3e5+ both levels and revisions rebuilt from placement at
+                                  four threads with setup repaired with ``scan_en``
+                                  low: every route clean; flow setup +9.64 ps (A0
+                                  top), +10.23 ps (B0 top); B0 changes 1.62% (slice),
+                                  0.62% (top)
+``own-a0-8``             05da3e5+ own checks of A0 on ``k12-route-1`` with sign-off's
+                                  SPEF, both delay models: flat setup +9.5 ps and
+                                  +9.5 ps (SS), hold +12.0 ps (FF), clock transition
+                                  71.4 ps, skew passed
+``own-b0-8``             05da3e5+ own checks of B0, as ``own-a0-8``: flat setup
+                                  +9.8 ps and +9.8 ps (SS), hold +10.7 ps (FF),
+                                  clock transition 71.4 ps, skew passed
 ======================== ======== =====================================================
