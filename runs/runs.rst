@@ -572,4 +572,27 @@ run                      commit   result
 ``own-b0-8``             05da3e5+ own checks of B0, as ``own-a0-8``: flat setup
                                   +9.8 ps and +9.8 ps (SS), hold +10.7 ps (FF),
                                   clock transition 71.4 ps, skew passed
+``spares-dev-1``         05da3e5+ both levels placed with the spare cell stage: slice
+                                  81 groups (22 dense), pitch 13.85 um, 0.96% of the
+                                  logic area; top 91 groups (44 dense), 21.08 um,
+                                  1.04%; farthest logic cell 16.2 um (slice), 35.9 um
+                                  (top); top route clean
+``spare-check-fail-1``   4508c07  floorplan check on a copy of the slice's placed
+                                  database with two groups in three removed: FAIL
+                                  ``spare share`` 0.32%, FAIL ``spare distance``
+                                  28.7 um (at most 20)
+``keep-fail-1``          05da3e5+ ``check-keep`` on the B0 databases of
+                                  ``make-signoff-4``: passed; on copies with one macro
+                                  moved and one strap cut at each level: FAIL
+                                  ``macros`` and FAIL ``VDD wiring`` (slice), FAIL
+                                  ``macros`` and FAIL ``VSS wiring`` (top)
+``views-shift-1``        05da3e5+ ``make handoff`` with shift models on a copy of
+                                  the ``make-signoff-4`` build: 62 checks passed, shift
+                                  arcs within 5.45 ps; ``check-views-wrong``: the FF
+                                  shift model given as SS fails on timing alone
+``spares-signoff-1``     55efa7f  ``make signoff`` with spare cells, before the K12
+                                  fix, stopped during the top: slice A0 SIGNOFF PASS
+                                  (setup +14.5 ps, hold +13.6 ps, drop 0.62%); top A0
+                                  ``slack`` FAIL, -2.9 ps at SS from ``cmd_ready`` to
+                                  ``u_shot_if.waiting_q``
 ======================== ======== =====================================================
