@@ -655,7 +655,9 @@ at the port registers. In ``shift`` every port has 3 ns outside.
 B0 raises the hold uncertainty to 10 ps and lowers the transition limit
 on data nets to 90 ps (section 10). It is an ECO on the routed A0
 database of each level, with the same function, clock trees, macros, power
-grid and pins. The ECO repairs transitions and capacitance, then setup
+grid, spare cells and pins. Sign-off's frozen check covers the function,
+clock trees and pins, and an own check compares every macro and all
+special wiring of VDD and VSS with A0. The ECO repairs transitions and capacitance, then setup
 where an endpoint misses it, then hold with 8 ps in hand, because flat
 timing reads hold inside a slice up to 6 ps worse than the slice alone.
 Cells that keep their size stay where they are, new buffers are placed in
