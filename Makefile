@@ -312,17 +312,23 @@ CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 slice_MAX_ROUTING_LAYER := M6
 top_MAX_ROUTING_LAYER   := M7
 
+# Spacing of the buffers on the top's register tree wires, um, as on its
+# SRAM branch. The slice's tree needs none.
+slice_CTS_BUF_DISTANCE :=
+top_CTS_BUF_DISTANCE   := 60
+
 # The top streams each slice from the slice's own GDS.
 slice_GDS :=
 top_GDS   := $(slice_DIR)/final.gds
 
 
 ROUTE_SETTINGS := $(LAYOUT_SETTINGS) FAST_LIB_FILES FAST_ADDITIONAL_LIBS CTS_BUF_LIST FILL_CELLS HOLD_SLACK_MARGIN \
-  MAX_ROUTING_LAYER SRAM_MASTERS
+  MAX_ROUTING_LAYER SRAM_MASTERS CTS_BUF_DISTANCE
 
 define route_stages
 
 $$($(1)_DIR)/%: export MAX_ROUTING_LAYER = $$($(1)_MAX_ROUTING_LAYER)
+$$($(1)_DIR)/%: export CTS_BUF_DISTANCE  = $$($(1)_CTS_BUF_DISTANCE)
 
 # Clock tree and repair
 $$($(1)_DIR)/8_clock_tree.stamp: $$($(1)_DIR)/7_place.odb $(ROOT)/flow/clock_tree.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE

@@ -48,9 +48,19 @@ foreach inst [$block getInsts] {
 # the registers' threshold flavour, the largest at the root.
 set clock_buffers $::env(CTS_BUF_LIST)
 
+# At the top a level set a given distance apart can still be joined by a
+# net that runs the length of an arm. One ran 143 um from the crossing
+# down the vertical arm, and sign-off's extraction read 86.6 ps at its far
+# pin (spares-signoff-2). Where the level gives a distance, the tree
+# builder buffers its wires at that spacing.
+set tree_options {}
+if {$::env(CTS_BUF_DISTANCE) ne ""} {
+  lappend tree_options -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+}
 clock_tree_synthesis \
   -root_buf [lindex $clock_buffers end] \
-  -buf_list $clock_buffers
+  -buf_list $clock_buffers \
+  {*}$tree_options
 
 # ---------------------------------------------------------------------------
 # SRAM branch
