@@ -122,8 +122,46 @@ proc slew_violating_nets {limit margin} {
 # already BUFx6f or BUFx8), and loses its
 # wires where the router took it well around its pins' box. Clock nets
 # are the tree's and stay.
+# A net whose driver is already the largest buffer gets a second one of
+# the same kind halfway to its loads, which take the new net. Both nets
+# are routed again. On the B0 top such a net ran 97 um up the vertical
+# arm, and sign-off read 90.5 ps at its far pin (cts-fix-1).
+proc split_net {block net driver vt} {
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+  set name   slew_repeater_[$net getId]
+  set loads  {}
+  set load_x 0
+  set load_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr load_x $x
+    incr load_y $y
+    lappend loads $iterm
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set x [expr {($driver_x + $load_x / [llength $loads]) / 2}]
+  set y [expr {($driver_y + $load_y / [llength $loads]) / 2}]
+
+  set repeater [odb::dbInst_create $block $master $name]
+  set new_net  [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType SIGNAL
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $new_net
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  puts "Slew round: [$net getName] split by $name at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+}
+
 proc repair_routed_slew {block limit margin} {
   set upsized 0
+  set repeated 0
   set unrouted 0
   foreach net_name [slew_violating_nets $limit $margin] {
     set net [$block findNet $net_name]
@@ -138,6 +176,9 @@ proc repair_routed_slew {block limit margin} {
       } elseif {[regexp {^BUFx(6f|8)_ASAP7_75t_(\w+)$} $master -> size vt]} {
         replace_cell [$inst getName] BUFx12f_ASAP7_75t_$vt
         incr upsized
+      } elseif {[regexp {^BUFx12f_ASAP7_75t_(\w+)$} $master -> vt]} {
+        split_net $block $net $inst $vt
+        incr repeated
       } else {
         puts "Slew round: $net_name is driven by $master, left as it is"
       }
@@ -149,7 +190,7 @@ proc repair_routed_slew {block limit margin} {
       incr unrouted
     }
   }
-  puts "Slew round: $upsized drivers upsized, $unrouted detoured nets unrouted"
+  puts "Slew round: $upsized drivers upsized, $repeated nets split, $unrouted detoured nets unrouted"
 }
 
 # Sign-off wants a buffer or pad at each port that switches. Placement
