@@ -285,7 +285,8 @@ every own check passing (``runs/release.rst``, section 11).
 ==================================
 
 The table below lists what a reading of release 1.0 for the hand-off
-showed (K13 to K18). Release 1.1 carries every fix below, and its release
+showed (K13 to K18), and what the sign-off runs of release 1.1 showed
+(K19, K20). Release 1.1 carries every fix below, and its release
 run is recorded in ``runs/release.rst``, section 16. The timer finding
 K12 above is taken up again in release 1.1 (section 15 of the same
 record).
@@ -356,3 +357,24 @@ record).
        from the synthesized netlists (``runs/cell_counts.py``), and the
        README's planned figures follow it.
      - ``runs/cell_counts.py`` on the netlists of ``make-signoff-4``
+   * - K19
+     - With the spare cells in, the top's tree builder joined a level of
+       the register tree by a 143 um net from the crossing down the
+       vertical arm, and the own check read 86.6 ps at its far pin
+       (``clkbuf_5_5__f_clk/A``) against the 80 ps clock limit, in both
+       revisions (``spares-signoff-2``).
+     - serious
+     - The top's register tree is built with its wires buffered every
+       60 um, as its SRAM branch is. The slice's tree is unchanged.
+     - own ``clock transition`` check; run ``cts-fix-1`` (66.0 ps)
+   * - K20
+     - On the B0 top two nets whose driver was already the largest
+       buffer (BUFx12f) ran about 97 um along the vertical arm. The
+       routed slew round could not grow the driver and left them, and
+       sign-off read 90.5 ps at one far pin against 90 ps
+       (``cts-fix-1``).
+     - serious
+     - The slew round splits such a net with a second BUFx12f halfway
+       to its loads and routes both halves again. A0's rounds met no
+       such net, so A0 is unchanged.
+     - sign-off ``electrical``; run ``slew-fix-1``

@@ -390,8 +390,10 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 The planned size of each level is its cell count after synthesis, with
 C at 16, given unit by unit below. The counts were made by
 ``runs/cell_counts.py`` from the synthesized netlists of the release run
-``make-signoff-4`` (1f96a86), ``build/slice/1_synth.v`` and
-``build/top/1_synth.v``. Synthesis flattens each level and keeps the
+``make-signoff-5`` (b8d014d), ``build/slice/1_synth.v`` and
+``build/top/1_synth.v``. The top is synthesized over the slice's timing
+views, so its count moved from 48,482 in ``make-signoff-4`` to 47,980
+when the spare cells changed the slice. Synthesis flattens each level and keeps the
 hierarchical names of registers and kept cells only. Every other cell is
 counted with the unit of most of the cells that it drives, so logic
 between two units counts with the unit whose registers it feeds. A cell
@@ -434,16 +436,16 @@ The top's cells are listed below.
 ===================== ================= ========= ========= ====== ======= ==== ====== ======
 unit                  instance          registers inverters logic  buffers ties cells  share
 ===================== ================= ========= ========= ====== ======= ==== ====== ======
-``misty_reduce``      ``u_reduce``      4,510     4,992     21,148 0       0    21,148 43.6%
-``misty_decide``      ``u_decide``      1,034     1,795     11,439 82      0    11,521 23.8%
-``misty_grid_ctrl``   ``u_grid_ctrl``   1,588     1,401     8,669  35      0    8,704  18.0%
-``misty_axi_regs``    ``u_axi_regs``    619       613       2,527  13      0    2,540  5.2%
-``misty_shot_ctrl``   ``u_shot_ctrl``   505       483       2,086  15      0    2,101  4.3%
-``misty_delay_table`` ``u_delay_table`` 775       264       1,410  3       0    1,413  2.9%
-``misty_shot_log``    ``u_shot_log``    429       307       902    23      1    926    1.9%
-``misty_shot_if``     ``u_shot_if``     28        41        102    0       0    102    0.2%
-``misty_clk_rst``     ``u_clk_rst``     12        12        26     0       1    27     0.1%
-total                                   9,500     9,908     48,309 171     2    48,482 100.0%
+``misty_reduce``      ``u_reduce``      4,510     4,939     20,694 0       0    20,694 43.1%
+``misty_decide``      ``u_decide``      1,034     1,820     11,451 74      0    11,525 24.0%
+``misty_grid_ctrl``   ``u_grid_ctrl``   1,588     1,372     8,624  29      0    8,653  18.0%
+``misty_axi_regs``    ``u_axi_regs``    619       592       2,518  16      0    2,534  5.3%
+``misty_shot_ctrl``   ``u_shot_ctrl``   505       507       2,107  13      0    2,120  4.4%
+``misty_delay_table`` ``u_delay_table`` 775       263       1,408  5       0    1,413  2.9%
+``misty_shot_log``    ``u_shot_log``    429       308       903    21      1    925    1.9%
+``misty_shot_if``     ``u_shot_if``     28        27        86     0       0    86     0.2%
+``misty_clk_rst``     ``u_clk_rst``     12        13        29     0       1    30     0.1%
+total                                   9,500     9,841     47,820 158     2    47,980 100.0%
 ===================== ================= ========= ========= ====== ======= ==== ====== ======
 
 Three units hold 85% of the top. The reduction adds the 1,414 result bits
@@ -471,8 +473,8 @@ level                    cells        cells, buffers and ties
                                       aside
 ======================== ============ ========================
 slice                    53,044       52,901
-top                      48,482       48,309
-block, four slices       260,658      259,913
+top                      47,980       47,820
+block, four slices       260,156      259,424
 ======================== ============ ========================
 
 Spare cells, about 1% of the cell area of each level, are added by the

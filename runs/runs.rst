@@ -595,4 +595,28 @@ run                      commit   result
                                   (setup +14.5 ps, hold +13.6 ps, drop 0.62%); top A0
                                   ``slack`` FAIL, -2.9 ps at SS from ``cmd_ready`` to
                                   ``u_shot_if.waiting_q``
+``spares-signoff-2``     37872b3  ``make signoff`` with spare cells and the K12 fix:
+                                  SIGNOFF PASS slice A0 (29) and B0 (30); top A0 and
+                                  B0 passed every check but ``record`` (cell area
+                                  10,567 um² against 10,171); own checks passed but
+                                  ``clock transition SS`` 86.6 ps at
+                                  ``clkbuf_5_5__f_clk/A`` (80) in both revisions, a
+                                  143 um tree net down the vertical arm
+``release-try-1``        8e568ba  release run from a fresh clone: ``.ci/run`` passed
+                                  (1,756 s, beside ``spares-signoff-2``); stopped in
+                                  ``make signoff`` once ``spares-signoff-2`` had shown
+                                  the clock transition miss, which its layout repeats
+``cts-fix-1``            8e568ba+ top rebuilt from the clock tree with its register
+                                  tree's wires buffered every 60 um: route clean;
+                                  sign-off ``parasitics``, ``slack``, ``electrical``
+                                  passed (A0); own ``clock transition`` 66.0 ps at SS,
+                                  51.6 ps at FF; B0 top on it: ``electrical`` FAIL,
+                                  ``load_slew50305/A`` 90.5 ps (90), its BUFx12f
+                                  driver 97 um away, left by the slew round
+``slew-fix-1``           b8d014d+ B0 top's slew round with net splitting: 2 nets
+                                  split, route clean, A0 unchanged; sign-off
+                                  ``parasitics``, ``slack``, ``electrical`` passed:
+                                  worst data transition 85.5 ps, setup +13.0 ps,
+                                  hold +0.3 ps (FF); own flat setup and hold +16.9,
+                                  +9.5 ps (A0), +13.0, +7.0 ps (B0)
 ======================== ======== =====================================================
