@@ -390,7 +390,7 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 The planned size of each level is its cell count after synthesis, with
 C at 16, given unit by unit below. The counts were made by
 ``runs/cell_counts.py`` from the synthesized netlists of the release run
-``make-signoff-5`` (b8d014d), ``build/slice/1_synth.v`` and
+``make-signoff-5`` (3a57d20), ``build/slice/1_synth.v`` and
 ``build/top/1_synth.v``. The top is synthesized over the slice's timing
 views, so its count moved from 48,482 in ``make-signoff-4`` to 47,980
 when the spare cells changed the slice. Synthesis flattens each level and keeps the
