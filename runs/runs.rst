@@ -619,4 +619,10 @@ run                      commit   result
                                   worst data transition 85.5 ps, setup +13.0 ps,
                                   hold +0.3 ps (FF); own flat setup and hold +16.9,
                                   +9.5 ps (A0), +13.0, +7.0 ps (B0)
+``elec-retry-4``         f4b9513+ sign-off 1.6d, ``parasitics`` and ``electrical`` -v
+                                  on the A0 top of ``cts-fix-1`` with the clock limit
+                                  of a scratch copy of its constraints at 60 ps:
+                                  passed, no clock pin judged, while the own check
+                                  reads 66.0 ps at SS; its note: nothing fails under
+                                  the pending row
 ======================== ======== =====================================================
