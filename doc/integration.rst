@@ -24,13 +24,13 @@ its GDS holds that revision's slice layout.
 Each measured figure in these notes names the run that made it, as the
 run records in ``runs/`` name runs, and a figure marked as derived is
 computed from such figures or from the flow scripts. The release run
-``make-signoff-4`` started from a fresh clone of commit 1f96a86 with an
-empty build folder. It consists of the CI command (``ci-check-4``),
-then ``make signoff`` with its record, which builds both levels in both
-revisions and runs the sign-off of each (``slice-signoff-8``,
-``top-signoff-8``, ``slice-b0-6`` and ``top-b0-signoff-5``) and the
-project's own checks of A0 and B0 (``own-a0-7``, ``own-b0-7``), and then
-``make handoff`` (``handoff-2``). Every step passed. A figure that the
+``make-signoff-5`` of release 1.1 started from a fresh clone of commit
+3a57d20 with an empty build folder. It consists of the CI command
+(``ci-check-6``), then ``make signoff`` with its record, which builds both
+levels in both revisions and runs the sign-off of each
+(``slice-signoff-9``, ``top-signoff-9``, ``slice-b0-7`` and
+``top-b0-signoff-6``) and the project's own checks of A0 and B0
+(``own-a0-9``, ``own-b0-9``), and then ``make handoff`` (``handoff-3``). Every step passed. A figure that the
 release run did not make keeps the name of the earlier run that made it.
 
 The table below gives the verdict of each level and revision in the
@@ -41,21 +41,23 @@ netlist at SS and FF, with sign-off's parasitics.
 ===== ======== ============ ====== ========== ========= ======================
 level revision verdict      checks setup (ps) hold (ps) run
 ===== ======== ============ ====== ========== ========= ======================
-slice A0       SIGNOFF PASS 28     +23.2      +13.7     ``slice-signoff-8``
-top   A0       SIGNOFF PASS 29     +10.2      +14.1     ``top-signoff-8``
-flat  A0       passed       \-     +8.1       +6.4      ``own-a0-7``
-slice B0       SIGNOFF PASS 29     +23.1      +10.3     ``slice-b0-6``
-top   B0       SIGNOFF PASS 30     +12.0      +10.1     ``top-b0-signoff-5``
-flat  B0       passed       \-     +6.3       +2.3      ``own-b0-7``
+slice A0       SIGNOFF PASS 28     +21.9      +13.3     ``slice-signoff-9``
+top   A0       SIGNOFF PASS 29     +16.8      +2.3      ``top-signoff-9``
+flat  A0       passed       \-     +16.9      +9.5      ``own-a0-9``
+slice B0       SIGNOFF PASS 29     +22.0      +10.3     ``slice-b0-7``
+top   B0       SIGNOFF PASS 30     +13.0      +0.3      ``top-b0-signoff-6``
+flat  B0       passed       \-     +13.0      +7.0      ``own-b0-9``
 ===== ======== ============ ====== ========== ========= ======================
 
 The flat hold slacks are taken against the hold uncertainty of each
-revision (6 ps in A0, 10 ps in B0, section 4); the worst is the output
-port ``cmd_delay[15]`` at FF in both.
+revision (6 ps in A0, 10 ps in B0, section 4), with both of the timer's
+delay models; the worst are ``u_shot_if.capture_q`` (A0) and
+``u_shot_if.cmd_valid_q`` (B0) at FF. The top's own hold at FF, timed
+with the slices' models, has 2.3 ps in hand in A0 and 0.3 ps in B0.
 
 The decision time from an outcome to the next command is 290 ``clk``
 cycles in both revisions, against a bound of 300 (testbench workload run,
-recorded by ``top-signoff-8`` and ``top-b0-signoff-5``).
+recorded by ``top-signoff-9`` and ``top-b0-signoff-6``).
 
 2 Outline and Pins
 ==================
@@ -66,15 +68,15 @@ recorded by ``top-signoff-8`` and ``top-b0-signoff-5``).
 The floorplan scripts set both outlines, the slice from its synthesized
 area at 63% utilization and the top from the slice and the widths of its
 two arms. The areas in the table are those that sign-off measured, and B0
-has the same outlines (``slice-b0-6``, ``top-b0-signoff-5``). The top has
+has the same outlines (``slice-b0-7``, ``top-b0-signoff-6``). The top has
 no core margin, but its outermost row at the north and south edges is
 removed, because the rail there could take no via stack inside the die.
 
 ===== ================= ================= ================ ================== =====================
 level die (um)          core (um)         core origin (um) die, core (um²)    run
 ===== ================= ================= ================ ================== =====================
-slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-8``
-top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-8``
+slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-9``
+top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-9``
 ===== ================= ================= ================ ================== =====================
 
 The layers of each level are listed below. The abstract of the top
@@ -167,7 +169,7 @@ inside the south and north edges. The pads are not drawn in the layout
 of the top. Their positions are the feed points of the static drop
 analysis, three along each of the four straps under a pad, as
 ``signoff/top_bumps.toml`` lists them and as the drop checks of
-``top-signoff-8`` and ``top-b0-signoff-5`` read them. The table below is
+``top-signoff-9`` and ``top-b0-signoff-6`` read them. The table below is
 derived from that file and the power grid script.
 
 ==== ==== ============== ================== ================== ===== ========= ===========
@@ -193,14 +195,14 @@ currents are derived at 0.7 V and flow in each rail.
 ================================ ======== ============ ============ ======================
 level                            revision power (mW)   current (mA) run
 ================================ ======== ============ ============ ======================
-slice                            A0       56.8         81.1         ``slice-signoff-8``
-slice                            B0       56.9         81.3         ``slice-b0-6``
-top with its four slices         A0       253.2        361.7        ``top-signoff-8``
-top with its four slices         B0       253.7        362.4        ``top-b0-signoff-5``
+slice                            A0       56.8         81.1         ``slice-signoff-9``
+slice                            B0       56.9         81.3         ``slice-b0-7``
+top with its four slices         A0       253.6        362.3        ``top-signoff-9``
+top with its four slices         B0       254.1        363.0        ``top-b0-signoff-6``
 ================================ ======== ============ ============ ======================
 
-The top's logic and SRAMs alone draw 26.2 mW in A0, of which its SRAMs
-are 9 mW (derived). Eight channels of A0 draw 2.03 W, or 2.89 A in each
+The top's logic and SRAMs alone draw 26.4 mW in A0, of which its SRAMs
+are 9 mW (derived). Eight channels of A0 draw 2.03 W, or 2.90 A in each
 rail (derived).
 
 3.2 Static Drop
@@ -216,17 +218,17 @@ the 0.7 V supply and in mV.
 ===== ======== ===== ================ ================ ======================
 level revision share VDD              VSS              run
 ===== ======== ===== ================ ================ ======================
-slice A0       1.0%  0.49% (3.41 mV)  0.49% (3.40 mV)  ``slice-signoff-8``
-slice B0       1.0%  0.49% (3.42 mV)  0.49% (3.41 mV)  ``slice-b0-6``
-top   A0       2.0%  1.56% (10.9 mV)  1.64% (11.5 mV)  ``top-signoff-8``
-top   B0       2.0%  1.57% (11.0 mV)  1.64% (11.5 mV)  ``top-b0-signoff-5``
+slice A0       1.0%  0.57% (4.00 mV)  0.62% (4.36 mV)  ``slice-signoff-9``
+slice B0       1.0%  0.57% (4.00 mV)  0.59% (4.16 mV)  ``slice-b0-7``
+top   A0       2.0%  1.56% (10.9 mV)  1.64% (11.5 mV)  ``top-signoff-9``
+top   B0       2.0%  1.57% (11.0 mV)  1.65% (11.5 mV)  ``top-b0-signoff-6``
 ===== ======== ===== ================ ================ ======================
 
 Each level keeps within its share in both revisions. The slice's worst
-point on both rails is the padding buffer ``clock_pad_1`` (56.97,
-54.81 um), which stands 10 um clear of its SRAM; the top's worst points
+points are cells at its east edge near its south corner (112.7, 5.7 um);
+the top's worst points
 are at the supply pins of ``u_slice_ne`` (VDD) and ``u_slice_se`` (VSS),
-at x 230.337 um. Added, the two levels of A0 drop 2.05% on VDD and 2.13%
+at x 230.337 um. Added, the two levels of A0 drop 2.13% on VDD and 2.26%
 on VSS, within the 3% of the supply (derived).
 
 3.3 Supply at the Bumps
@@ -280,11 +282,12 @@ The padding chain of each SRAM clock pin stands 10 um outside the SRAM,
 level with that pin, and the last buffer of every chain is a BUFx8. The
 own clock transition check walks every pin that a clock reaches, tree
 and padding buffers included, at SS and FF with sign-off's parasitics.
-It read the worst clock pin of the flat layout, ``clkbuf_leaf_9_clk/A``,
-at 73.3 ps at SS in A0 and 73.4 ps in B0, and 60.0 and 60.1 ps at FF
-(``own-a0-7``, ``own-b0-7``). The clock checks of sign-off judge the
-clock pins of the registers at TT only (40.1 ps at the top, 33.5 ps in
-the slice, ``top-signoff-8``, ``slice-signoff-8``), and its electrical
+It read the worst clock pin of the flat layout,
+``clkbuf_leaf_13__015654_/A``, at 66.0 ps at SS in both revisions, and
+51.6 ps at FF (``own-a0-9``, ``own-b0-9``). The top's register tree has
+its wires buffered every 60 um (design review K19). The clock checks of sign-off judge the
+clock pins of the registers at TT only (44.3 ps at the top, 33.2 ps in
+the slice, ``top-signoff-9``, ``slice-signoff-9``), and its electrical
 check judges no clock pin (section 12).
 
 Sign-off measures the mean clock arrival at the port registers of each
@@ -294,12 +297,12 @@ insertion delays are listed below.
 ===== ======== ============ ======== ======== ======== ======================
 level revision clock        SS (ps)  TT (ps)  FF (ps)  run
 ===== ======== ============ ======== ======== ======== ======================
-slice A0       ``clk``      241.0    181.1    147.2    ``slice-signoff-8``
-slice B0       ``clk``      241.1    181.1    147.2    ``slice-b0-6``
-top   A0       ``clk``      403.4    300.2    241.1    ``top-signoff-8``
-top   A0       ``ctrl_clk`` 396.5    291.1    228.6    ``top-signoff-8``
-top   B0       ``clk``      403.4    300.2    241.1    ``top-b0-signoff-5``
-top   B0       ``ctrl_clk`` 396.5    291.1    228.6    ``top-b0-signoff-5``
+slice A0       ``clk``      239.4    179.9    146.2    ``slice-signoff-9``
+slice B0       ``clk``      239.4    179.9    146.2    ``slice-b0-7``
+top   A0       ``clk``      441.3    323.6    256.9    ``top-signoff-9``
+top   A0       ``ctrl_clk`` 432.0    318.4    251.1    ``top-signoff-9``
+top   B0       ``clk``      441.4    323.7    256.9    ``top-b0-signoff-6``
+top   B0       ``ctrl_clk`` 432.0    318.4    251.1    ``top-b0-signoff-6``
 ===== ======== ============ ======== ======== ======== ======================
 
 The skews are listed below. Sign-off measures the slice alone, and the
@@ -308,12 +311,12 @@ own check measures the flat layout of the top with its slices.
 =============================== ======= ============================= ======================
 figure                          limit   measured                      run
 =============================== ======= ============================= ======================
-skew of the slice alone, A0     60 ps   17.2 ps                       ``slice-signoff-8``
-skew of the slice alone, B0     60 ps   17.3 ps                       ``slice-b0-6``
-skew within a slice, flat A0    60 ps   19.1 ps (FF), 15.6 ps (SS)    ``own-a0-7``
-skew across levels, flat A0     120 ps  33.7 ps (FF), 30.5 ps (SS)    ``own-a0-7``
-skew within a slice, flat B0    60 ps   19.3 ps (FF), 15.8 ps (SS)    ``own-b0-7``
-skew across levels, flat B0     120 ps  33.9 ps (FF), 30.7 ps (SS)    ``own-b0-7``
+skew of the slice alone, A0     60 ps   16.6 ps                       ``slice-signoff-9``
+skew of the slice alone, B0     60 ps   16.6 ps                       ``slice-b0-7``
+skew within a slice, flat A0    60 ps   18.5 ps (FF), 15.0 ps (SS)    ``own-a0-9``
+skew across levels, flat A0     120 ps  31.8 ps (FF), 31.4 ps (SS)    ``own-a0-9``
+skew within a slice, flat B0    60 ps   18.4 ps (FF), 15.0 ps (SS)    ``own-b0-9``
+skew across levels, flat B0     120 ps  31.7 ps (FF), 31.4 ps (SS)    ``own-b0-9``
 =============================== ======= ============================= ======================
 
 5 Port Budgets
@@ -459,7 +462,7 @@ revisions. The flops shift through their QN outputs, and a chain may
 therefore invert its data. ``make check-scan`` traces each chain in the
 final netlists and prints its length and polarity. The scan shift
 simulation flushed every chain of both levels in both revisions
-(``own-a0-7``, ``own-b0-7``).
+(``own-a0-9``, ``own-b0-9``).
 
 Shifting needs ``scan_en`` and ``test_mode`` high and both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, and with
@@ -474,18 +477,18 @@ Each group stands in one row and holds a tie-low and a tie-high cell, a
 NAND2, a NOR2, two inverters, a buffer, an AOI21, an OAI21, an AO22 (with
 an inverter, a 2:1 multiplexer) and a plain flop, all LVT (specification,
 section 12). The table below gives the groups of each level, as the
-placement stage of ``spares-dev-1`` reported them. The dense areas are
+placement stage of the release run ``make-signoff-5`` reported them. The dense areas are
 the boxes over the control units, where a second grid adds groups.
 
 ====== ====== ============== ============= ============ ===========
 level  groups in dense areas spare cells   grid pitch   spare area
 ====== ====== ============== ============= ============ ===========
 slice  81     22             891           13.85 um     87.4 um2
-top    91     44             1,001         21.08 um     98.2 um2
+top    88     34             968           19.47 um     94.9 um2
 ====== ====== ============== ============= ============ ===========
 
 The four slice copies at the top hold 324 more groups, so the block
-holds 415 groups (4,565 cells). ``make handoff`` writes the place of every
+holds 412 groups (4,532 cells). ``make handoff`` writes the place of every
 group of a level, its row orientation and whether it lies in a dense area
 to ``misty_slice_spares.csv`` and ``misty_top_spares.csv``. A group's
 cells are named ``spare_NNN_kind`` (``spare_017_nand2``, say), and its tie
@@ -517,7 +520,8 @@ final A0 top is its stage ``14_vt``, which follows the routed ECO and two
 routed slew rounds. It gives each cell of a path under 10 ps of setup its
 LVT twin, which has the same outline and pins, so no wire changes, and it
 takes back any swap that brings hold under 5 ps (7 cells swapped, none
-taken back, in the build of ``make-signoff-4``). The final B0
+taken back, in the build of ``make-signoff-4``; 61 swapped in that of
+``make-signoff-5``). The final B0
 databases are those of section 9.2. The files of a level are listed
 below, with LEVEL standing for the name of the level.
 
@@ -544,6 +548,8 @@ SDC       ``LEVEL_func.sdc``,            constraints of both modes as signed off
           ``LEVEL_shift.sdc``, in B0     the A0 files that they read
           also ``LEVEL_func_b0.sdc``
           and ``LEVEL_shift_b0.sdc``
+spares    ``LEVEL_spares.csv``           each spare group's name, place in um, row orientation
+                                         and dense area (section 8)
 ========= ============================== ========================================================
 
 The corners of the Liberty models are those of the kit's cell libraries.
@@ -660,25 +666,24 @@ The constraints of B0 are ``constraints/*_b0.sdc``, and its sign-off
 configurations are ``signoff/slice_b0.toml`` and ``signoff/top_b0.toml``,
 which add ``signoff/b0.limits.toml`` and a ``[frozen]`` table on the A0
 database. The changes that each stage made in the build of
-``make-signoff-4`` are listed below, as the flow reported them.
+``make-signoff-5`` are listed below, as the flow reported them.
 
 ===== ========== ================================================================ =======
 level stage      changes                                                          share
 ===== ========== ================================================================ =======
-slice ``1_eco``  1,081 buffers added (2 for transitions, 1,079 for hold), 148     1.57%
-                 cells resized, of 78,101
-top   ``1_eco``  233 buffers added (30 for transitions, 203 for hold), 124 cells  0.44%
-                 resized, of 80,834
-top   ``2_vt``   75 cells to SLVT (46 drivers over 85 ps, 29 for setup)           0.09%
-top   ``3_slew`` 1 driver upsized and its net routed again, 16 hold buffers       0.03%
-                 added, 8 cells resized in all and 1 moved, no router violation
-top   ``4_vt``   1 cell to SLVT                                                   0.00%
+slice ``1_eco``  1,025 buffers added, 99 cells resized, of 79,705                 1.41%
+top   ``1_eco``  274 buffers added, 90 cells resized, of 81,916                   0.44%
+top   ``2_vt``   56 cells to SLVT (49 drivers over 85 ps, 7 for setup)            0.07%
+top   ``3_slew`` 3 drivers upsized, 2 nets split by a second BUFx12f, 21 cells    0.04%
+                 added and 13 resized in all, 2 moved, no router violation
+top   ``4_vt``   12 cells to SLVT                                                 0.01%
 ===== ========== ================================================================ =======
 
-By the flow's extraction no data net of the final B0 top is over the
-repair bound of 85 ps (``4_vt``); its last one, at 88.6 ps, got an SLVT
-driver there. Sign-off's worst data transition of the B0 top is 84.7 ps
-at SS (``top-b0-signoff-5``).
+Sign-off's worst data transition of the B0 top is 85.5 ps at SS
+(``top-b0-signoff-6``). Before the split, the round had left two nets
+of about 97 um along the vertical arm, whose BUFx12f drivers could not
+grow, and sign-off read 90.5 ps at one far pin (``cts-fix-1``, design
+review K20).
 
 10 Estimates
 ============
@@ -711,49 +716,52 @@ hold uncertainty between clocks 21 ps             25 ps                         
 data transition limit           120 ps            90 ps                         constraints
 transition bound of the repair  105 ps (top)      85 ps                         Makefile
 hold kept in hand by the ECO    \-                8 ps slice, 4 ps top          Makefile
-slice cells changed             \-                1.57% (1,081 added, 148       ``make-signoff-4``
-                                                  resized of 78,101)
-top cells changed               \-                0.57% (458 cells, derived)    ``make-signoff-4``
-SLVT cells of the top           none              75 (0.10%)                    ``own-b0-7``
-clock tree                      as built          unchanged                     ``slice-b0-6``, ``top-b0-signoff-5``
-slice setup, hold               +23.2, +13.7 ps   +23.1, +10.3 ps               ``slice-signoff-8``, ``slice-b0-6``
-top setup, hold                 +10.2, +14.1 ps   +12.0, +10.1 ps               ``top-signoff-8``, ``top-b0-signoff-5``
-worst slice data transition, SS 92.8 ps           76.1 ps                       ``slice-signoff-8``, ``slice-b0-6``
-worst top data transition, SS   101.3 ps          84.7 ps                       ``top-signoff-8``, ``top-b0-signoff-5``
-slice cell area                 9,460.9 um²       9,544.1 um²                   ``slice-signoff-8``, ``slice-b0-6``
-top cell area                   10,171.3 um²      10,191.3 um²                  ``top-signoff-8``, ``top-b0-signoff-5``
-slice power                     56.8 mW           56.9 mW                       ``slice-signoff-8``, ``slice-b0-6``
-top power with slices           253.2 mW          253.7 mW                      ``top-signoff-8``, ``top-b0-signoff-5``
+slice cells changed             \-                1.41% (1,025 added, 99        ``make-signoff-5``
+                                                  resized of 79,705)
+top cells changed               \-                0.57% (468 cells, derived)    ``make-signoff-5``
+SLVT cells of the top           none              69 (0.09%)                    ``own-b0-9``
+clock tree                      as built          unchanged                     ``slice-b0-7``, ``top-b0-signoff-6``
+slice setup, hold               +21.9, +13.3 ps   +22.0, +10.3 ps               ``slice-signoff-9``, ``slice-b0-7``
+top setup, hold                 +16.8, +2.3 ps    +13.0, +0.3 ps                ``top-signoff-9``, ``top-b0-signoff-6``
+worst slice data transition, SS 87.1 ps           87.1 ps                       ``slice-signoff-9``, ``slice-b0-7``
+worst top data transition, SS   104.4 ps          85.5 ps                       ``top-signoff-9``, ``top-b0-signoff-6``
+slice cell area                 9,605.2 um²       9,682.9 um²                   ``slice-signoff-9``, ``slice-b0-7``
+top cell area                   10,317.8 um²      10,341.5 um²                  ``top-signoff-9``, ``top-b0-signoff-6``
+slice power                     56.8 mW           56.9 mW                       ``slice-signoff-9``, ``slice-b0-7``
+top power with slices           253.6 mW          254.1 mW                      ``top-signoff-9``, ``top-b0-signoff-6``
 =============================== ================= ============================= ===================================
 
 B0 changes no cell of the clock tree. Its stages leave every cell that
 drives a clock net as A0 built it, and the frozen check of sign-off
 found no change to the clock tree, ports, logic, pins or outline of
-either level (``slice-b0-6``, ``top-b0-signoff-5``). Sign-off proved the
+either level (``slice-b0-7``, ``top-b0-signoff-6``), and the own keep
+check found every macro and all supply wiring as A0 left them
+(``own-b0-9``). Sign-off proved the
 final B0 netlists of both levels equal to the synthesized netlists and
 the RTL, as it did those of A0.
 
 12 Not Run or Not Verified
 ==========================
 
-The release run passed in full: the CI command (``ci-check-4``,
-1,126 s), SIGNOFF PASS at all four configurations with the locked limits
-compared, every own check of both revisions, and ``make handoff``
-(``handoff-2``), whose check of the top's views passed in both
-revisions. The following were not run, or were run but not verified in
+The release run of release 1.1 passed in full: the CI command
+(``ci-check-6``, 1,089 s), SIGNOFF PASS at all four configurations with
+the locked limits compared, every own check of both revisions, and
+``make handoff`` (``handoff-3``), whose check of the top's views passed
+in both revisions and both modes. The following were not run, or were run but not verified in
 full.
 
 * Sign-off's electrical check applies no transition limit to the pins of
   a propagated clock network. This stands in ``signoff/pending`` as a row
   whose reason starts with ``tool:``, and the own check ``clock
   transition`` of ``make check-skew`` stands in for it at SS and FF
-  (section 4). On the release layout, with the clock limit of a scratch
-  copy of the constraints lowered to 60 ps, the electrical check still
-  named no clock pin (``elec-retry-2``, and again in ``elec-retry-3``).
+  (section 4). With the clock limit of a scratch copy of the constraints
+  lowered to 60 ps, the electrical check still named no clock pin on the
+  layouts of release 1.0 (``elec-retry-2``, ``elec-retry-3``) and of
+  release 1.1 (``elec-retry-4``), where the own check reads 66.0 ps.
 * The equivalence and RTL checks of the top hold the slices' scan inputs
-  at 0, as the RTL ties them. The RTL check rests 5 of 28,765 compare
-  points of the slice and 9 of 29,332 of the top on 20,000 random cycles
-  (``slice-signoff-8``, ``top-signoff-8``).
+  at 0, as the RTL ties them. The RTL check rests 3 of 28,765 compare
+  points of the slice and 8 of 29,332 of the top on 20,000 random cycles
+  (``slice-signoff-9``, ``top-signoff-9``).
 * The four-state reset check simulates the RTL, not a netlist. The scan
   shift simulation does not time the shift, which sign-off times in shift
   mode. No test patterns were generated, and no capture mode (``test_mode``
@@ -761,19 +769,25 @@ full.
 * LVS traces metal and vias to the cells' pins, since the kit has no LVS
   deck, and traces the slices to their pins at the top. The SRAMs have no
   layout.
-* DRC runs the flow's KLayout deck on a sample of 10 um windows: 46 of
-  the slice's 228 and 238 of the top's 1,189 in the release run. Further
-  draws passed on both revisions (``drc-draws-1``, ``drc-draws-2``). In
-  B0 they covered 164 of the slice's 166 windows that lie mostly outside
-  its SRAMs and 242 of the top's 258 outside its slices and SRAMs (A0:
-  235). No run covered every window.
+* DRC runs the flow's KLayout deck on a sample of 10 um windows, drawn
+  anew in each sign-off run. In the A0 run of release 1.1 it drew 46 of
+  the slice's 228 windows (45 of the 166 outside its SRAMs) and 238 of
+  the top's 1,189 (164 of the 258 outside its slices and SRAMs), counted
+  by ``runs/drc_windows.py``.
+  The further draws of ``drc-draws-1`` and ``drc-draws-2`` passed on the
+  layouts of release 1.0, not on those of release 1.1. No run covered
+  every window.
 * Antennas were not judged, because the kit has no antenna rules.
 * The drop is static. Dynamic drop and current density were not judged.
 * Sign-off takes the Liberty delays alone. The flow's timer adds a delay
-  where one net drives several inputs of a gate, and with it the path to
-  ``u_grid_ctrl.crumb[106]`` of the released layouts misses setup at SS
-  by 6.8 ps in both revisions (``own-delay-fail-2``, design review K12).
-  The own timing checks time with both delay models.
+  where one net drives several inputs of a gate. The flow now repairs
+  setup with it, and the own timing checks time with both delay models
+  and pass with both in release 1.1 (design review K12).
+* The spare cells have not been used for a metal-only change, so the
+  procedure of section 8 is not exercised. The spare flops have no clock
+  and are untimed.
+* The B0 top keeps 0.3 ps of hold at FF at its own level, timed with the
+  slices' models (``top-b0-signoff-6``), and 7.0 ps flat (``own-b0-9``).
 * The 15 ps skew between the clock ports is assumed of the chip's clock
   controller, and no chip-level clock has been timed with the top.
 * No per-pad current is on record.

@@ -481,8 +481,9 @@ Spare cells, about 1% of the cell area of each level, are added by the
 layout flow after synthesis. They come on top of the planned counts and
 are counted apart. The layout adds further cells, among them repair
 buffers and the clock trees, so that sign-off's placement check counts
-74,785 cells in the slice and 76,131 in the top of ``make-signoff-4``
-(``slice-signoff-8``, ``top-signoff-8``).
+76,389 cells in the slice and 77,213 in the top of ``make-signoff-5``
+(``slice-signoff-9``, ``top-signoff-9``), of which 891 and 968 are spare
+cells.
 
 The sign-off size check holds each level to 1.5 times the planned size of
 the locked limits, which plan 150,000 cells for the slice and 60,000 for
@@ -727,23 +728,27 @@ crossing, against a median of 28 over every bin that holds wire (top of
 ``make-signoff-4``, ``runs/wire_density.py`` in 5 um bins).
 
 The table below gives the plan of each level and the figures of the
-placed layout (run ``spares-dev-1``).
+placed layout of the release run (``make-signoff-5``, floorplan checks of
+``ci-check-6``).
 
 =============================== =========== ===========
 item                            slice       top
 =============================== =========== ===========
-grid pitch                      13.85 um    21.08 um
-groups                          81          91
-spare cells                     891         1,001
-share of the cell area          0.96%       1.04%
+grid pitch                      13.85 um    19.47 um
+groups                          81          88
+groups in the dense areas       22          34
+spare cells                     891         968
+share of the logic cell area    0.96%       0.99%
 allowed share                   0.8 to 1.3% 0.8 to 1.3%
-farthest logic cell from group  16.2 um     35.9 um
+farthest logic cell from group  16.1 um     16.7 um
 allowed distance                20 um       40 um
 =============================== =========== ===========
 
 The distance follows from the pitch. Half a diagonal is 9.8 um in the
-slice and 14.9 um at the top, and the keep-outs and the ends of rows add
-to it. The top's arms are narrower than two pitches, so the groups stand
-in one or two lines along each arm, and its farthest cells lie in the
-strip of rows above the log banks. The floorplan check holds the share,
-the kinds and ties of every group, the keep-outs and the distance.
+slice and 13.8 um at the top, and the keep-outs and the ends of rows add
+to it. The top's arms are narrower than two pitches, so its groups stand
+in one or two lines along each arm, and the pitch moves with the placed
+logic. An earlier placement of the top took a pitch of 21.08 um and left
+its farthest cell 35.9 um from a group, in the strip of rows above the
+log banks (``spares-dev-1``), so the top is allowed 40 um. The
+floorplan check holds the share, the kinds and ties of every group, the keep-outs and the distance.

@@ -674,3 +674,97 @@ of cell area in A0, 4.76% and 3.47% in B0, SLVT 0.18% of the B0 top's
 cells). Not run on ``k12-route-1``: sign-off beyond its parasitics,
 ``check-b0``, ``check-scan``, the hand-off views and CI. The spare cells
 that placement will take were not yet in the flow.
+
+16 Release Run of Release 1.1
+=============================
+
+Run ``make-signoff-5`` started from a fresh clone of 3a57d20, placed
+beside the locked copy of the specification's limits, with its build
+folder a new empty folder under ``/var/cache`` and an empty HOME. The
+clone held no tag. Its steps, with the wall time of each on the machine
+that ran it, were:
+
+=========================================== ======== ========== ======================
+step                                        result   time       run
+=========================================== ======== ========== ======================
+``.ci/run``                                 passed   1,089 s    ``ci-check-6``
+``make signoff SIGNOFF_FLAGS=--record``     passed   3,982 s    four below, own checks
+``make handoff``                            passed   89 s       ``handoff-3``
+=========================================== ======== ========== ======================
+
+Two earlier tries were stopped. The first, at 8e568ba, passed its CI
+command (1,756 s, beside another sign-off run) and was stopped when
+``spares-signoff-2`` showed a clock net of the top at 86.6 ps (design
+review K19). The second, at b8d014d, was stopped in its CI command when
+``cts-fix-1`` showed a B0 top net at 90.5 ps (K20). Both fixes are in
+3a57d20, and the final DEF files of all four configurations of this run
+equal those of the build that ``cts-fix-1`` (A0) and ``slew-fix-1`` (B0)
+tried them on.
+
+The four sign-off summaries, as the command printed them::
+
+    SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``record`` is not applicable in a run with ``--record``, which wrote the
+figures to ``runs/signoff.csv`` (committed from the clone). Some items of
+the reports' ``report.json``, with the configuration added at the right
+(``slice-signoff-9``, ``top-signoff-9``, ``slice-b0-7``,
+``top-b0-signoff-6``)::
+
+    [goals] die_area_um2: 20865 (at most 20866)                      slice, both revisions
+    [goals] die_area_um2: 1.1581e+05 (at most 1.1582e+05)            top, both revisions
+    [ir] drop/VSS: 0.62229 % (at most 1), 4.36 mV at _073090_        slice A0
+    [ir] drop/VSS: 1.6421 % (at most 2), 11.5 mV at u_slice_se       top A0
+    [electrical] slew/func/SS: 0 pins over; worst entropy_stage[1][67]$_DFF_P_/SE 0.08708 ns (at most 0.09)   slice B0
+    [electrical] slew/func/SS: 0 pins over; worst load_slew35172/A 0.08553 ns (at most 0.09)   top B0
+    [frozen] clock_tree: 0 changes                                   slice B0, top B0
+
+=================================== ========== ========== ========== ==========
+figure                              slice A0   top A0     slice B0   top B0
+=================================== ========== ========== ========== ==========
+checks passed                       28         29         29         30
+setup, worst over modes and corners +21.9 ps   +16.8 ps   +22.0 ps   +13.0 ps
+hold, worst over modes and corners  +13.3 ps   +2.3 ps    +10.3 ps   +0.3 ps
+static drop, worse rail             0.62%      1.64%      0.59%      1.65%
+worst data transition, SS           87.1 ps    104.4 ps   87.1 ps    85.5 ps
+data transition limit               120 ps     120 ps     90 ps      90 ps
+power, workload at TT               56.8 mW    253.6 mW   56.9 mW    254.1 mW
+cell area, spares included          9,605.2    10,317.8   9,682.9    10,341.5
+                                    um²        um²        um²        um²
+placed cells, spares included       76,389     77,213     77,414     77,508
+=================================== ========== ========== ========== ==========
+
+The top's power includes its four slices. Against release 1.0 the slice
+lost 1.3 ps of setup and the top's hold fell from +14.1 to +2.3 ps (A0)
+and from +10.1 to +0.3 ps (B0), which the buffered tree wires of K19
+moved. The own checks of both revisions (``own-a0-9``, ``own-b0-9``)
+passed every line, each timing line with both of the timer's delay
+models::
+
+    PASS  setup func SS default           WNS 16.9 ps at u_decide.entropy[14]$_DFF_P_/D, TNS 0.0 ps
+    PASS  hold func FF default            WNS 9.5 ps at u_shot_if.capture_q$_SDFF_PP0_/D, TNS 0.0 ps
+    PASS  clock transition SS default     66.0 ps at clkbuf_leaf_13__015654_/A (at most 80), over 49203 clock pins
+    PASS  spare cells                     968 spare cells of 94.9 um2 beside 76540 logic cells of 10246.5 um2 (0.93% of their area)
+    PASS  macros                          7 the same in both, 1 fakeram7_64x256, 2 fakeram_256x64, 4 misty_slice
+    PASS  VSS wiring                      25000 the same in both, 7491 wires on M1 M2 M5 M6 M7 M8 M9, 17509 vias
+
+The lines are of A0 (the first three), of the B0 top's cell check and of
+its keep check. In B0 flat setup reads +13.0 ps and hold +7.0 ps, with
+both models. Clock transition is 66.0 ps at SS and 51.6 ps at FF in both
+revisions, skew within a slice 18.5 and 18.4 ps and across the levels
+31.8 and 31.7 ps (FF). Hold buffers take 2.87% (A0) and 3.07% (B0) of
+the top's logic cell area and 3.57% and 4.35% of the slice's, and SLVT
+cells are 0.09% of the B0 top's logic cells (69). Every scan chain was
+traced and shifted in both revisions, and the four-state reset check
+passed. ``make handoff`` passed 62 checks of the top's views, 12 of them
+in shift mode for each revision.
+
+The spare cells are in every level as placed (section 12 of the
+specification): 81 groups in the slice and 88 at the top, 0.96% and
+0.99% of the logic cell area, the farthest logic cell 16.1 and 16.7 um
+from a group (floorplan checks of ``ci-check-6``). The B0 stages changed
+1.41% of the slice's instances and 0.44%, 0.07%, 0.04% and 0.01% of the
+top's in its four stages.

@@ -625,4 +625,31 @@ run                      commit   result
                                   passed, no clock pin judged, while the own check
                                   reads 66.0 ps at SS; its note: nothing fails under
                                   the pending row
+``make-signoff-5``       3a57d20  release run of release 1.1 from a fresh clone, empty
+                                  build folder and HOME: ``.ci/run``, ``make signoff
+                                  SIGNOFF_FLAGS=--record`` (3,982 s), ``make handoff``
+                                  (89 s); every step passed; runs below
+``ci-check-6``           3a57d20  ``.ci/run`` in ``make-signoff-5``: passed, 1,089 s;
+                                  floorplan checks: spares 81 groups, 0.96%, 16.1 um
+                                  (slice); 88 groups, 0.99%, 16.7 um (top)
+``slice-signoff-9``      3a57d20  SIGNOFF PASS, 28 checks: setup +21.9 ps, hold
+                                  +13.3 ps, drop 0.62%, 76,389 cells with 891 spares
+``top-signoff-9``        3a57d20  SIGNOFF PASS, 29 checks: setup +16.8 ps, hold
+                                  +2.3 ps, drop 1.64%, worst data transition 104.4 ps,
+                                  253.6 mW, 77,213 cells with 968 spares
+``slice-b0-7``           3a57d20  SIGNOFF PASS, 29 checks: setup +22.0 ps, hold
+                                  +10.3 ps, drop 0.59%, worst data transition 87.1 ps
+``top-b0-signoff-6``     3a57d20  SIGNOFF PASS, 30 checks: setup +13.0 ps, hold
+                                  +0.3 ps, drop 1.65%, worst data transition 85.5 ps,
+                                  frozen table unchanged
+``own-a0-9``             3a57d20  own checks of A0 in ``make-signoff-5``, both delay
+                                  models: flat setup +16.9 ps, hold +9.5 ps, clock
+                                  transition 66.0 ps, skew 18.5 and 31.8 ps (FF), hold
+                                  buffers 2.87% of the top's logic area; all passed
+``own-b0-9``             3a57d20  own checks of B0: flat setup +13.0 ps, hold +7.0 ps,
+                                  clock transition 66.0 ps, hold buffers 3.07%, SLVT
+                                  0.09%, keep check passed at both levels; all passed
+``handoff-3``            3a57d20  ``make handoff`` in ``make-signoff-5``: every view,
+                                  shift models and spare lists; 62 checks of the top's
+                                  views passed in both revisions and modes
 ======================== ======== =====================================================
