@@ -279,7 +279,8 @@ every own check passing (``runs/release.rst``, section 11).
        with both delay models, and either failing fails. On the rebuilt
        layouts flat setup at SS reads +9.5 ps (A0) and +9.8 ps (B0) with both.
      - runs ``own-a0-5``, ``own-delay-fail-2``, ``k12-route-1``,
-       ``own-a0-8``, ``own-b0-8``
+       ``own-a0-8``, ``own-b0-8``; release 1.1 with both models: flat
+       setup +16.9 ps (``own-a0-9``) and +13.0 ps (``own-b0-9``)
 
 4 Hand-off Findings of Release 1.1
 ==================================

@@ -538,7 +538,7 @@ a transfer that is between its request and its answer when the reset
 starts.
 
 The modes are ``func`` and ``shift``. Scan is full: every flop but the
-reset synchronizers' is a scan flop. The slice has 16 chains. The top has
+reset synchronizers' and the spare flops (section 12) is a scan flop. The slice has 16 chains. The top has
 16 core chains, each through its own segment and then chain i of every
 slice in the order northwest, northeast, southwest, southeast, and 2 chains
 of ``ctrl_clk`` flops. No chain mixes the clocks. ``test_mode`` bypasses the
