@@ -69,6 +69,7 @@
       "+test=reset_core",
       "+test=reset_ctrl",
       "+test=reset_xfer +verilator+rand+reset+2",
+      "+test=reset_axi",
       "+test=axi",
       "+test=stream",
       "+test=review",

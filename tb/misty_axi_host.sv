@@ -30,9 +30,10 @@ module misty_axi_host (
   localparam int SLOTS   = 65536;
   localparam int TIMEOUT = 4000;
 
-  localparam int KIND_WRITE = 1;
-  localparam int KIND_READ  = 2;
-  localparam int KIND_BOTH  = 3;
+  localparam int KIND_WRITE      = 1;
+  localparam int KIND_READ       = 2;
+  localparam int KIND_BOTH       = 3;
+  localparam int KIND_READ_WRITE = 4;
 
   localparam logic [1:0] OKAY   = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -45,6 +46,7 @@ module misty_axi_host (
     logic [11:0] read_address;
     int          start;
     int          data_lag;
+    int          write_lag;
     int          response_wait;
   } request_t;
 
@@ -92,8 +94,11 @@ module misty_axi_host (
   // Requests
   // ===========================================================================
 
+  // A response wait below zero is drawn from ready_wait_max, and a write's
+  // data lag of zero is drawn when skew_random is set
   function automatic int post(input int kind, input logic [11:0] write_address, input logic [31:0] data,
-                              input logic [3:0] strobe, input logic [11:0] read_address, input int start);
+                              input logic [3:0] strobe, input logic [11:0] read_address, input int start,
+                              input int response_wait = -1, input int write_lag = 0, input int data_lag = 0);
     request_t request;
     int       id;
     id                    = next_id;
@@ -104,8 +109,9 @@ module misty_axi_host (
     request.strobe        = strobe;
     request.read_address  = read_address;
     request.start         = start;
-    request.data_lag      = (skew_random && kind == KIND_WRITE) ? $urandom_range(6) - 3 : 0;
-    request.response_wait = ready_wait_max > 0 ? $urandom_range(ready_wait_max) : 0;
+    request.data_lag      = data_lag != 0 ? data_lag : (skew_random && kind == KIND_WRITE) ? $urandom_range(6) - 3 : 0;
+    request.write_lag     = write_lag;
+    request.response_wait = response_wait >= 0 ? response_wait : ready_wait_max > 0 ? $urandom_range(ready_wait_max) : 0;
     done[id % SLOTS]           = 1'b0;
     write_accepted[id % SLOTS] = 1'b0;
     write_answered[id % SLOTS] = 1'b0;
@@ -121,6 +127,25 @@ module misty_axi_host (
 
   function automatic int post_read(input logic [11:0] address, input int start = 0);
     return post(KIND_READ, '0, '0, '0, address, start);
+  endfunction
+
+  // Write and read offered in one cycle, write served first
+  function automatic int post_together(input logic [11:0] write_address, input logic [31:0] data,
+                                       input logic [11:0] read_address, input int start, input int response_wait);
+    return post(KIND_BOTH, write_address, data, 4'hF, read_address, start, response_wait);
+  endfunction
+
+  // Read, then a write offered write_lag cycles after the read is taken
+  function automatic int post_read_write(input logic [11:0] read_address, input logic [11:0] write_address,
+                                         input logic [31:0] data, input int start, input int write_lag,
+                                         input int response_wait);
+    return post(KIND_READ_WRITE, write_address, data, 4'hF, read_address, start, response_wait, write_lag);
+  endfunction
+
+  // Write whose data is offered data_lag cycles after its address, or ahead of it when negative
+  function automatic int post_split(input logic [11:0] address, input logic [31:0] data, input int start,
+                                    input int data_lag, input int response_wait);
+    return post(KIND_WRITE, address, data, 4'hF, '0, start, response_wait, 0, data_lag);
   endfunction
 
   task automatic wait_done(input int id);
@@ -168,6 +193,7 @@ module misty_axi_host (
   request_t active;
   int       active_id;
   int       age;
+  int       read_age;
   bit       address_done;
   bit       data_done;
   bit       read_done;
@@ -206,6 +232,7 @@ module misty_axi_host (
         end
         if (arvalid && arready) begin
           read_done = 1'b1;
+          read_age  = age;
           arvalid  <= 1'b0;
           araddr   <= ~araddr;
         end
@@ -230,7 +257,12 @@ module misty_axi_host (
         end
 
         // Valids that start late
-        if (active.kind != KIND_READ) begin
+        if (active.kind == KIND_READ_WRITE) begin
+          if (read_done && !address_done && !awvalid && !wvalid && age >= read_age + active.write_lag) begin
+            awvalid <= 1'b1;
+            wvalid  <= 1'b1;
+          end
+        end else if (active.kind != KIND_READ) begin
           if (!address_done && !awvalid && age >= -active.data_lag && active.data_lag < 0)
             awvalid <= 1'b1;
           if (!data_done && !wvalid && age >= active.data_lag && active.data_lag > 0)
@@ -270,8 +302,8 @@ module misty_axi_host (
           awaddr  <= active.write_address;
           wdata   <= active.data;
           wstrb   <= active.strobe;
-          awvalid <= (active.data_lag >= 0);
-          wvalid  <= (active.data_lag <= 0);
+          awvalid <= (active.kind != KIND_READ_WRITE && active.data_lag >= 0);
+          wvalid  <= (active.kind != KIND_READ_WRITE && active.data_lag <= 0);
         end
         if (active.kind != KIND_WRITE) begin
           araddr  <= active.read_address;

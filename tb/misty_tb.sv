@@ -1063,6 +1063,199 @@ module misty_tb;
   endtask
 
   // ===========================================================================
+  // Accesses taken in the last cycles of a core reset
+  // ===========================================================================
+
+  localparam int LATE_RESET_CYCLES = 20;
+  localparam int LATE_FIRST_POINT  = -2;
+  localparam int LATE_LAST_POINT   = 7;
+  localparam int LATE_WRITE_LAG    = 1;
+  localparam int LATE_SHORT_WAIT   = 2;
+  localparam int LATE_LONG_WAIT    = 6;
+
+  localparam logic [31:0] LATE_WRITE_DATA = 32'hE26D_95E6;
+  localparam logic [31:0] LATE_PAIR_DATA  = 32'h6A3C_D21B;
+  localparam logic [31:0] LATE_CHECK_DATA = 32'h1F2E_3D4C;
+  localparam logic [31:0] LATE_SPLIT_DATA = 32'h93B7_0C58;
+
+  localparam logic [11:0] LATE_SPLIT_ADDRESS = STAGE + 20;
+  localparam int          LATE_SPLIT_GAP_MAX = 3;
+
+  // Control edges of the last transfers and of the last rst_n low
+  int ctrl_edge     = 0;
+  int last_low_edge = 0;
+  int read_edge     = 0;
+  int address_edge  = 0;
+  int data_edge     = 0;
+
+  always @(posedge ctrl_clk) begin
+    ctrl_edge++;
+    if (!rst_n)
+      last_low_edge = ctrl_edge;
+    if (s_axi_arvalid && s_axi_arready)
+      read_edge = ctrl_edge;
+    if (s_axi_awvalid && s_axi_awready)
+      address_edge = ctrl_edge;
+    if (s_axi_wvalid && s_axi_wready)
+      data_edge = ctrl_edge;
+  end
+
+  // A point is the number of clk edges from the write's transfer to the last
+  // edge that samples rst_n low, and below zero puts the transfer at the first
+  // control edge after the reset. Odd points start the reset one clk edge later.
+  function automatic int late_transfer(input int point);
+    return (LATE_RESET_CYCLES - point + (point & 1)) / 2;
+  endfunction
+
+  // Started just before a control edge, the reset is last sampled low
+  // LATE_RESET_CYCLES / 2 control edges after that edge. late_start delays
+  // both reset edges by one clk edge, so rst_n rises in the other ctrl_clk phase.
+  task automatic late_reset(input bit late_start);
+    @(posedge ctrl_clk);
+    if (late_start)
+      @(posedge clk);
+    drive_resets(1'b0, 1'b1);
+    mark_core_reset();
+    repeat (LATE_RESET_CYCLES) @(posedge clk);
+    drive_resets(1'b1, 1'b1);
+  endtask
+
+  task automatic late_point(input bit write_behind_read, input int point, input int response_wait);
+    int          access_id;
+    int          base;
+    int          transfer;
+    bit          in_reset;
+    logic [1:0]  expected;
+    logic [11:0] write_address;
+    logic [11:0] read_address;
+    logic [31:0] data;
+
+    phase = $sformatf("%s, point %0d, response wait %0d", write_behind_read ? "write behind a read" :
+                      "read behind a write", point, response_wait);
+    in_reset      = (point >= 0);
+    expected      = in_reset ? SLVERR : OKAY;
+    write_address = write_behind_read ? STAGE + 8 : STAGE + 12;
+    read_address  = write_behind_read ? STAGE + 12 : SPAN_STEP;
+    data          = write_behind_read ? LATE_WRITE_DATA : LATE_PAIR_DATA;
+
+    // Accesses timed against the reset release
+    before_ctrl_edge();
+    base     = u_host.cycle + 1;
+    transfer = late_transfer(point);
+    if (write_behind_read)
+      access_id = u_host.post_read_write(read_address, write_address, data, base + transfer - LATE_WRITE_LAG - 2,
+                                         LATE_WRITE_LAG, response_wait);
+    else
+      access_id = u_host.post_together(write_address, data, read_address, base + transfer - 1, response_wait);
+    late_reset((point & 1) == 1);
+    u_host.wait_done(access_id);
+
+    // Transfers at the planned edges
+    if (address_edge != data_edge)
+      fail("write address and data taken apart");
+    if (in_reset && last_low_edge - address_edge != point / 2)
+      fail($sformatf("write taken %0d control edges before the release", last_low_edge - address_edge));
+    if (!in_reset && address_edge != last_low_edge + 1)
+      fail("write not taken at the first control edge after the reset");
+    if (write_behind_read && read_edge != address_edge - LATE_WRITE_LAG - 1)
+      fail("read not taken ahead of the write");
+    if (!write_behind_read && read_edge != address_edge)
+      fail("read and write not taken together");
+
+    // Responses
+    if (u_host.write_response[access_id] != expected)
+      fail($sformatf("write answered %0d, expected %0d", u_host.write_response[access_id], expected));
+    if (u_host.read_response[access_id] != (write_behind_read ? SLVERR : expected))
+      fail($sformatf("read answered %0d", u_host.read_response[access_id]));
+    if (u_host.read_data[access_id] !== '0)
+      fail($sformatf("read returned %h", u_host.read_data[access_id]));
+
+    // Registers after the reset
+    for (int i = 0; i < 8; i++)
+      expect_register(STAGE + 4 * i, (!in_reset && STAGE + 4 * i == write_address) ? data : 32'h0,
+                      "staging word after the reset");
+    expect_register(SPAN_STEP,    '0, "SPAN_STEP after the reset");
+    expect_register(XFER_DROPPED, '0, "XFER_DROPPED after accesses refused in the reset");
+
+    // Write and read offered in the first control cycle after a reset of the same phase
+    phase = $sformatf("first cycle after the reset, phase %0d", point & 1);
+    before_ctrl_edge();
+    base      = u_host.cycle + 1;
+    access_id = u_host.post_together(STAGE + 16, LATE_CHECK_DATA, STAGE + 16,
+                                     base + late_transfer((point & 1) - 2) - 1, 0);
+    late_reset((point & 1) == 1);
+    u_host.wait_done(access_id);
+    if (address_edge != last_low_edge + 1 || read_edge != last_low_edge + 1)
+      fail("access not taken at the first control edge after the reset");
+    if (u_host.write_response[access_id] != OKAY || u_host.read_response[access_id] != OKAY)
+      fail("access in the first cycle after the reset did not end with OKAY");
+    if (u_host.read_data[access_id] !== LATE_CHECK_DATA)
+      fail($sformatf("read with the write returned %h", u_host.read_data[access_id]));
+    expect_register(STAGE + 16, LATE_CHECK_DATA, "STAGE4 written in the first cycle after the reset");
+  endtask
+
+  // The first channel of the write is taken early control edges before the
+  // last edge with rst_n low, and the other one gap edges later. Unless both
+  // are taken in the reset, the write is accepted after it and ends with OKAY.
+  task automatic split_point(input bit data_first, input bit late_start, input int gap, input int early);
+    int          access_id;
+    int          base;
+    int          first_edge;
+    int          second_edge;
+    bit          in_reset;
+    logic [1:0]  expected;
+    logic [31:0] data;
+
+    phase = $sformatf("%s first at last low edge - %0d, gap %0d, phase %0d",
+                      data_first ? "data" : "address", early, gap, late_start);
+    in_reset = (early >= gap);
+    expected = in_reset ? SLVERR : OKAY;
+    data     = LATE_SPLIT_DATA + 32'(16 * gap + 4 * early + 2 * data_first + late_start);
+
+    // Write timed against the reset release
+    before_ctrl_edge();
+    base      = u_host.cycle + 1;
+    access_id = u_host.post_split(LATE_SPLIT_ADDRESS, data, base + LATE_RESET_CYCLES / 2 - early - 1,
+                                  data_first ? -gap : gap, LATE_SHORT_WAIT);
+    late_reset(late_start);
+    u_host.wait_done(access_id);
+
+    // Transfers at the planned edges
+    first_edge  = data_first ? data_edge : address_edge;
+    second_edge = data_first ? address_edge : data_edge;
+    if (first_edge != last_low_edge - early || second_edge != first_edge + gap)
+      fail($sformatf("write channels taken at control edges %0d and %0d from the last one with rst_n low",
+                     first_edge - last_low_edge, second_edge - last_low_edge));
+
+    // Response and registers
+    if (u_host.write_response[access_id] != expected)
+      fail($sformatf("write answered %0d, expected %0d", u_host.write_response[access_id], expected));
+    for (int i = 0; i < 8; i++)
+      expect_register(STAGE + 4 * i, (!in_reset && STAGE + 4 * i == LATE_SPLIT_ADDRESS) ? data : 32'h0,
+                      "staging word after the reset");
+    expect_register(XFER_DROPPED, '0, "XFER_DROPPED after the write at the release");
+  endtask
+
+  task automatic test_reset_axi();
+    bring_up();
+    expect_reset_values(1'b1);
+    for (int point = LATE_LAST_POINT; point >= LATE_FIRST_POINT; point--) begin
+      late_point(1'b1, point, LATE_LONG_WAIT);
+      late_point(1'b0, point, LATE_LONG_WAIT);
+      late_point(1'b1, point, LATE_SHORT_WAIT);
+      late_point(1'b0, point, LATE_SHORT_WAIT);
+    end
+
+    // Write address and data taken on either side of the release
+    for (int gap = 1; gap <= LATE_SPLIT_GAP_MAX; gap++)
+      for (int early = 0; early <= gap; early++)
+        for (int late_start = 0; late_start < 2; late_start++) begin
+          split_point(1'b0, late_start == 1, gap, early);
+          split_point(1'b1, late_start == 1, gap, early);
+        end
+  endtask
+
+  // ===========================================================================
   // Registers and delay table over AXI4-Lite
   // ===========================================================================
 
@@ -1422,6 +1615,11 @@ module misty_tb;
       "reset_xfer": begin
         watchdog = 150000;
         test_reset_xfer();
+      end
+      // Accesses taken in the last cycles of a core reset, in the first cycle after it and across its release
+      "reset_axi": begin
+        watchdog = 30000;
+        test_reset_axi();
       end
       // Registers, strobes, errors and delay rows
       "axi": begin
