@@ -145,6 +145,9 @@ module misty_axi_regs
   logic        access_held;
   logic        serving;
   logic        access_waiting;
+  logic        write_refused;
+  logic        read_refused;
+  logic        refuse;
   logic        serve_write;
   logic        request_toggle;
   logic        request_write;
@@ -188,6 +191,10 @@ module misty_axi_regs
   assign write_held  = aw_full & w_full;
   assign access_held = write_held | ar_full;
 
+  // An access held while the core is in reset is refused whenever it is
+  // served, also after the reset ends, until its response is taken.
+  assign refuse = core_down | (write_held ? write_refused : read_refused);
+
   // An accepted access not yet sent is counted by the core if a control
   // reset discards it.
   assign serving        = (serve_state != SERVE_IDLE);
@@ -209,6 +216,17 @@ module misty_axi_regs
       awready_q <= ~aw_full_next;
       wready_q  <= ~w_full_next;
       arready_q <= ~ar_full_next;
+    end
+  end
+
+  // Accesses held in the core's reset
+  always_ff @(posedge ctrl_clk) begin
+    if (!ctrl_unit_reset_n) begin
+      write_refused <= 1'b0;
+      read_refused  <= 1'b0;
+    end else begin
+      write_refused <= (write_refused | (core_down & write_held)) & ~write_done;
+      read_refused  <= (read_refused | (core_down & ar_full)) & ~read_done;
     end
   end
 
@@ -248,7 +266,7 @@ module misty_axi_regs
       case (serve_state)
         SERVE_IDLE: begin
           if (access_held) begin
-            if (core_down) begin
+            if (refuse) begin
               serve_write    <= write_held;
               response_error <= 1'b1;
               response_data  <= '0;
