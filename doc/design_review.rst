@@ -33,8 +33,8 @@ The table below lists the findings of both rounds.
      - fix or reason
      - cover
    * - R1
-     - H2(1/2) is 4096, one code above the 12-bit entropy word, so every L0
-       from 2022 to 2074 wrapped to 0 and the most informative points lost
+     - 4096 H2(1/2) is 4096, one code above the 12-bit entropy word, so every
+       L0 from 2022 to 2074 wrapped to 0 and the most informative points lost
        their entropy.
      - serious
      - The entropy saturates at 4095 in the generator and the model
@@ -109,9 +109,14 @@ The table below lists the findings of both rounds.
      - An asynchronously asserted reset output sampled by running logic in
        the other domain can be seen by one flop and missed by another.
      - serious
-     - Each reset is synchronized in both edges in its own domain. Logic and
-       the other domain see only the synchronized reset. Only the port
-       gates use the asynchronous copy (interface 5).
+     - Each reset is synchronized in both edges in its own domain, and the
+       other domain sees only the synchronized reset. The asynchronous copy
+       gates the port handshakes, which also feed flops of their own domain
+       (the command, ready and capture flops of the shot interface, the
+       accepted-channel flags and address and data registers of the AXI
+       slave, and the output flags and clock gate of the stream). Each such
+       flop, or the flag that qualifies it, is cleared by the synchronized
+       reset within three cycles (interface 5).
      - bench run ``test=reset_xfer``; crossings check
    * - C2
      - After a core reset, an outcome held from before the reset was taken

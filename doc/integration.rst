@@ -405,22 +405,23 @@ AXI readies and valids, ``m_axis_log_tvalid``   ``ctrl_rst_n`` low from the asse
 
 ``rst_n`` alone returns the core to idle. Commands and outcomes in flight
 are dropped, the registers take their reset values and the shot log is
-emptied. AXI accesses during the reset end with SLVERR, and a transfer
-between the clocks that is in flight is dropped and counted in
+emptied. AXI accesses taken during the reset end with SLVERR, and a
+transfer between the clocks that is in flight is dropped and counted in
 ``XFER_DROPPED``. ``ctrl_rst_n`` alone stops the AXI and stream ports,
 which accept and offer nothing, while the core keeps running. A transfer
 in flight is dropped and counted, and a stream beat not yet taken is
-dropped with its record. Both resets together restart all counts at
-zero. The delay table keeps its contents through both resets. The whole
-rule is in section 5 of the interface document.
+dropped with its record. Both resets together, overlapping in either
+order, restart all counts at zero. The delay table keeps its contents
+through both resets. The whole rule is in Misty-BFE Interface, section 5.
 
 An access may start in the first cycle after a reset ends. After
-``ctrl_rst_n`` the readies rise within four ``ctrl_clk`` cycles, and after
-``rst_n`` an access offered in the first cycle ends with OKAY. The
+``ctrl_rst_n`` the readies rise at the fourth ``ctrl_clk`` edge after the
+release, so an access offered in the first cycle is taken at the fifth.
+After ``rst_n`` an access offered in the first cycle ends with OKAY. The
 estimator stays idle until ``CONTROL.RUN`` is set. The pulse sequencer
 must drop an armed shot and any outcome not yet accepted when it sees
 ``rst_n`` asserted, and must not offer an outcome for a command that it
-took before the reset (interface, section 2.1).
+took before the reset (Misty-BFE Interface, section 2.1).
 
 While ``test_mode`` is high the synchronizers are bypassed and the resets
 inside follow the ports directly. The gates on the port valid and ready

@@ -75,11 +75,10 @@ the reset gate only.
 * At most one command is outstanding. The next command is offered only
   after the outcome of the previous one has been accepted and processed.
 * ``shot_ready`` is high only while a command has been taken and its
-  outcome not yet accepted, and only after ``shot_valid`` has been seen low
-  in some cycle since that command was taken. The cycle of the command
-  transfer itself counts. An outcome held from before the command, or from
-  before a reset, is therefore never accepted. It falls in the cycle after
-  a transfer.
+  outcome not yet accepted. It rises in the cycle after the first cycle,
+  from that of the command transfer on, in which ``shot_valid`` is low. An
+  outcome held from before the command, or from before a reset, is
+  therefore never accepted. It falls in the cycle after a transfer.
 * ``shot_outcome`` is sampled in the cycle of the outcome transfer only.
 * The sequencer must drop an armed shot and any outcome not yet accepted
   when it sees ``rst_n`` asserted, and must not offer an outcome for a
@@ -94,12 +93,13 @@ follows the outcome, and exactly 4,783 cycles when one does.
 2.2 AXI4-Lite
 -------------
 
-The slave takes one access at a time. A write needs both its address and
+The slave serves one access at a time. A write needs both its address and
 its data. Reads and writes are served in order of acceptance, and when a
-read and a write are offered in the same cycle the write is served first.
+read and a write are accepted in the same cycle the write is served first.
 A write counts as offered once both its address and its data have been
-presented, and as accepted once both have been taken. A read of a register
-in the same cycle as a write to it returns the value after the write.
+presented, and as accepted once both have been taken. A read accepted in
+the same cycle as a write to the same register returns the value after the
+write.
 
 The slave accepts at most one write and one read. ``s_axi_awready`` and
 ``s_axi_wready`` stay low from the cycle after their channel is taken until
@@ -133,17 +133,18 @@ dropped and counted in ``LOG_DROPPED``.
 
 Records are sent whole and in the order they were written. ``tdata`` and
 ``tlast`` do not change while ``tvalid`` is high and the beat has not been
-taken. Two more records can wait on their way to the stream after leaving
-the log, so a stalled stream holds up to 258 records before the first one
-is dropped.
+taken. Two more records can wait after leaving the log, one in the core
+and one handed to the control side at the stream port, so a stalled stream
+holds up to 258 records before the first one is dropped.
 
 3 Registers
 ===========
 
-All registers are 32 bits wide and reset by ``rst_n``. Every access is one
-transfer to the core clock. While the core is in reset, every access ends
-with SLVERR and changes nothing. An access to an address not listed ends
-with SLVERR. Every register resets to zero, except ``ID``.
+All registers are 32 bits wide and reset by ``rst_n``. Every register
+resets to zero, except ``ID``. Bits outside the listed fields read as zero,
+and writes to them are ignored. Every access is one transfer to the core
+clock. An access taken while ``rst_n`` is asserted ends with SLVERR and
+changes nothing (section 5).
 
 ======= ==================== ====== ===========================================================
 offset  name                 access contents
@@ -189,9 +190,11 @@ bits     field
 127:112  zero
 ======== ===================================================
 
-The cycle count of bits 95:64 starts when the idle estimator takes ``RUN``
-and is read two cycles after the outcome is captured, so the difference
-between two records of one run equals the cycles between the captures of
+The cycle count of bits 95:64 is zero at the ``clk`` edge at which the idle
+estimator takes ``RUN``, which is 4,454 edges before the first
+``cmd_valid`` of the run rises, and a record holds its value at the second
+edge after the edge that captures the outcome. The difference between two
+records of one run therefore equals the cycles between the captures of
 their outcomes. The decision time of bits 111:96 is that of section 2.1.
 For the first command of a run it counts from the cycle the run started,
 and for a command that follows a table build it includes the build. The
@@ -206,13 +209,16 @@ The fields behave as follows.
   span 0 (section 2.1 of the specification). Clearing it stops the run at
   the next point where a command would be offered (section 2.3 of the
   specification). If it is set again before that point is reached, the run
-  goes on as if it had not been cleared.
+  goes on as if it had not been cleared. ``RUN`` is read at the ``clk``
+  edge before the one at which ``cmd_valid`` would rise.
 * ``CONTROL.LOG_ENABLE`` is sampled for each record as its outcome is
   accepted.
 * ``STATUS`` bit 0 is high from the start of a run until it stops. Bit 1 is
   high while a slice runs a pass, outside builds. Bit 2 is high from the
   capture of a span's delay row to the end of its table build. Bit 3
-  follows ``cmd_valid``.
+  follows ``cmd_valid``. The span level changes as bit 2 rises. The bits
+  are read from registers of the core, and each may change up to 4 ``clk``
+  cycles before or after the event that defines it.
 * ``SHOT_COUNT`` is cleared when a run starts and keeps its value when the
   run stops. It counts one outcome in the third cycle after its capture.
 * ``GRID_BASE`` and ``GRID_STEP`` are read when a run starts, and
@@ -220,11 +226,12 @@ The fields behave as follows.
   every narrowing test.
 * ``SPAN_BASE`` and ``SPAN_STEP`` take the values of span 0 when a run
   starts, and the new span's values when the grid controller has computed
-  them after a narrowing, ahead of the build.
+  them after a narrowing, ahead of the build. The span level of
+  ``STATUS``, ``SPAN_BASE`` and ``SPAN_STEP`` keep their values when a run
+  stops, until the next run starts.
 * ``LAST_COMMAND`` holds the last command offered on the west edge.
 * ``DECISION_MAX`` holds in bits 15:0 the largest decision time of the
   commands that followed an outcome without a table build in between.
-  Bits 31:16 read zero.
 * ``XFER_DROPPED`` counts the transfers and accesses that a reset dropped,
   as section 5 states. ``LOG_DROPPED`` counts records dropped by a full
   log. Both saturate at 0xFFFF_FFFF.
@@ -244,8 +251,9 @@ is the 16-bit entry j, in ``STAGE`` word j/2. The estimator captures the
 row of a span when its build starts (section 3.2 of the specification).
 A host commit and a capture that meet in one cycle are served capture
 first, so the capture reads the row as it was before the commit. The
-delay table keeps its contents through both resets, while the staging
-row and the readback row reset to zero.
+delay table keeps its contents through both resets, while ``rst_n`` resets
+the staging row and the readback row to zero, and ``ctrl_rst_n`` leaves
+them as they are.
 
 4 Slice ports
 =============
@@ -323,15 +331,15 @@ reaches the other.
   flight is dropped, registers return to their reset values, and the log
   is emptied. ``shot_ready`` and ``cmd_valid`` are low. A transfer between
   the clocks in flight is dropped, counted in ``XFER_DROPPED`` after the
-  reset, and an AXI access waiting for it ends with SLVERR. Accesses
-  during the reset end with SLVERR.
+  reset, and an AXI access waiting for it ends with SLVERR.
 * With ``rst_n``, an access ends in one of three ways. It ends with OKAY
   if the core carried it out before the reset reached it, with SLVERR and
   a count in ``XFER_DROPPED`` if its transfer was in flight, and with
-  SLVERR and no count if its transfer had not started. An access offered
-  in or after the cycle ``rst_n`` is asserted never ends with OKAY. A
-  record already handed to the control side is still sent, while records
-  still in the log are lost.
+  SLVERR and no count if its transfer had not started. An access taken
+  from the cycle ``rst_n`` is asserted until the reset ends never ends
+  with OKAY. A record already handed to the control side is still sent,
+  while the record waiting in the core and the records in the log are
+  lost.
 * ``ctrl_rst_n`` alone: the AXI and stream ports accept nothing and offer
   nothing. A transfer in flight is dropped and counted, so the core never
   repeats or loses an access silently. A stream beat not yet taken is
@@ -340,13 +348,13 @@ reaches the other.
   response has not been taken either was carried out by the core and is
   not counted, its response being lost, or was not carried out and is
   counted in ``XFER_DROPPED``. This holds also for an access that waited
-  behind another one. A record that has left the log and whose last beat
+  behind another one. A record handed to the control side whose last beat
   has not been taken is dropped and counted in ``XFER_DROPPED``, and the
-  stream resumes with the next record after the reset. Records keep
-  collecting in the log during the reset, and ``LOG_DROPPED`` counts those
-  that find it full.
-* Both resets together: every count restarts at zero, and nothing dropped
-  by them is counted.
+  stream resumes after the reset with the next record, the one waiting in
+  the core if there is one. Records keep collecting in the log during the
+  reset, and ``LOG_DROPPED`` counts those that find it full.
+* Both resets together, overlapping in either order: every count restarts
+  at zero, and nothing dropped by them is counted.
 
 The outputs take the values below while a reset is asserted.
 
@@ -361,9 +369,10 @@ AXI readies and valids, ``m_axis_log_tvalid``            ``ctrl_rst_n`` low from
 
 Each reset must be held for at least 8 ``ctrl_clk`` cycles (16 ``clk``
 cycles). An access may start in the first cycle after the reset ends.
-After ``ctrl_rst_n`` the readies rise within four ``ctrl_clk`` cycles and
-take the access then. After ``rst_n`` an access offered in the first cycle
-ends with OKAY. The estimator stays idle until ``RUN`` is set.
+After ``ctrl_rst_n`` the readies rise at the fourth ``ctrl_clk`` edge after
+the release, so an access offered in the first cycle is taken at the
+fifth. After ``rst_n`` an access offered in the first cycle ends with
+OKAY. The estimator stays idle until ``RUN`` is set.
 
 While ``test_mode`` is high the synchronizers are bypassed, and the resets
 inside follow ``rst_n`` and ``ctrl_rst_n`` directly. The gates on the port

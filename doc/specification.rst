@@ -133,8 +133,9 @@ For point x and candidate j:
   H(L) = min(4095, round(4096 * H2(L / 4096))),
   H2(p) = -p log2 p - (1 - p) log2 (1 - p), rounding half up.
 
-The outcome entropy saturates at 4095 because H2(1/2) = 4096 does not fit
-12 bits. The error is under 1/4096 bit. L0 from 2022 to 2074 gives 4095.
+The outcome entropy saturates at 4095 because 4096 H2(1/2) = 4096 does not
+fit 12 bits. The error is at most 1/4096 bit. L0 from 2002 to 2094 gives
+4095, and the saturation acts from 2022 to 2074.
 
 The likelihood word of a point is {L0_(C-1), ..., L0_1, L0_0}, 12 bits per
 candidate with L0_0 in bits 11:0. The entropy word is built the same way
