@@ -652,4 +652,58 @@ run                      commit   result
 ``handoff-3``            3a57d20  ``make handoff`` in ``make-signoff-5``: every view,
                                   shift models and spare lists; 62 checks of the top's
                                   views passed in both revisions and modes
+``top-mend-1``           1de89c9+ top of both revisions laid out with a first mend of
+                                  the AXI slave (flag set by either write channel);
+                                  flow setup +10.0 ps (A0 ``14_vt``), +2.9 ps (B0
+                                  ``4_vt``), routes clean; set aside when the new test
+                                  showed a split write refused (``reset-axi-2``)
+``reset-axi-1``          1de89c9+ bench ``test=reset_axi`` on the AXI slave of
+                                  1de89c9: ``write behind a read, point 7, response
+                                  wait 6: write answered 0, expected 2``
+``reset-axi-2``          1de89c9+ the same test with split writes on a copy whose
+                                  flag is set by either channel: ``address first at
+                                  last low edge - 0, gap 1, phase 0: write answered
+                                  2, expected 0``; on 6f5a5bd all 13 items pass
+``top-mend-2``           6f5a5bd  top of both revisions laid out from the mended RTL:
+                                  flow setup -36.2 ps after detailed route, +1.3 ps
+                                  after ``14_vt`` (A0), +10.5 ps (B0 ``4_vt``), routes
+                                  clean; sign-off ``slack``: setup +14.0 ps, hold
+                                  +9.1 ps (A0)
+``elec-retry-5``         5eacf51+ sign-off 1.6d, ``parasitics`` and ``electrical`` -v
+                                  on the A0 top of ``top-mend-2`` with a 60 ps clock
+                                  limit: passed; the own check reads 56.5 ps, under
+                                  that limit, so this try shows nothing
+``elec-retry-6``         5eacf51+ the same with a 50 ps clock limit: passed, no
+                                  clock pin judged, while the own check reads
+                                  56.5 ps at SS and 51.6 ps at FF; its note: nothing
+                                  fails under the pending row
+``make-signoff-6``       5eacf51  run from a fresh clone, empty build folder and HOME:
+                                  ``.ci/run``, ``make signoff SIGNOFF_FLAGS=--record``
+                                  (5,039 s), ``make handoff`` (83 s); every step
+                                  passed; layouts equal those of ``top-mend-2``
+``ci-check-7``           5eacf51  ``.ci/run`` in ``make-signoff-6``: passed, 1,207 s;
+                                  floorplan checks: spares 81 groups, 0.96%, 16.1 um
+                                  (slice); 91 groups, 1.04%, 36.4 um (top)
+``slice-signoff-10``     5eacf51  SIGNOFF PASS, 28 checks: setup +21.9 ps, hold
+                                  +13.3 ps, drop 0.62%, 76,389 cells with 891 spares
+``top-signoff-10``       5eacf51  SIGNOFF PASS, 29 checks: setup +14.0 ps, hold
+                                  +9.1 ps, drop 1.64%, worst data transition 103.5 ps,
+                                  253.7 mW, 76,407 cells with 1,001 spares; mutants
+                                  26 of 30 and 16 of 20
+``slice-b0-8``           5eacf51  SIGNOFF PASS, 29 checks: setup +22.0 ps, hold
+                                  +10.3 ps, drop 0.59%, worst data transition 87.1 ps
+``top-b0-signoff-7``     5eacf51  SIGNOFF PASS, 30 checks: setup +8.7 ps, hold
+                                  +9.6 ps, drop 1.65%, worst data transition 80.8 ps
+                                  at a slice input whose view allows 81.8 ps, frozen
+                                  table unchanged
+``own-a0-10``            5eacf51  own checks of A0, both delay models: flat setup
+                                  +13.8 ps, hold +13.3 ps, clock transition 56.5 ps,
+                                  skew 18.5 and 27.4 ps (FF), hold buffers 3.42% of
+                                  the top's logic area; all passed
+``own-b0-10``            5eacf51  own checks of B0: flat setup +8.3 ps, hold +10.2 ps,
+                                  clock transition 56.5 ps, hold buffers 3.63%, SLVT
+                                  0.52%, keep check passed at both levels; all passed
+``handoff-4``            5eacf51  ``make handoff`` in ``make-signoff-6``: every view,
+                                  shift models and spare lists; 62 checks of the top's
+                                  views passed in both revisions and modes
 ======================== ======== =====================================================
