@@ -384,3 +384,34 @@ record).
        to its loads and routes both halves again. A0's rounds met no
        such net, so A0 is unchanged.
      - sign-off ``electrical``; run ``slew-fix-1``
+
+5 Findings after Release 1.1
+============================
+
+The table below lists what was found in the RTL after release 1.1. The
+fix is in the RTL frozen at 6f5a5bd, from which both levels of both
+revisions are laid out again (``runs/release.rst``, section 17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - cover
+   * - K21
+     - The AXI slave refused an accepted access only if the synchronized
+       core reset was high in the cycle its server reached the access.
+       An access taken in the last clk cycles of ``rst_n`` that waited
+       behind another access, whose response the host took late, was
+       served after the reset and ended with OKAY, a write changing its
+       register.
+     - serious
+     - A flag per held access (a write once both its channels are held,
+       a read) is set while the core is in reset and cleared when the
+       response is taken, and the server refuses the access on the flag
+       or the reset. A write whose channels are taken on either side of
+       the release is accepted after it and ends with OKAY.
+     - bench run ``test=reset_axi``
