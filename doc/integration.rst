@@ -23,41 +23,43 @@ its GDS holds that revision's slice layout.
 
 Each measured figure in these notes names the run that made it, as the
 run records in ``runs/`` name runs, and a figure marked as derived is
-computed from such figures or from the flow scripts. The release run
-``make-signoff-5`` of release 1.1 started from a fresh clone of commit
-3a57d20 with an empty build folder. It consists of the CI command
-(``ci-check-6``), then ``make signoff`` with its record, which builds both
-levels in both revisions and runs the sign-off of each
-(``slice-signoff-9``, ``top-signoff-9``, ``slice-b0-7`` and
-``top-b0-signoff-6``) and the project's own checks of A0 and B0
-(``own-a0-9``, ``own-b0-9``), and then ``make handoff`` (``handoff-3``). Every step passed. A figure that the
-release run did not make keeps the name of the earlier run that made it.
+computed from such figures or from the flow scripts. The run
+``make-signoff-6`` started from a fresh clone of commit 5eacf51 with an
+empty build folder. It consists of the CI command (``ci-check-7``), then
+``make signoff`` with its record, which builds both levels in both
+revisions and runs the sign-off of each (``slice-signoff-10``,
+``top-signoff-10``, ``slice-b0-8`` and ``top-b0-signoff-7``) and the
+project's own checks of A0 and B0 (``own-a0-10``, ``own-b0-10``), and
+then ``make handoff`` (``handoff-4``). Every step passed. A figure that
+this run did not make keeps the name of the earlier run that made it.
 
-The table below gives the verdict of each level and revision in the
-release run, with the worst slack over both modes and the corners that
-each run times. The flat rows time the top with its four slices as one
-netlist at SS and FF, with sign-off's parasitics.
+The table below gives the verdict of each level and revision in that
+run, with the worst slack over both modes and the corners that each run
+times. The flat rows time the top with its four slices as one netlist at
+SS and FF, with sign-off's parasitics.
 
 ===== ======== ============ ====== ========== ========= ======================
 level revision verdict      checks setup (ps) hold (ps) run
 ===== ======== ============ ====== ========== ========= ======================
-slice A0       SIGNOFF PASS 28     +21.9      +13.3     ``slice-signoff-9``
-top   A0       SIGNOFF PASS 29     +16.8      +2.3      ``top-signoff-9``
-flat  A0       passed       \-     +16.9      +9.5      ``own-a0-9``
-slice B0       SIGNOFF PASS 29     +22.0      +10.3     ``slice-b0-7``
-top   B0       SIGNOFF PASS 30     +13.0      +0.3      ``top-b0-signoff-6``
-flat  B0       passed       \-     +13.0      +7.0      ``own-b0-9``
+slice A0       SIGNOFF PASS 28     +21.9      +13.3     ``slice-signoff-10``
+top   A0       SIGNOFF PASS 29     +14.0      +9.1      ``top-signoff-10``
+flat  A0       passed       \-     +13.8      +13.3     ``own-a0-10``
+slice B0       SIGNOFF PASS 29     +22.0      +10.3     ``slice-b0-8``
+top   B0       SIGNOFF PASS 30     +8.7       +9.6      ``top-b0-signoff-7``
+flat  B0       passed       \-     +8.3       +10.2     ``own-b0-10``
 ===== ======== ============ ====== ========== ========= ======================
 
-The flat hold slacks are taken against the hold uncertainty of each
-revision (6 ps in A0, 10 ps in B0, section 4), with both of the timer's
-delay models; the worst are ``u_shot_if.capture_q`` (A0) and
-``u_shot_if.cmd_valid_q`` (B0) at FF. The top's own hold at FF, timed
-with the slices' models, has 2.3 ps in hand in A0 and 0.3 ps in B0.
+The flat slacks are taken with both of the timer's delay models, and the
+hold slacks against the hold uncertainty of each revision (6 ps in A0,
+10 ps in B0, section 4). The worst flat hold is at FF, at the scan input
+of ``u_slice_sw/u_ctrl.grid_step[29]`` in A0 and of
+``u_delay_table.readback_row[8]`` in B0. The top's own worst hold, timed
+with the slices' models, is also at FF, from ``shot_valid`` in A0 and
+from ``cmd_ready`` in B0.
 
 The decision time from an outcome to the next command is 290 ``clk``
 cycles in both revisions, against a bound of 300 (testbench workload run,
-recorded by ``top-signoff-9`` and ``top-b0-signoff-6``).
+recorded by ``top-signoff-10`` and ``top-b0-signoff-7``).
 
 2 Outline and Pins
 ==================
@@ -68,15 +70,15 @@ recorded by ``top-signoff-9`` and ``top-b0-signoff-6``).
 The floorplan scripts set both outlines, the slice from its synthesized
 area at 63% utilization and the top from the slice and the widths of its
 two arms. The areas in the table are those that sign-off measured, and B0
-has the same outlines (``slice-b0-7``, ``top-b0-signoff-6``). The top has
+has the same outlines (``slice-b0-8``, ``top-b0-signoff-7``). The top has
 no core margin, but its outermost row at the north and south edges is
 removed, because the rail there could take no via stack inside the die.
 
 ===== ================= ================= ================ ================== =====================
 level die (um)          core (um)         core origin (um) die, core (um²)    run
 ===== ================= ================= ================ ================== =====================
-slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-9``
-top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-9``
+slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-10``
+top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-10``
 ===== ================= ================= ================ ================== =====================
 
 The layers of each level are listed below. The abstract of the top
@@ -169,7 +171,7 @@ inside the south and north edges. The pads are not drawn in the layout
 of the top. Their positions are the feed points of the static drop
 analysis, three along each of the four straps under a pad, as
 ``signoff/top_bumps.toml`` lists them and as the drop checks of
-``top-signoff-9`` and ``top-b0-signoff-6`` read them. The table below is
+``top-signoff-10`` and ``top-b0-signoff-7`` read them. The table below is
 derived from that file and the power grid script.
 
 ==== ==== ============== ================== ================== ===== ========= ===========
@@ -195,13 +197,13 @@ currents are derived at 0.7 V and flow in each rail.
 ================================ ======== ============ ============ ======================
 level                            revision power (mW)   current (mA) run
 ================================ ======== ============ ============ ======================
-slice                            A0       56.8         81.1         ``slice-signoff-9``
-slice                            B0       56.9         81.3         ``slice-b0-7``
-top with its four slices         A0       253.6        362.3        ``top-signoff-9``
-top with its four slices         B0       254.1        363.0        ``top-b0-signoff-6``
+slice                            A0       56.8         81.1         ``slice-signoff-10``
+slice                            B0       56.9         81.3         ``slice-b0-8``
+top with its four slices         A0       253.7        362.4        ``top-signoff-10``
+top with its four slices         B0       254.1        363.0        ``top-b0-signoff-7``
 ================================ ======== ============ ============ ======================
 
-The top's logic and SRAMs alone draw 26.4 mW in A0, of which its SRAMs
+The top's logic and SRAMs alone draw 26.5 mW in A0, of which its SRAMs
 are 9 mW (derived). Eight channels of A0 draw 2.03 W, or 2.90 A in each
 rail (derived).
 
@@ -218,10 +220,10 @@ the 0.7 V supply and in mV.
 ===== ======== ===== ================ ================ ======================
 level revision share VDD              VSS              run
 ===== ======== ===== ================ ================ ======================
-slice A0       1.0%  0.57% (4.00 mV)  0.62% (4.36 mV)  ``slice-signoff-9``
-slice B0       1.0%  0.57% (4.00 mV)  0.59% (4.16 mV)  ``slice-b0-7``
-top   A0       2.0%  1.56% (10.9 mV)  1.64% (11.5 mV)  ``top-signoff-9``
-top   B0       2.0%  1.57% (11.0 mV)  1.65% (11.5 mV)  ``top-b0-signoff-6``
+slice A0       1.0%  0.57% (4.00 mV)  0.62% (4.36 mV)  ``slice-signoff-10``
+slice B0       1.0%  0.57% (4.00 mV)  0.59% (4.16 mV)  ``slice-b0-8``
+top   A0       2.0%  1.56% (10.9 mV)  1.64% (11.5 mV)  ``top-signoff-10``
+top   B0       2.0%  1.57% (11.0 mV)  1.65% (11.5 mV)  ``top-b0-signoff-7``
 ===== ======== ===== ================ ================ ======================
 
 Each level keeps within its share in both revisions. The slice's worst
@@ -240,7 +242,7 @@ at the supply, and any drop in the package, the bumps and the chip's
 distribution is budgeted apart from the 3%. It must connect all pads of
 both rails, since the analysis assumed all of them. Each top then draws
 about 362 mA in each rail (A0, derived), on average 7.5 mA through a VDD
-pad and 9.0 mA through a VSS pad. The share of each pad follows the grid
+pad and 9.1 mA through a VSS pad. The share of each pad follows the grid
 and the load, and no figure per pad is on record.
 
 4 Clocks
@@ -273,9 +275,12 @@ between ``clk`` and ``ctrl_clk``    37           21             25
 
 Each input, the clock ports included, is timed as driven by a
 BUFx4_ASAP7_75t_R, and each output with a 10 fF load. Each input that
-reaches logic has a buffer at its port, put in at placement, and so does
-each output that logic drives, put in by the routed ECO of the A0 top.
-The only such output is ``cmd_valid`` at the top, and the slice has none.
+reaches logic has a buffer at its port, put in at placement. Each output
+that logic drives has one too, which the routed ECO of the A0 top puts in
+where no earlier stage has. The only such output is ``cmd_valid`` at the
+top, and the slice has none. In the build of ``make-signoff-6`` a hold
+buffer of an earlier stage drives ``cmd_valid``, so the routed ECO added
+no port buffer.
 
 Clock nets inside are held to 80 ps of transition in both revisions.
 The padding chain of each SRAM clock pin stands 10 um outside the SRAM,
@@ -283,12 +288,12 @@ level with that pin, and the last buffer of every chain is a BUFx8. The
 own clock transition check walks every pin that a clock reaches, tree
 and padding buffers included, at SS and FF with sign-off's parasitics.
 It read the worst clock pin of the flat layout,
-``clkbuf_leaf_13__015654_/A``, at 66.0 ps at SS in both revisions, and
-51.6 ps at FF (``own-a0-9``, ``own-b0-9``). The top's register tree has
-its wires buffered every 60 um (design review K19). The clock checks of sign-off judge the
-clock pins of the registers at TT only (44.3 ps at the top, 33.2 ps in
-the slice, ``top-signoff-9``, ``slice-signoff-9``), and its electrical
-check judges no clock pin (section 12).
+``u_slice_se/sram_clock_branch/A``, at 56.5 ps at SS and 51.6 ps at FF in
+both revisions (``own-a0-10``, ``own-b0-10``). The top's register tree
+has its wires buffered every 60 um. The clock checks of sign-off judge
+the clock pins of the registers at TT only (39.3 ps at the top, 33.2 ps
+in the slice, ``top-signoff-10``, ``slice-signoff-10``), and its
+electrical check judges no clock pin (section 12).
 
 Sign-off measures the mean clock arrival at the port registers of each
 level, from which the port budgets of section 5 are counted. These
@@ -297,12 +302,12 @@ insertion delays are listed below.
 ===== ======== ============ ======== ======== ======== ======================
 level revision clock        SS (ps)  TT (ps)  FF (ps)  run
 ===== ======== ============ ======== ======== ======== ======================
-slice A0       ``clk``      239.4    179.9    146.2    ``slice-signoff-9``
-slice B0       ``clk``      239.4    179.9    146.2    ``slice-b0-7``
-top   A0       ``clk``      441.3    323.6    256.9    ``top-signoff-9``
-top   A0       ``ctrl_clk`` 432.0    318.4    251.1    ``top-signoff-9``
-top   B0       ``clk``      441.4    323.7    256.9    ``top-b0-signoff-6``
-top   B0       ``ctrl_clk`` 432.0    318.4    251.1    ``top-b0-signoff-6``
+slice A0       ``clk``      239.4    179.9    146.2    ``slice-signoff-10``
+slice B0       ``clk``      239.4    179.9    146.2    ``slice-b0-8``
+top   A0       ``clk``      441.2    324.7    258.7    ``top-signoff-10``
+top   A0       ``ctrl_clk`` 437.1    321.2    252.5    ``top-signoff-10``
+top   B0       ``clk``      441.3    324.8    258.8    ``top-b0-signoff-7``
+top   B0       ``ctrl_clk`` 437.1    321.2    252.5    ``top-b0-signoff-7``
 ===== ======== ============ ======== ======== ======== ======================
 
 The skews are listed below. Sign-off measures the slice alone, and the
@@ -311,12 +316,12 @@ own check measures the flat layout of the top with its slices.
 =============================== ======= ============================= ======================
 figure                          limit   measured                      run
 =============================== ======= ============================= ======================
-skew of the slice alone, A0     60 ps   16.6 ps                       ``slice-signoff-9``
-skew of the slice alone, B0     60 ps   16.6 ps                       ``slice-b0-7``
-skew within a slice, flat A0    60 ps   18.5 ps (FF), 15.0 ps (SS)    ``own-a0-9``
-skew across levels, flat A0     120 ps  31.8 ps (FF), 31.4 ps (SS)    ``own-a0-9``
-skew within a slice, flat B0    60 ps   18.4 ps (FF), 15.0 ps (SS)    ``own-b0-9``
-skew across levels, flat B0     120 ps  31.7 ps (FF), 31.4 ps (SS)    ``own-b0-9``
+skew of the slice alone, A0     60 ps   16.6 ps                       ``slice-signoff-10``
+skew of the slice alone, B0     60 ps   16.6 ps                       ``slice-b0-8``
+skew within a slice, flat A0    60 ps   18.5 ps (FF), 15.0 ps (SS)    ``own-a0-10``
+skew across levels, flat A0     120 ps  27.4 ps (FF), 24.9 ps (SS)    ``own-a0-10``
+skew within a slice, flat B0    60 ps   18.4 ps (FF), 15.0 ps (SS)    ``own-b0-10``
+skew across levels, flat B0     120 ps  27.5 ps (FF), 25.1 ps (SS)    ``own-b0-10``
 =============================== ======= ============================= ======================
 
 5 Port Budgets
@@ -438,7 +443,7 @@ data are tied low and which are in no chain. The chains exist only in the final 
 because the flow stitches them after placement. The RTL drives
 ``scan_out`` low and ties the slices' scan inputs. The chains are listed
 below, with their lengths in flops. The lengths are those that the scan
-stitch of each level reported in the build of ``make-signoff-4``, and the
+stitch of each level reported in the build of ``make-signoff-6``, and the
 lengths of the top's first 16 chains add chain i of each slice to the
 top's segment (derived).
 
@@ -449,9 +454,9 @@ top 0 to 14   ``clk``      ``scan_in[i]``, top segment i, chain i of            
                            ``u_slice_nw``, ``u_slice_ne``, ``u_slice_sw`` and
                            ``u_slice_se``, ``scan_out[i]``
 top 15        ``clk``      the same                                                567 + 4 x 545 = 2,747
-top 16        ``ctrl_clk`` ``scan_in[16]``, the top's ``ctrl_clk`` flops,          143
+top 16        ``ctrl_clk`` ``scan_in[16]``, the top's ``ctrl_clk`` flops,          144
                            ``scan_out[16]``
-top 17        ``ctrl_clk`` the same for chain 17                                   142
+top 17        ``ctrl_clk`` the same for chain 17                                   143
 slice 0 to 14 ``clk``      ``scan_in[i]`` to ``scan_out[i]`` of the slice          560
 slice 15      ``clk``      the same                                                545
 ============= ============ ======================================================= ======================
@@ -463,7 +468,7 @@ revisions. The flops shift through their QN outputs, and a chain may
 therefore invert its data. ``make check-scan`` traces each chain in the
 final netlists and prints its length and polarity. The scan shift
 simulation flushed every chain of both levels in both revisions
-(``own-a0-9``, ``own-b0-9``).
+(``own-a0-10``, ``own-b0-10``).
 
 Shifting needs ``scan_en`` and ``test_mode`` high and both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, and with
@@ -478,18 +483,18 @@ Each group stands in one row and holds a tie-low and a tie-high cell, a
 NAND2, a NOR2, two inverters, a buffer, an AOI21, an OAI21, an AO22 (with
 an inverter, a 2:1 multiplexer) and a plain flop, all LVT (specification,
 section 12). The table below gives the groups of each level, as the
-placement stage of the release run ``make-signoff-5`` reported them. The dense areas are
+placement stage of ``make-signoff-6`` reported them. The dense areas are
 the boxes over the control units, where a second grid adds groups.
 
 ====== ====== ============== ============= ============ ===========
 level  groups in dense areas spare cells   grid pitch   spare area
 ====== ====== ============== ============= ============ ===========
 slice  81     22             891           13.85 um     87.4 um2
-top    88     34             968           19.47 um     94.9 um2
+top    91     44             1,001         21.05 um     98.2 um2
 ====== ====== ============== ============= ============ ===========
 
 The four slice copies at the top hold 324 more groups, so the block
-holds 412 groups (4,532 cells). ``make handoff`` writes the place of every
+holds 415 groups (4,565 cells). ``make handoff`` writes the place of every
 group of a level, its row orientation and whether it lies in a dense area
 to ``misty_slice_spares.csv`` and ``misty_top_spares.csv``. A group's
 cells are named ``spare_NNN_kind`` (``spare_017_nand2``, say), and its tie
@@ -518,13 +523,13 @@ cell and place.
 ``misty_slice`` or ``misty_top``. The views are written from the final
 database of each level. The final A0 slice is its detailed route. The
 final A0 top is its stage ``14_vt``, which follows the routed ECO and two
-routed slew rounds. It gives each cell of a path under 10 ps of setup its
-LVT twin, which has the same outline and pins, so no wire changes, and it
-takes back any swap that brings hold under 5 ps (7 cells swapped, none
-taken back, in the build of ``make-signoff-4``; 61 swapped in that of
-``make-signoff-5``). The final B0
-databases are those of section 9.2. The files of a level are listed
-below, with LEVEL standing for the name of the level.
+routed slew rounds. It gives the driver of each net over the repair bound
+and each cell of a path under 10 ps of setup its LVT twin, which has the
+same outline and pins, so no wire changes, and it takes back any swap
+that brings hold under 5 ps. In the build of ``make-signoff-6`` it
+swapped 104 cells, one of them for transition, and took none back. The
+final B0 databases are those of section 9.2. The files of a level are
+listed below, with LEVEL standing for the name of the level.
 
 ========= ============================== ========================================================
 view      files                          contents
@@ -614,7 +619,7 @@ top in shift mode, on every port that the ``shift`` SDC gives a delay.
 It fails when a scan port (``scan_in``, ``scan_out`` or ``scan_en``) is
 missing from the model or lacks its setup and hold or output arcs.
 ``make check-views-wrong`` gives the FF model of each mode as the SS one,
-and passes only when the check rejects both on timing alone. Section 11
+and passes only when the check rejects both on timing alone. Section 12
 gives what ran.
 
 9.2 The B0 ECO
@@ -626,9 +631,9 @@ change to the RTL or the tests. The Makefile's B0 section builds it in
 database of each level, and make builds A0 first where it is missing.
 The stages are listed below.
 
-===== ========== =========================== =================================================
+===== ========== =========================== ==================================================
 level stage      script                      action
-===== ========== =========================== =================================================
+===== ========== =========================== ==================================================
 slice ``1_eco``  ``flow/eco.tcl``, repair    transitions and capacitance, then setup, then hold
                                              with 8 ps in hand, on the routed A0 slice
 top   ``1_eco``  ``flow/eco.tcl``, repair    the same on the final A0 top, with 4 ps of hold
@@ -638,7 +643,7 @@ top   ``2_vt``   ``flow/vt_swap.tcl``        SLVT twin for the driver of each ne
 top   ``3_slew`` ``flow/eco.tcl``, slew      stronger drivers and new routes for the nets
                                              over 85 ps that swaps cannot mend
 top   ``4_vt``   ``flow/vt_swap.tcl``        swaps for what ``3_slew`` leaves
-===== ========== =========================== =================================================
+===== ========== =========================== ==================================================
 
 The repair bound of 85 ps lies 5 ps under the B0 limit of 90 ps, to
 cover the difference between the flow's extraction and sign-off's. No
@@ -667,24 +672,23 @@ The constraints of B0 are ``constraints/*_b0.sdc``, and its sign-off
 configurations are ``signoff/slice_b0.toml`` and ``signoff/top_b0.toml``,
 which add ``signoff/b0.limits.toml`` and a ``[frozen]`` table on the A0
 database. The changes that each stage made in the build of
-``make-signoff-5`` are listed below, as the flow reported them.
+``make-signoff-6`` are listed below, as the flow reported them.
 
 ===== ========== ================================================================ =======
 level stage      changes                                                          share
 ===== ========== ================================================================ =======
 slice ``1_eco``  1,025 buffers added, 99 cells resized, of 79,705                 1.41%
-top   ``1_eco``  274 buffers added, 90 cells resized, of 81,916                   0.44%
-top   ``2_vt``   56 cells to SLVT (49 drivers over 85 ps, 7 for setup)            0.07%
-top   ``3_slew`` 3 drivers upsized, 2 nets split by a second BUFx12f, 21 cells    0.04%
-                 added and 13 resized in all, 2 moved, no router violation
-top   ``4_vt``   12 cells to SLVT                                                 0.01%
+top   ``1_eco``  386 buffers added, 221 cells resized, of 81,110                  0.75%
+top   ``2_vt``   395 cells to SLVT (138 drivers over 85 ps, 257 for setup)        0.48%
+top   ``3_slew`` 3 drivers upsized and no net split, 27 hold buffers added and    0.05%
+                 7 cells resized by the hold repair, 2 moved, no router violation
+top   ``4_vt``   2 cells to SLVT                                                  0.00%
 ===== ========== ================================================================ =======
 
-Sign-off's worst data transition of the B0 top is 85.5 ps at SS
-(``top-b0-signoff-6``). Before the split, the round had left two nets
-of about 97 um along the vertical arm, whose BUFx12f drivers could not
-grow, and sign-off read 90.5 ps at one far pin (``cts-fix-1``, design
-review K20).
+Sign-off's data transition check of the B0 top comes nearest its limit
+at SS on the slice input ``u_slice_se/test_mode``, at 80.8 ps against
+the 81.8 ps that the B0 slice's view allows there. Every other pin keeps
+under the limit of 90 ps (``top-b0-signoff-7``).
 
 10 Estimates
 ============
@@ -699,7 +703,7 @@ only. The figures that rest on them are estimates. These are:
   the skews that include those pins,
 * the supply power of both levels, in which each SRAM is taken at the
   fixed power of the specification (16 mW of each slice's 56.8 mW in A0,
-  9 mW of the top's 26.2 mW),
+  9 mW of the top's 26.5 mW),
 * the static drops, which are taken at that power.
 
 11 Changes from A0 to B0
@@ -709,60 +713,61 @@ The table below compares the revisions. Function, ports, pins and their
 order, outlines, SRAMs, power grid, clock tree, port budgets and scan
 chains are the same in both.
 
-=============================== ================= ============================= ===================================
+=============================== ================= ============================= ========================================
 item                            A0                B0                            run
-=============================== ================= ============================= ===================================
+=============================== ================= ============================= ========================================
 hold uncertainty                6 ps              10 ps                         constraints
 hold uncertainty between clocks 21 ps             25 ps                         constraints
 data transition limit           120 ps            90 ps                         constraints
 transition bound of the repair  105 ps (top)      85 ps                         Makefile
 hold kept in hand by the ECO    \-                8 ps slice, 4 ps top          Makefile
-slice cells changed             \-                1.41% (1,025 added, 99        ``make-signoff-5``
+slice cells changed             \-                1.41% (1,025 added, 99        ``make-signoff-6``
                                                   resized of 79,705)
-top cells changed               \-                0.57% (468 cells, derived)    ``make-signoff-5``
-SLVT cells of the top           none              69 (0.09%)                    ``own-b0-9``
-clock tree                      as built          unchanged                     ``slice-b0-7``, ``top-b0-signoff-6``
-slice setup, hold               +21.9, +13.3 ps   +22.0, +10.3 ps               ``slice-signoff-9``, ``slice-b0-7``
-top setup, hold                 +16.8, +2.3 ps    +13.0, +0.3 ps                ``top-signoff-9``, ``top-b0-signoff-6``
-worst slice data transition, SS 87.1 ps           87.1 ps                       ``slice-signoff-9``, ``slice-b0-7``
-worst top data transition, SS   104.4 ps          85.5 ps                       ``top-signoff-9``, ``top-b0-signoff-6``
-slice cell area                 9,605.2 um²       9,682.9 um²                   ``slice-signoff-9``, ``slice-b0-7``
-top cell area                   10,317.8 um²      10,341.5 um²                  ``top-signoff-9``, ``top-b0-signoff-6``
-slice power                     56.8 mW           56.9 mW                       ``slice-signoff-9``, ``slice-b0-7``
-top power with slices           253.6 mW          254.1 mW                      ``top-signoff-9``, ``top-b0-signoff-6``
-=============================== ================= ============================= ===================================
+top cells changed               \-                1.29% (1,043 changes in four  ``make-signoff-6``
+                                                  stages, derived)
+SLVT cells of the top           none              396 (0.52%)                   ``own-b0-10``
+clock tree                      as built          unchanged                     ``slice-b0-8``, ``top-b0-signoff-7``
+slice setup, hold               +21.9, +13.3 ps   +22.0, +10.3 ps               ``slice-signoff-10``, ``slice-b0-8``
+top setup, hold                 +14.0, +9.1 ps    +8.7, +9.6 ps                 ``top-signoff-10``, ``top-b0-signoff-7``
+worst slice data transition, SS 87.1 ps           87.1 ps                       ``slice-signoff-10``, ``slice-b0-8``
+worst top data transition, SS   103.5 ps          80.8 ps (limit 81.8 ps)       ``top-signoff-10``, ``top-b0-signoff-7``
+slice cell area                 9,605.2 um²       9,682.9 um²                   ``slice-signoff-10``, ``slice-b0-8``
+top cell area                   10,188.8 um²      10,219.4 um²                  ``top-signoff-10``, ``top-b0-signoff-7``
+slice power                     56.8 mW           56.9 mW                       ``slice-signoff-10``, ``slice-b0-8``
+top power with slices           253.7 mW          254.1 mW                      ``top-signoff-10``, ``top-b0-signoff-7``
+=============================== ================= ============================= ========================================
 
 B0 changes no cell of the clock tree. Its stages leave every cell that
 drives a clock net as A0 built it, and the frozen check of sign-off
 found no change to the clock tree, ports, logic, pins or outline of
-either level (``slice-b0-7``, ``top-b0-signoff-6``), and the own keep
+either level (``slice-b0-8``, ``top-b0-signoff-7``), and the own keep
 check found every macro and all supply wiring as A0 left them
-(``own-b0-9``). Sign-off proved the
+(``own-b0-10``). Sign-off proved the
 final B0 netlists of both levels equal to the synthesized netlists and
 the RTL, as it did those of A0.
 
 12 Not Run or Not Verified
 ==========================
 
-The release run of release 1.1 passed in full: the CI command
-(``ci-check-6``, 1,089 s), SIGNOFF PASS at all four configurations with
+The run ``make-signoff-6`` passed in full: the CI command
+(``ci-check-7``, 1,207 s), SIGNOFF PASS at all four configurations with
 the locked limits compared, every own check of both revisions, and
-``make handoff`` (``handoff-3``), whose check of the top's views passed
-in both revisions and both modes. The following were not run, or were run but not verified in
-full.
+``make handoff`` (``handoff-4``, 83 s), whose check of the top's views
+passed in both revisions and both modes. The following were not run, or
+were run but not verified in full.
 
 * Sign-off's electrical check applies no transition limit to the pins of
   a propagated clock network. This stands in ``signoff/pending`` as a row
   whose reason starts with ``tool:``, and the own check ``clock
   transition`` of ``make check-skew`` stands in for it at SS and FF
   (section 4). With the clock limit of a scratch copy of the constraints
-  lowered to 60 ps, the electrical check still named no clock pin on the
-  layouts of release 1.0 (``elec-retry-2``, ``elec-retry-3``) and of
-  release 1.1 (``elec-retry-4``), where the own check reads 66.0 ps.
+  lowered to 50 ps, the electrical check still named no clock pin on the
+  A0 top laid out as in ``make-signoff-6`` (``elec-retry-6``), where the
+  own check reads 56.5 ps at SS and 51.6 ps at FF.
 * The equivalence and RTL checks of the top hold the slices' scan inputs
   at 0, as the RTL ties them. The RTL check rests 3 of 28,765 compare
-  points of the slice and 8 of 29,332 of the top on 20,000 random cycles
-  (``slice-signoff-9``, ``top-signoff-9``).
+  points of the slice and 8 of 29,338 of the top on 20,000 random cycles
+  (``slice-signoff-10``, ``top-signoff-10``).
 * The four-state reset check simulates the RTL, not a netlist. The scan
   shift simulation does not time the shift, which sign-off times in shift
   mode. No test patterns were generated, and no capture mode (``test_mode``
@@ -771,24 +776,22 @@ full.
   deck, and traces the slices to their pins at the top. The SRAMs have no
   layout.
 * DRC runs the flow's KLayout deck on a sample of 10 um windows, drawn
-  anew in each sign-off run. In the A0 run of release 1.1 it drew 46 of
-  the slice's 228 windows (45 of the 166 outside its SRAMs) and 238 of
-  the top's 1,189 (164 of the 258 outside its slices and SRAMs), counted
-  by ``runs/drc_windows.py``.
-  The further draws of ``drc-draws-1`` and ``drc-draws-2`` passed on the
-  layouts of release 1.0, not on those of release 1.1. No run covered
-  every window.
+  anew in each sign-off run. In the A0 runs of ``make-signoff-6`` it drew
+  46 of the slice's 228 windows (45 of the 166 outside its SRAMs) and 238
+  of the top's 1,189 (165 of the 258 outside its slices and SRAMs),
+  counted by ``runs/drc_windows.py`` (``slice-signoff-10``,
+  ``top-signoff-10``). The further draws of ``drc-draws-1`` and
+  ``drc-draws-2`` passed on earlier layouts of both levels, not on those
+  of this build. No run covered every window.
 * Antennas were not judged, because the kit has no antenna rules.
 * The drop is static. Dynamic drop and current density were not judged.
 * Sign-off takes the Liberty delays alone. The flow's timer adds a delay
-  where one net drives several inputs of a gate. The flow now repairs
-  setup with it, and the own timing checks time with both delay models
-  and pass with both in release 1.1 (design review K12).
+  where one net drives several inputs of a gate. The flow repairs setup
+  with it, and the own timing checks time with both delay models and
+  pass with both (``own-a0-10``, ``own-b0-10``, design review K12).
 * The spare cells have not been used for a metal-only change, so the
   procedure of section 8 is not exercised. The spare flops have no clock
   and are untimed.
-* The B0 top keeps 0.3 ps of hold at FF at its own level, timed with the
-  slices' models (``top-b0-signoff-6``), and 7.0 ps flat (``own-b0-9``).
 * The 15 ps skew between the clock ports is assumed of the chip's clock
   controller, and no chip-level clock has been timed with the top.
 * No per-pad current is on record.

@@ -24,24 +24,20 @@ shot log and the AXI4-Lite control port.
 
 The table below lists the levels.
 
-======== ================= =========================================================
+======== ================= ==============================================================
 level    module            instances
-======== ================= =========================================================
+======== ================= ==============================================================
 slice    ``misty_slice``   ``u_slice_nw``, ``u_slice_ne``, ``u_slice_sw``, ``u_slice_se``
 top      ``misty_top``     one
-======== ================= =========================================================
+======== ================= ==============================================================
 
 The sizing parameter ``CANDIDATES`` is a constant of the package
 ``misty_pkg``. It is 16 in this design, and values from 8 to 16 are
 accepted. In what follows, C stands for ``CANDIDATES``.
 
-The RTL of revision A0 was frozen at commit 9811868, after both levels had
-been routed, streamed to GDS and taken through the whole sign-off. One
-change followed, because the sign-off's crossing search still found the
-raw resets at about 200 registers: the test bypass of each reset
-synchronizer became two library cells of its own (section 7). The RTL is
-frozen again at commit af0da50, which holds that change, and later changes
-of revision A0 are made in the layout alone.
+The RTL of revision A0 is frozen at commit 6f5a5bd, and both levels are
+laid out from it. Later changes of revision A0 are made in the layout
+alone.
 
 2 Operation
 ===========
@@ -353,15 +349,15 @@ Every unit is one module in a file of its own.
 
 The slice contains the units below.
 
-======================= ==========================================================
+======================= ================================================================
 unit                    function
-======================= ==========================================================
+======================= ================================================================
 ``misty_slice_ctrl``    pass and build sequencing, bank select, parameter registers
 ``misty_post_update``   likelihood select, 32 x 12 multiply, shift, write-back
 ``misty_lane``          16 x 12 multiply-accumulate, 2C instances, exponents in S0 lanes
 ``misty_moments``       M0, M1 and M2
 ``misty_table_gen``     phase accumulators, cosine, entropy, Gaussian, row writes
-======================= ==========================================================
+======================= ================================================================
 
 5.2 Top units
 -------------
@@ -390,11 +386,9 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 
 The planned size of each level is its cell count after synthesis, with
 C at 16, given unit by unit below. The counts were made by
-``runs/cell_counts.py`` from the synthesized netlists of the release run
-``make-signoff-5`` (3a57d20), ``build/slice/1_synth.v`` and
-``build/top/1_synth.v``. The top is synthesized over the slice's timing
-views, so its count moved from 48,482 in ``make-signoff-4`` to 47,980
-when the spare cells changed the slice. Synthesis flattens each level and keeps the
+``runs/cell_counts.py`` from the synthesized netlists of the run
+``make-signoff-6`` (5eacf51), ``build/slice/1_synth.v`` and
+``build/top/1_synth.v``. Synthesis flattens each level and keeps the
 hierarchical names of registers and kept cells only. Every other cell is
 counted with the unit of most of the cells that it drives, so logic
 between two units counts with the unit whose registers it feeds. A cell
@@ -437,16 +431,16 @@ The top's cells are listed below.
 ===================== ================= ========= ========= ====== ======= ==== ====== ======
 unit                  instance          registers inverters logic  buffers ties cells  share
 ===================== ================= ========= ========= ====== ======= ==== ====== ======
-``misty_reduce``      ``u_reduce``      4,510     4,939     20,694 0       0    20,694 43.1%
-``misty_decide``      ``u_decide``      1,034     1,820     11,451 74      0    11,525 24.0%
-``misty_grid_ctrl``   ``u_grid_ctrl``   1,588     1,372     8,624  29      0    8,653  18.0%
-``misty_axi_regs``    ``u_axi_regs``    619       592       2,518  16      0    2,534  5.3%
-``misty_shot_ctrl``   ``u_shot_ctrl``   505       507       2,107  13      0    2,120  4.4%
-``misty_delay_table`` ``u_delay_table`` 775       263       1,408  5       0    1,413  2.9%
-``misty_shot_log``    ``u_shot_log``    429       308       903    21      1    925    1.9%
-``misty_shot_if``     ``u_shot_if``     28        27        86     0       0    86     0.2%
-``misty_clk_rst``     ``u_clk_rst``     12        13        29     0       1    30     0.1%
-total                                   9,500     9,841     47,820 158     2    47,980 100.0%
+``misty_reduce``      ``u_reduce``      4,510     4,828     19,516 0       0    19,516 42.5%
+``misty_decide``      ``u_decide``      1,034     1,826     10,914 81      0    10,995 23.9%
+``misty_grid_ctrl``   ``u_grid_ctrl``   1,588     1,475     8,351  72      0    8,423  18.3%
+``misty_axi_regs``    ``u_axi_regs``    621       658       2,554  15      0    2,569  5.6%
+``misty_shot_ctrl``   ``u_shot_ctrl``   505       481       2,018  7       0    2,025  4.4%
+``misty_delay_table`` ``u_delay_table`` 775       220       1,363  7       0    1,370  3.0%
+``misty_shot_log``    ``u_shot_log``    429       307       899    22      1    922    2.0%
+``misty_shot_if``     ``u_shot_if``     28        26        87     0       0    87     0.2%
+``misty_clk_rst``     ``u_clk_rst``     12        13        27     0       1    28     0.1%
+total                                   9,502     9,834     45,729 204     2    45,935 100.0%
 ===================== ================= ========= ========= ====== ======= ==== ====== ======
 
 Three units hold 85% of the top. The reduction adds the 1,414 result bits
@@ -464,7 +458,7 @@ halves feeds the decision unit's registers directly and is counted there.
 The grid controller holds a 52 x 16 multiplier in five stages, which
 forms the 72-bit products of the narrowing test and of the spread in
 turn, a 78-bit accumulator, and two restoring dividers for the mean and
-the Gaussian coefficient. The other six units take 7,100 cells together.
+the Gaussian coefficient. The other six units take 7,000 cells together.
 
 The planned counts are the totals of these tables. They are given below
 for one copy of each level and for the block, with its four slices.
@@ -474,17 +468,17 @@ level                    cells        cells, buffers and ties
                                       aside
 ======================== ============ ========================
 slice                    53,044       52,901
-top                      47,980       47,820
-block, four slices       260,156      259,424
+top                      45,935       45,729
+block, four slices       258,111      257,333
 ======================== ============ ========================
 
 Spare cells, about 1% of the cell area of each level, are added by the
 layout flow after synthesis. They come on top of the planned counts and
 are counted apart. The layout adds further cells, among them repair
 buffers and the clock trees, so that sign-off's placement check counts
-76,389 cells in the slice and 77,213 in the top of ``make-signoff-5``
-(``slice-signoff-9``, ``top-signoff-9``), of which 891 and 968 are spare
-cells.
+76,389 cells in the slice and 76,407 in the top of ``make-signoff-6``
+(``slice-signoff-10``, ``top-signoff-10``), of which 891 and 1,001 are
+spare cells.
 
 The sign-off size check holds each level to 1.5 times the planned size of
 the locked limits, which plan 150,000 cells for the slice and 60,000 for
@@ -661,9 +655,11 @@ on data nets to 90 ps (section 10). It is an ECO on the routed A0
 database of each level, with the same function, clock trees, macros, power
 grid, spare cells and pins. Sign-off's frozen check covers the function,
 clock trees and pins, and an own check compares every macro and all
-special wiring of VDD and VSS with A0. The ECO repairs transitions and capacitance, then setup
-where an endpoint misses it, then hold with 8 ps in hand, because flat
-timing reads hold inside a slice up to 6 ps worse than the slice alone.
+special wiring of VDD and VSS with A0. The ECO repairs transitions and
+capacitance, then setup where an endpoint misses it, then hold. It keeps
+8 ps of hold in hand in the slice, because flat timing reads hold inside
+a slice up to 6 ps worse than the slice alone, and 4 ps at the top, whose
+own paths do not carry that difference.
 Cells that keep their size stay where they are, new buffers are placed in
 the whitespace left for them, and only the nets whose pins changed are
 routed again. At most 4% of each level's instances may be added, resized
@@ -689,9 +685,9 @@ multiplexer, so a multiplexer is built from the AO22 and the second
 inverter. The flop is the plain flop that the design uses outside the
 scan chains.
 
-========== ============== =====================================
+========== ============== =======================================
 kind       cell           use
-========== ============== =====================================
+========== ============== =======================================
 tie_low    TIELOx1        ties every input of the group
 tie_high   TIEHIx1        a constant one for a change
 nand2      NAND2x1        logic
@@ -703,7 +699,7 @@ aoi21      AOI21x1        logic
 oai21      OAI21x1        logic
 mux_ao22   AO22x1         2:1 multiplexer with ``inv_a``
 dff        DFFHQNx1       a state bit
-========== ============== =====================================
+========== ============== =======================================
 
 All cells come in the flops' threshold flavour (LVT). A group is 4.0 um
 wide and 1.08 um2 in area. Every input is tied to the group's own tie-low
@@ -724,32 +720,31 @@ controller, the AXI register file and the shot interface (``u_shot_ctrl``,
 10 um of an SRAM's pin side, where hold buffers and repair need the rows.
 At the top, none stands in the middle half in height of the crossing.
 There the horizontal wires of both arms cross the vertical ones, and the
-routed release layout carries 64 to 93 um of wire per um2 across the
-crossing, against a median of 28 over every bin that holds wire (top of
-``make-signoff-4``, ``runs/wire_density.py`` in 5 um bins).
+routed layout carries 61 to 96 um of wire per um2, against a median of
+28 over every bin that holds wire (top of ``make-signoff-6``,
+``runs/wire_density.py`` in 5 um bins).
 
 The table below gives the plan of each level and the figures of the
-placed layout of the release run (``make-signoff-5``, floorplan checks of
-``ci-check-6``).
+placed layout of ``make-signoff-6`` (floorplan checks of ``ci-check-7``).
 
 =============================== =========== ===========
 item                            slice       top
 =============================== =========== ===========
-grid pitch                      13.85 um    19.47 um
-groups                          81          88
-groups in the dense areas       22          34
-spare cells                     891         968
-share of the logic cell area    0.96%       0.99%
+grid pitch                      13.85 um    21.05 um
+groups                          81          91
+groups in the dense areas       22          44
+spare cells                     891         1,001
+share of the logic cell area    0.96%       1.04%
 allowed share                   0.8 to 1.3% 0.8 to 1.3%
-farthest logic cell from group  16.1 um     16.7 um
+farthest logic cell from group  16.1 um     36.4 um
 allowed distance                20 um       40 um
 =============================== =========== ===========
 
 The distance follows from the pitch. Half a diagonal is 9.8 um in the
-slice and 13.8 um at the top, and the keep-outs and the ends of rows add
+slice and 14.9 um at the top, and the keep-outs and the ends of rows add
 to it. The top's arms are narrower than two pitches, so its groups stand
 in one or two lines along each arm, and the pitch moves with the placed
-logic. An earlier placement of the top took a pitch of 21.08 um and left
-its farthest cell 35.9 um from a group, in the strip of rows above the
-log banks (``spares-dev-1``), so the top is allowed 40 um. The
-floorplan check holds the share, the kinds and ties of every group, the keep-outs and the distance.
+logic. The top's farthest logic cell lies in the strip of rows between
+the northern log bank and the north edge, so the top is allowed 40 um. The
+floorplan check holds the share, the kinds and ties of every group, the
+keep-outs and the distance.
