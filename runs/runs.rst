@@ -706,4 +706,16 @@ run                      commit   result
 ``handoff-4``            5eacf51  ``make handoff`` in ``make-signoff-6``: every view,
                                   shift models and spare lists; 62 checks of the top's
                                   views passed in both revisions and modes
+``drc-draws-3``          2e367f1  sign-off ``drc`` with seed 2 on the A0 and B0 tops of
+                                  ``make-signoff-6``: both passed (2,016 s, 2,028 s);
+                                  with the run's own draw 341 and 342 of 1,189
+                                  windows, 206 and 205 of the 258 outside the macros
+``ci-check-8``           2e367f1  ``.ci/run`` on a fresh clone of the records and
+                                  documents after ``make-signoff-6``: passed, 1,571 s,
+                                  beside the two draws of ``drc-draws-3``
+``drc-draws-4``          2e367f1  sign-off ``drc`` with seeds 2 to 5 on the A0 and B0
+                                  slices of ``make-signoff-6``: all eight passed
+                                  (500 to 536 s); with the run's own draw 142 (A0)
+                                  and 141 (B0) of 228 windows, 140 and 139 of the
+                                  166 outside the SRAMs
 ======================== ======== =====================================================
