@@ -780,9 +780,13 @@ were run but not verified in full.
   46 of the slice's 228 windows (45 of the 166 outside its SRAMs) and 238
   of the top's 1,189 (165 of the 258 outside its slices and SRAMs),
   counted by ``runs/drc_windows.py`` (``slice-signoff-10``,
-  ``top-signoff-10``). The further draws of ``drc-draws-1`` and
-  ``drc-draws-2`` passed on earlier layouts of both levels, not on those
-  of this build. No run covered every window.
+  ``top-signoff-10``). A further draw of the top in each revision
+  (``drc-draws-3``) passed, and with it the top's draws covered 341 of
+  1,189 windows in A0 (206 of the 258 outside its slices and SRAMs) and
+  342 in B0 (205). Four further draws of the slice in each revision
+  (``drc-draws-4``) passed, and with the run's own they covered 142 of
+  228 windows in A0 (140 of the 166 outside its SRAMs) and 141 in B0
+  (139). No run covered every window.
 * Antennas were not judged, because the kit has no antenna rules.
 * The drop is static. Dynamic drop and current density were not judged.
 * Sign-off takes the Liberty delays alone. The flow's timer adds a delay
