@@ -70,6 +70,7 @@
       "+test=reset_ctrl",
       "+test=reset_xfer +verilator+rand+reset+2",
       "+test=reset_axi",
+      "+test=reset_order",
       "+test=axi",
       "+test=stream",
       "+test=review",

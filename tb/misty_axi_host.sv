@@ -34,6 +34,7 @@ module misty_axi_host (
   localparam int KIND_READ       = 2;
   localparam int KIND_BOTH       = 3;
   localparam int KIND_READ_WRITE = 4;
+  localparam int KIND_WRITE_READ = 5;
 
   localparam logic [1:0] OKAY   = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -47,6 +48,7 @@ module misty_axi_host (
     int          start;
     int          data_lag;
     int          write_lag;
+    int          read_lag;
     int          response_wait;
   } request_t;
 
@@ -98,7 +100,8 @@ module misty_axi_host (
   // data lag of zero is drawn when skew_random is set
   function automatic int post(input int kind, input logic [11:0] write_address, input logic [31:0] data,
                               input logic [3:0] strobe, input logic [11:0] read_address, input int start,
-                              input int response_wait = -1, input int write_lag = 0, input int data_lag = 0);
+                              input int response_wait = -1, input int write_lag = 0, input int data_lag = 0,
+                              input int read_lag = 0);
     request_t request;
     int       id;
     id                    = next_id;
@@ -111,6 +114,7 @@ module misty_axi_host (
     request.start         = start;
     request.data_lag      = data_lag != 0 ? data_lag : (skew_random && kind == KIND_WRITE) ? $urandom_range(6) - 3 : 0;
     request.write_lag     = write_lag;
+    request.read_lag      = read_lag;
     request.response_wait = response_wait >= 0 ? response_wait : ready_wait_max > 0 ? $urandom_range(ready_wait_max) : 0;
     done[id % SLOTS]           = 1'b0;
     write_accepted[id % SLOTS] = 1'b0;
@@ -140,6 +144,13 @@ module misty_axi_host (
                                          input logic [31:0] data, input int start, input int write_lag,
                                          input int response_wait);
     return post(KIND_READ_WRITE, write_address, data, 4'hF, read_address, start, response_wait, write_lag);
+  endfunction
+
+  // Write, then a read offered read_lag cycles after the write is taken
+  function automatic int post_write_read(input logic [11:0] write_address, input logic [31:0] data,
+                                         input logic [11:0] read_address, input int start, input int read_lag,
+                                         input int response_wait);
+    return post(KIND_WRITE_READ, write_address, data, 4'hF, read_address, start, response_wait, 0, 0, read_lag);
   endfunction
 
   // Write whose data is offered data_lag cycles after its address, or ahead of it when negative
@@ -262,6 +273,10 @@ module misty_axi_host (
             awvalid <= 1'b1;
             wvalid  <= 1'b1;
           end
+        end else if (active.kind == KIND_WRITE_READ) begin
+          if (write_accepted[active_id % SLOTS] && !read_done && !arvalid &&
+              cycle >= accept_cycle[active_id % SLOTS] + active.read_lag)
+            arvalid <= 1'b1;
         end else if (active.kind != KIND_READ) begin
           if (!address_done && !awvalid && age >= -active.data_lag && active.data_lag < 0)
             awvalid <= 1'b1;
@@ -307,7 +322,7 @@ module misty_axi_host (
         end
         if (active.kind != KIND_WRITE) begin
           araddr  <= active.read_address;
-          arvalid <= 1'b1;
+          arvalid <= (active.kind != KIND_WRITE_READ);
         end
         if (active.response_wait == 0) begin
           bready <= (active.kind != KIND_READ);

@@ -1082,11 +1082,13 @@ module misty_tb;
   localparam int          LATE_SPLIT_GAP_MAX = 3;
 
   // Control edges of the last transfers and of the last rst_n low
-  int ctrl_edge     = 0;
-  int last_low_edge = 0;
-  int read_edge     = 0;
-  int address_edge  = 0;
-  int data_edge     = 0;
+  int ctrl_edge           = 0;
+  int last_low_edge       = 0;
+  int read_edge           = 0;
+  int address_edge        = 0;
+  int data_edge           = 0;
+  int read_response_edge  = 0;
+  int write_response_edge = 0;
 
   always @(posedge ctrl_clk) begin
     ctrl_edge++;
@@ -1098,6 +1100,10 @@ module misty_tb;
       address_edge = ctrl_edge;
     if (s_axi_wvalid && s_axi_wready)
       data_edge = ctrl_edge;
+    if (s_axi_rvalid && s_axi_rready)
+      read_response_edge = ctrl_edge;
+    if (s_axi_bvalid && s_axi_bready)
+      write_response_edge = ctrl_edge;
   end
 
   // A point is the number of clk edges from the write's transfer to the last
@@ -1253,6 +1259,128 @@ module misty_tb;
           split_point(1'b0, late_start == 1, gap, early);
           split_point(1'b1, late_start == 1, gap, early);
         end
+  endtask
+
+  // ===========================================================================
+  // Order of a read and a write after a core reset that dropped a read
+  // ===========================================================================
+
+  localparam int ORDER_READ_FIRST  = 0;
+  localparam int ORDER_TOGETHER    = 1;
+  localparam int ORDER_WRITE_FIRST = 2;
+
+  localparam int ORDER_LAST_POINT  = 6;
+  localparam int ORDER_LAG_MAX     = 2;
+  localparam int ORDER_DROP_EDGES  = 2;
+
+  localparam logic [11:0] ORDER_ADDRESS = STAGE + 4;
+  localparam logic [31:0] ORDER_DATA    = 32'h1234_5678;
+
+  int order_count = 0;
+
+  // rst_n is asserted two clk edges after a read of GRID_STEP is taken, while
+  // the read is on its way to the core, and held one clk cycle longer when
+  // late_release is set, so that it ends in the other ctrl_clk phase. The
+  // first access of the pair is taken point control edges after the last one
+  // that samples rst_n low, and the second lag edges after the first.
+  task automatic order_point(input int order, input int point, input int lag, input bit late_release);
+    int          dropped_id;
+    int          pair_id;
+    int          base;
+    int          last_low;
+    int          read_taken;
+    int          write_taken;
+    int          read_answered;
+    int          write_answered;
+    int          first_taken;
+    int          second_taken;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] dropped;
+
+    case (order)
+      ORDER_READ_FIRST:
+        phase = $sformatf("read taken at control edge %0d after the release, write at %0d, phase %0d",
+                          point, point + lag, late_release);
+      ORDER_TOGETHER:
+        phase = $sformatf("read and write taken together at control edge %0d after the release, phase %0d",
+                          point, late_release);
+      default:
+        phase = $sformatf("write taken at control edge %0d after the release, read at %0d, phase %0d",
+                          point, point + lag, late_release);
+    endcase
+    data = ORDER_DATA + 32'(order_count << 8);
+    order_count++;
+
+    // Read dropped in flight, the pair queued behind it
+    before_ctrl_edge();
+    base       = u_host.cycle + 1;
+    dropped_id = u_host.post_read(GRID_STEP, base);
+    last_low   = base + 1 + (ORDER_DROP_EDGES + RESET_CYCLES) / 2;
+    case (order)
+      ORDER_READ_FIRST:
+        pair_id = u_host.post_read_write(ORDER_ADDRESS, ORDER_ADDRESS, data, last_low + point - 1, lag - 1, 0);
+      ORDER_TOGETHER:
+        pair_id = u_host.post_together(ORDER_ADDRESS, data, ORDER_ADDRESS, last_low + point - 1, 0);
+      default:
+        pair_id = u_host.post_write_read(ORDER_ADDRESS, data, ORDER_ADDRESS, last_low + point - 1, lag - 1, 0);
+    endcase
+    @(posedge ctrl_clk);
+    @(posedge ctrl_clk);
+    repeat (ORDER_DROP_EDGES) @(posedge clk);
+    drive_resets(1'b0, 1'b1);
+    mark_core_reset();
+    repeat (RESET_CYCLES + late_release) @(posedge clk);
+    drive_resets(1'b1, 1'b1);
+    u_host.wait_done(pair_id);
+
+    // Edges of the pair, counted from the last one that samples rst_n low
+    if (address_edge != data_edge)
+      fail("write address and data taken apart");
+    read_taken     = read_edge - last_low_edge;
+    write_taken    = address_edge - last_low_edge;
+    read_answered  = read_response_edge - last_low_edge;
+    write_answered = write_response_edge - last_low_edge;
+    first_taken    = (order == ORDER_WRITE_FIRST) ? write_taken : read_taken;
+    second_taken   = (order == ORDER_WRITE_FIRST) ? read_taken : write_taken;
+
+    // Read cut in flight
+    read_okay(XFER_DROPPED, dropped);
+    if (u_host.accept_cycle[dropped_id] != base + 1 || u_host.read_response[dropped_id] != SLVERR || dropped != 1)
+      fail($sformatf("read of GRID_STEP not dropped in flight: taken at edge %0d, answered %0d, XFER_DROPPED %0d",
+                     u_host.accept_cycle[dropped_id] - base, u_host.read_response[dropped_id], dropped));
+
+    // Pair at the planned edges
+    if (first_taken != point || second_taken != point + (order == ORDER_TOGETHER ? 0 : lag))
+      fail($sformatf("read and write taken at control edges %0d and %0d after the release", read_taken, write_taken));
+
+    // Responses and their order
+    if (u_host.read_response[pair_id] != OKAY || u_host.write_response[pair_id] != OKAY)
+      fail($sformatf("read answered %0d and write %0d", u_host.read_response[pair_id],
+                     u_host.write_response[pair_id]));
+    if (order == ORDER_READ_FIRST && write_answered < read_answered)
+      fail($sformatf("write answered at control edge %0d, ahead of the read taken before it, answered at %0d",
+                     write_answered, read_answered));
+    if (order != ORDER_READ_FIRST && read_answered < write_answered)
+      fail($sformatf("read answered at control edge %0d, ahead of the write taken %s, answered at %0d",
+                     read_answered, order == ORDER_TOGETHER ? "with it" : "before it", write_answered));
+    expected = (order == ORDER_READ_FIRST) ? 32'h0 : data;
+    if (u_host.read_data[pair_id] !== expected)
+      fail($sformatf("read returned %h, expected %h", u_host.read_data[pair_id], expected));
+    expect_register(ORDER_ADDRESS, data, "STAGE1 after the pair");
+  endtask
+
+  task automatic test_reset_order();
+    bring_up();
+    expect_register(ORDER_ADDRESS, '0, "STAGE1 after reset");
+    for (int late_release = 0; late_release < 2; late_release++)
+      for (int point = 1; point <= ORDER_LAST_POINT; point++) begin
+        for (int lag = 1; lag <= ORDER_LAG_MAX; lag++)
+          order_point(ORDER_READ_FIRST, point, lag, late_release == 1);
+        order_point(ORDER_TOGETHER, point, 0, late_release == 1);
+        for (int lag = 1; lag <= ORDER_LAG_MAX; lag++)
+          order_point(ORDER_WRITE_FIRST, point, lag, late_release == 1);
+      end
   endtask
 
   // ===========================================================================
@@ -1620,6 +1748,11 @@ module misty_tb;
       "reset_axi": begin
         watchdog = 30000;
         test_reset_axi();
+      end
+      // Read and write taken after a core reset that dropped a read in flight
+      "reset_order": begin
+        watchdog = 10000;
+        test_reset_order();
       end
       // Registers, strobes, errors and delay rows
       "axi": begin
