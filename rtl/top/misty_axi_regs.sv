@@ -147,6 +147,8 @@ module misty_axi_regs
   logic        access_waiting;
   logic        write_refused;
   logic        read_refused;
+  logic        read_first;
+  logic        choose_write;
   logic        refuse;
   logic        serve_write;
   logic        request_toggle;
@@ -187,13 +189,16 @@ module misty_axi_regs
   assign w_full_next  = w_take | (w_full & ~write_done);
   assign ar_full_next = ar_take | (ar_full & ~read_done);
 
-  // A read and a write accepted in the same cycle are served write first.
-  assign write_held  = aw_full & w_full;
-  assign access_held = write_held | ar_full;
+  // Held accesses are served in order of acceptance. A read held in a cycle
+  // without a complete write is older than any write held later, so it goes
+  // first; a read and a write accepted in the same cycle go write first.
+  assign write_held   = aw_full & w_full;
+  assign access_held  = write_held | ar_full;
+  assign choose_write = write_held & ~read_first;
 
   // An access held while the core is in reset is refused whenever it is
   // served, also after the reset ends, until its response is taken.
-  assign refuse = core_down | (write_held ? write_refused : read_refused);
+  assign refuse = core_down | (choose_write ? write_refused : read_refused);
 
   // An accepted access not yet sent is counted by the core if a control
   // reset discards it.
@@ -219,14 +224,16 @@ module misty_axi_regs
     end
   end
 
-  // Accesses held in the core's reset
+  // Accesses held in the core's reset, and order of the held accesses
   always_ff @(posedge ctrl_clk) begin
     if (!ctrl_unit_reset_n) begin
       write_refused <= 1'b0;
       read_refused  <= 1'b0;
+      read_first    <= 1'b0;
     end else begin
       write_refused <= (write_refused | (core_down & write_held)) & ~write_done;
       read_refused  <= (read_refused | (core_down & ar_full)) & ~read_done;
+      read_first    <= (read_first | (ar_full & ~write_held)) & ~read_done;
     end
   end
 
@@ -267,19 +274,19 @@ module misty_axi_regs
         SERVE_IDLE: begin
           if (access_held) begin
             if (refuse) begin
-              serve_write    <= write_held;
+              serve_write    <= choose_write;
               response_error <= 1'b1;
               response_data  <= '0;
-              bvalid_q       <= write_held;
-              rvalid_q       <= ~write_held;
+              bvalid_q       <= choose_write;
+              rvalid_q       <= ~choose_write;
               serve_state    <= SERVE_RESPOND;
             end else if (!drop_notice && ctrl_reset_n) begin
-              serve_write     <= write_held;
+              serve_write     <= choose_write;
               request_toggle  <= ~request_toggle;
-              request_write   <= write_held;
-              request_address <= write_held ? aw_address : ar_address;
+              request_write   <= choose_write;
+              request_address <= choose_write ? aw_address : ar_address;
               request_data    <= w_data;
-              request_strobe  <= write_held ? w_strobe : 4'd0;
+              request_strobe  <= choose_write ? w_strobe : 4'd0;
               serve_state     <= SERVE_WAIT;
             end
           end
