@@ -12,12 +12,9 @@
 # ECO_HOLD_MARGIN  hold margin of the repair, ps
 # ECO_NAME         name of the result, as RESULTS_DIR/ECO_NAME.odb
 # ECO_MODE         repair: transitions, setup and hold by the resizer;
-#                  slew: the routed round for transitions below, then hold;
-#                  clock: the clock gates below, nothing else
+#                  slew: the routed round for transitions below, then hold
 # ECO_SLEW_LIMIT   the constraints' data transition limit, ps (slew mode)
-# ECO_SLEW_MARGIN  margin under it that the slew mode repairs to, and under
-#                  ECO_CLOCK_SLEW_LIMIT that the clock mode repairs to, ps
-# ECO_CLOCK_SLEW_LIMIT  the constraints' clock transition limit, ps
+# ECO_SLEW_MARGIN  margin under it that the slew mode repairs to, ps
 
 # ---------------------------------------------------------------------------
 # Design
@@ -196,92 +193,6 @@ proc repair_routed_slew {block limit margin} {
   puts "Slew round: $upsized drivers upsized, $repeated nets split, $unrouted detoured nets unrouted"
 }
 
-# A clock gate drives the leaf buffers of its branch directly, and the
-# tree builder may spread them far along an arm. On the A0 top of
-# make-signoff-7 one gate of the reduction fed 14 leaves over 103 um, and
-# the own check read 81.1 ps at the far leaf at SS against the 80 ps
-# clock limit. A gate whose loads miss ECO_CLOCK_SLEW_LIMIT less
-# ECO_SLEW_MARGIN as routed gets a clone of its own size with the same
-# inputs, which takes the half of its loads on one side and stands beside
-# it, so that the clock, enable and test enable nets keep their length.
-# With the gate and the clone each at the middle of its half, the clock
-# pin of a clone read 91.3 ps at SS and a test enable 126.1 ps
-# (clone-eco-5). With half the drive the loads were clocked 19 ps later
-# (clone-eco-4).
-proc clone_gate {block gate} {
-  set net   [[$gate findITerm GCLK] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list $iterm $x $y]
-  }
-  if {[llength $loads] < 2} {
-    puts "Clock gates: [$gate getName] drives one load, left as it is"
-    return 0
-  }
-
-  # The loads are halved along their longer span.
-  set xs     [lmap load $loads { lindex $load 1 }]
-  set ys     [lmap load $loads { lindex $load 2 }]
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis   [expr {$span_x >= $span_y ? 1 : 2}]
-  set loads  [lsort -integer -index $axis $loads]
-  set half   [expr {[llength $loads] / 2}]
-  set first  [lrange $loads 0 [expr {$half - 1}]]
-  set second [lrange $loads $half end]
-  set gate_position [lindex [$gate getLocation] [expr {$axis - 1}]]
-  set middle [lindex [lindex $loads $half] $axis]
-  set moved  [expr {$gate_position < $middle ? $second : $first}]
-
-  set suffix 1
-  while {[$block findInst [$gate getName]_clone_$suffix] ne "NULL"} { incr suffix }
-  set clone  [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$suffix]
-  set output [odb::dbNet_create $block [$net getName]_clone_$suffix]
-  $output setSigType CLOCK
-  foreach iterm [$gate getITerms] {
-    set input_net [$iterm getNet]
-    if {![$iterm isInputSignal] || $input_net eq "NULL" || [$input_net isSpecial]} continue
-    [$clone findITerm [[$iterm getMTerm] getName]] connect $input_net
-  }
-  [$clone findITerm GCLK] connect $output
-
-  foreach load $moved {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  $clone setLocation {*}[$gate getLocation]
-  $clone setPlacementStatus PLACED
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  puts "Clock gates: [$gate getName] cloned, [llength $moved] of [llength $loads] loads moved"
-  return 1
-}
-
-proc repair_gate_slew {block limit margin} {
-  set bound  [expr {$limit - $margin}]
-  set cloned 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set pin   [get_pins [string map {[ \\[ ] \\]} $pin_name]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst > $bound} {
-      puts [format "Clock gates: %s reads %.1f ps at its far load" [$inst getName] $worst]
-      incr cloned [clone_gate $block $inst]
-    }
-  }
-  puts "Clock gates: $cloned cloned"
-}
-
 # Sign-off wants a buffer or pad at each port that switches. Placement
 # buffers the inputs. An output that logic drives, such as a handshake
 # output gated by the reset, gets its buffer here, at the port. A flop, a
@@ -327,8 +238,6 @@ remove_fillers
 global_route -start_incremental
 if {$::env(ECO_MODE) eq "slew"} {
   repair_routed_slew $block $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN)
-} elseif {$::env(ECO_MODE) eq "clock"} {
-  repair_gate_slew $block $::env(ECO_CLOCK_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN)
 } else {
   buffer_logic_outputs $block
   repair_design
@@ -338,13 +247,7 @@ if {$::env(ECO_MODE) eq "slew"} {
   repair_timing -setup
   unset_case_analysis [get_ports scan_en]
 }
-# The clock round repairs nothing after its clones. Where a slew round's
-# hold repair followed them, timed before their nets were routed, paths
-# into the cloned branches missed setup by 5 ps at sign-off behind hold
-# buffers (clone-eco-2).
-if {$::env(ECO_MODE) ne "clock"} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Cells that kept their size and place are locked for legal placement,
 # which then moves only the new cells and those that grew.
