@@ -103,11 +103,13 @@ than the minimum, or by a host other than the top, was not tested,
 because that stimulus is outside the specification.
 
 The table below lists every survivor of ``top-mutants-2`` and
-``slice-mutants-2``, and survivor 24 of the top's draw in the run
-``make-signoff-6``, on the RTL of 6f5a5bd. That draw caught 26 of 30
-mutants over all modules and 16 of 20 in control logic, with one more
-proved equivalent and one set aside. Its other survivors are those of
-``top-mutants-2``, and the slice's draw left the same five.
+``slice-mutants-2``. The top's draw on the RTL of f539f07 in the run
+``make-signoff-7`` caught 27 of 30 mutants over all modules and 16 of 20
+in control logic, with two more proved equivalent and one set aside. Its
+survivors are those of ``top-mutants-2``, and the slice's draw left the
+same five. Mutant 24 of that draw, which sets bit 1 of an outcome-one
+exponent of candidate 8 in the northeast slice wherever the leading one
+lies at bit 9 or below, is one of the two proved equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -134,14 +136,6 @@ proved equivalent and one set aside. Its other survivors are those of
      - A power-saving enable. The datapath then clocks in every cycle, but
        the best index loads only when the valid flags on the free clock
        mark a candidate pair, so no output changes.
-   * - top
-     - 24
-     - ``misty_lane.sv:169``
-     - bit 1 of the outcome-one exponent of candidate 8 in the northeast
-       slice set wherever the leading one lies at bit 9 or below
-     - Exponents of 9 or less are read as at most 11. The exponent
-       reaches the design only through the update shift max(f - 13, 0),
-       which is 0 for both, so no input can show it at the top's ports.
    * - top
      - 25
      - ``misty_slice_ctrl.sv:103``
