@@ -388,9 +388,10 @@ record).
 5 Findings after Release 1.1
 ============================
 
-The table below lists what was found in the RTL after release 1.1. The
-fix is in the RTL frozen at 6f5a5bd, from which both levels of both
-revisions are laid out again (``runs/release.rst``, section 17).
+The table below lists what was found after release 1.1. The RTL fixes
+are in the RTL frozen at f539f07, from which the top of both revisions
+is laid out again (``runs/release.rst``, sections 17 and 18). K23 is
+open.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +416,30 @@ revisions are laid out again (``runs/release.rst``, section 17).
        or the reset. A write whose channels are taken on either side of
        the release is accepted after it and ends with OKAY.
      - bench run ``test=reset_axi``
+   * - K22
+     - The AXI slave served a held write ahead of a held read in every
+       case. After ``rst_n`` had dropped a transfer in flight, the drop
+       notice kept the server idle for a few control cycles past the
+       release, and a write taken one or two cycles after a read was
+       served first, so the read returned the written word.
+     - serious
+     - A flag marks a read held in a cycle without a complete write and
+       is cleared when its response is taken. The server serves the write
+       first only when the flag is clear, so a read and a write accepted
+       in the same cycle still go write first. The refusal of an access
+       held in the core reset follows the access served.
+     - bench run ``test=reset_order``
+   * - K23
+     - The tree builder hung all 14 leaf buffers of the clock gate
+       ``u_reduce.u_gate_pair_b_east.u_icg`` on the gate itself, spread
+       over 103 um of the top's arm. The own check read 81.1 ps (A0) and
+       81.2 ps (B0) at SS at the far leaf buffer, over the 80 ps clock
+       limit, while sign-off's electrical check judged no clock pin
+       (``make-signoff-7``).
+     - serious
+     - Open. A clone of the gate beside it, taking half of its loads on
+       the routed database, met the limit (62.7 ps, ``clone-eco-6``),
+       but the equivalence check of the final netlist found no partner
+       for the registers behind the clones (``make-signoff-8``), so the
+       clone is not in the flow.
+     - own ``clock transition`` check

@@ -24,14 +24,18 @@ its GDS holds that revision's slice layout.
 Each measured figure in these notes names the run that made it, as the
 run records in ``runs/`` name runs, and a figure marked as derived is
 computed from such figures or from the flow scripts. The run
-``make-signoff-6`` started from a fresh clone of commit 5eacf51 with an
-empty build folder. It consists of the CI command (``ci-check-7``), then
-``make signoff`` with its record, which builds both levels in both
-revisions and runs the sign-off of each (``slice-signoff-10``,
-``top-signoff-10``, ``slice-b0-8`` and ``top-b0-signoff-7``) and the
-project's own checks of A0 and B0 (``own-a0-10``, ``own-b0-10``), and
-then ``make handoff`` (``handoff-4``). Every step passed. A figure that
-this run did not make keeps the name of the earlier run that made it.
+``make-signoff-7`` started from a fresh clone of commit f539f07 with an
+empty build folder. It consists of the CI command (``ci-check-9``,
+1,171 s), then ``make signoff`` with its record (4,588 s), which builds
+both levels in both revisions and runs the sign-off of each
+(``slice-signoff-11``, ``top-signoff-11``, ``slice-b0-9`` and
+``top-b0-signoff-8``) and the project's own checks of A0 and B0
+(``own-a0-11``, ``own-b0-11``), and then ``make handoff`` (``handoff-5``,
+81 s). Every step passed except the own clock transition check at SS,
+which read 81.1 ps in A0 and 81.2 ps in B0 against the limit of 80 ps,
+so ``make signoff`` ended with an error (design review K23). A figure
+that this run did not make keeps the name of the earlier run that made
+it.
 
 The table below gives the verdict of each level and revision in that
 run, with the worst slack over both modes and the corners that each run
@@ -41,25 +45,25 @@ SS and FF, with sign-off's parasitics.
 ===== ======== ============ ====== ========== ========= ======================
 level revision verdict      checks setup (ps) hold (ps) run
 ===== ======== ============ ====== ========== ========= ======================
-slice A0       SIGNOFF PASS 28     +21.9      +13.3     ``slice-signoff-10``
-top   A0       SIGNOFF PASS 29     +14.0      +9.1      ``top-signoff-10``
-flat  A0       passed       \-     +13.8      +13.3     ``own-a0-10``
-slice B0       SIGNOFF PASS 29     +22.0      +10.3     ``slice-b0-8``
-top   B0       SIGNOFF PASS 30     +8.7       +9.6      ``top-b0-signoff-7``
-flat  B0       passed       \-     +8.3       +10.2     ``own-b0-10``
+slice A0       SIGNOFF PASS 28     +21.9      +13.3     ``slice-signoff-11``
+top   A0       SIGNOFF PASS 29     +4.7       +10.0     ``top-signoff-11``
+flat  A0       passed       \-     +4.3       +13.3     ``own-a0-11``
+slice B0       SIGNOFF PASS 29     +22.0      +10.3     ``slice-b0-9``
+top   B0       SIGNOFF PASS 30     +5.6       +10.5     ``top-b0-signoff-8``
+flat  B0       passed       \-     +5.2       +10.3     ``own-b0-11``
 ===== ======== ============ ====== ========== ========= ======================
 
 The flat slacks are taken with both of the timer's delay models, and the
 hold slacks against the hold uncertainty of each revision (6 ps in A0,
 10 ps in B0, section 4). The worst flat hold is at FF, at the scan input
 of ``u_slice_sw/u_ctrl.grid_step[29]`` in A0 and of
-``u_delay_table.readback_row[8]`` in B0. The top's own worst hold, timed
-with the slices' models, is also at FF, from ``shot_valid`` in A0 and
-from ``cmd_ready`` in B0.
+``u_slice_nw/u_table_gen.entropy_row[176]`` in B0. The top's own worst
+hold, timed with the slices' models, is also at FF, from ``shot_valid``
+in A0 and from the register ``u_decide.offset[12]`` in B0.
 
 The decision time from an outcome to the next command is 290 ``clk``
 cycles in both revisions, against a bound of 300 (testbench workload run,
-recorded by ``top-signoff-10`` and ``top-b0-signoff-7``).
+recorded by ``top-signoff-11`` and ``top-b0-signoff-8``).
 
 2 Outline and Pins
 ==================
@@ -70,15 +74,15 @@ recorded by ``top-signoff-10`` and ``top-b0-signoff-7``).
 The floorplan scripts set both outlines, the slice from its synthesized
 area at 63% utilization and the top from the slice and the widths of its
 two arms. The areas in the table are those that sign-off measured, and B0
-has the same outlines (``slice-b0-8``, ``top-b0-signoff-7``). The top has
+has the same outlines (``slice-b0-9``, ``top-b0-signoff-8``). The top has
 no core margin, but its outermost row at the north and south edges is
 removed, because the rail there could take no via stack inside the die.
 
 ===== ================= ================= ================ ================== =====================
 level die (um)          core (um)         core origin (um) die, core (um²)    run
 ===== ================= ================= ================ ================== =====================
-slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-10``
-top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-10``
+slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-11``
+top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-11``
 ===== ================= ================= ================ ================== =====================
 
 The layers of each level are listed below. The abstract of the top
@@ -171,7 +175,7 @@ inside the south and north edges. The pads are not drawn in the layout
 of the top. Their positions are the feed points of the static drop
 analysis, three along each of the four straps under a pad, as
 ``signoff/top_bumps.toml`` lists them and as the drop checks of
-``top-signoff-10`` and ``top-b0-signoff-7`` read them. The table below is
+``top-signoff-11`` and ``top-b0-signoff-8`` read them. The table below is
 derived from that file and the power grid script.
 
 ==== ==== ============== ================== ================== ===== ========= ===========
@@ -197,13 +201,13 @@ currents are derived at 0.7 V and flow in each rail.
 ================================ ======== ============ ============ ======================
 level                            revision power (mW)   current (mA) run
 ================================ ======== ============ ============ ======================
-slice                            A0       56.8         81.1         ``slice-signoff-10``
-slice                            B0       56.9         81.3         ``slice-b0-8``
-top with its four slices         A0       253.7        362.4        ``top-signoff-10``
-top with its four slices         B0       254.1        363.0        ``top-b0-signoff-7``
+slice                            A0       56.8         81.1         ``slice-signoff-11``
+slice                            B0       56.9         81.3         ``slice-b0-9``
+top with its four slices         A0       253.5        362.2        ``top-signoff-11``
+top with its four slices         B0       254.0        362.8        ``top-b0-signoff-8``
 ================================ ======== ============ ============ ======================
 
-The top's logic and SRAMs alone draw 26.5 mW in A0, of which its SRAMs
+The top's logic and SRAMs alone draw 26.4 mW in A0, of which its SRAMs
 are 9 mW (derived). Eight channels of A0 draw 2.03 W, or 2.90 A in each
 rail (derived).
 
@@ -220,10 +224,10 @@ the 0.7 V supply and in mV.
 ===== ======== ===== ================ ================ ======================
 level revision share VDD              VSS              run
 ===== ======== ===== ================ ================ ======================
-slice A0       1.0%  0.57% (4.00 mV)  0.62% (4.36 mV)  ``slice-signoff-10``
-slice B0       1.0%  0.57% (4.00 mV)  0.59% (4.16 mV)  ``slice-b0-8``
-top   A0       2.0%  1.56% (10.9 mV)  1.64% (11.5 mV)  ``top-signoff-10``
-top   B0       2.0%  1.57% (11.0 mV)  1.65% (11.5 mV)  ``top-b0-signoff-7``
+slice A0       1.0%  0.57% (4.00 mV)  0.62% (4.36 mV)  ``slice-signoff-11``
+slice B0       1.0%  0.57% (4.00 mV)  0.59% (4.16 mV)  ``slice-b0-9``
+top   A0       2.0%  1.56% (10.9 mV)  1.64% (11.5 mV)  ``top-signoff-11``
+top   B0       2.0%  1.57% (11.0 mV)  1.65% (11.5 mV)  ``top-b0-signoff-8``
 ===== ======== ===== ================ ================ ======================
 
 Each level keeps within its share in both revisions. The slice's worst
@@ -278,22 +282,24 @@ BUFx4_ASAP7_75t_R, and each output with a 10 fF load. Each input that
 reaches logic has a buffer at its port, put in at placement. Each output
 that logic drives has one too, which the routed ECO of the A0 top puts in
 where no earlier stage has. The only such output is ``cmd_valid`` at the
-top, and the slice has none. In the build of ``make-signoff-6`` a hold
-buffer of an earlier stage drives ``cmd_valid``, so the routed ECO added
-no port buffer.
+top, and the slice has none. In the build of ``make-signoff-7`` no
+earlier stage had put a buffer on ``cmd_valid``, so the routed ECO added
+its port buffer.
 
 Clock nets inside are held to 80 ps of transition in both revisions.
 The padding chain of each SRAM clock pin stands 10 um outside the SRAM,
 level with that pin, and the last buffer of every chain is a BUFx8. The
 own clock transition check walks every pin that a clock reaches, tree
 and padding buffers included, at SS and FF with sign-off's parasitics.
-It read the worst clock pin of the flat layout,
-``u_slice_se/sram_clock_branch/A``, at 56.5 ps at SS and 51.6 ps at FF in
-both revisions (``own-a0-10``, ``own-b0-10``). The top's register tree
-has its wires buffered every 60 um. The clock checks of sign-off judge
-the clock pins of the registers at TT only (39.3 ps at the top, 33.2 ps
-in the slice, ``top-signoff-10``, ``slice-signoff-10``), and its
-electrical check judges no clock pin (section 12).
+It read the worst clock pin of the flat layout at the top, the input
+of the leaf buffer ``clkbuf_leaf_0__015656_`` behind the clock gate
+``u_reduce.u_gate_pair_b_east.u_icg``, at 81.1 ps (A0) and 81.2 ps (B0)
+at SS and 58.1 ps at FF (``own-a0-11``, ``own-b0-11``). The SS figure is
+over the limit of 80 ps (section 12). The top's register tree has its
+wires buffered every 60 um. The clock checks of sign-off judge the clock
+pins of the registers at TT only (47.2 ps at the top, 33.2 ps in the
+slice, ``top-signoff-11``, ``slice-signoff-11``), and its electrical
+check judges no clock pin (section 12).
 
 Sign-off measures the mean clock arrival at the port registers of each
 level, from which the port budgets of section 5 are counted. These
@@ -302,12 +308,12 @@ insertion delays are listed below.
 ===== ======== ============ ======== ======== ======== ======================
 level revision clock        SS (ps)  TT (ps)  FF (ps)  run
 ===== ======== ============ ======== ======== ======== ======================
-slice A0       ``clk``      239.4    179.9    146.2    ``slice-signoff-10``
-slice B0       ``clk``      239.4    179.9    146.2    ``slice-b0-8``
-top   A0       ``clk``      441.2    324.7    258.7    ``top-signoff-10``
-top   A0       ``ctrl_clk`` 437.1    321.2    252.5    ``top-signoff-10``
-top   B0       ``clk``      441.3    324.8    258.8    ``top-b0-signoff-7``
-top   B0       ``ctrl_clk`` 437.1    321.2    252.5    ``top-b0-signoff-7``
+slice A0       ``clk``      239.4    179.9    146.2    ``slice-signoff-11``
+slice B0       ``clk``      239.4    179.9    146.2    ``slice-b0-9``
+top   A0       ``clk``      445.8    327.0    259.7    ``top-signoff-11``
+top   A0       ``ctrl_clk`` 437.6    321.9    253.3    ``top-signoff-11``
+top   B0       ``clk``      445.8    327.0    259.7    ``top-b0-signoff-8``
+top   B0       ``ctrl_clk`` 437.6    321.9    253.3    ``top-b0-signoff-8``
 ===== ======== ============ ======== ======== ======== ======================
 
 The skews are listed below. Sign-off measures the slice alone, and the
@@ -316,12 +322,12 @@ own check measures the flat layout of the top with its slices.
 =============================== ======= ============================= ======================
 figure                          limit   measured                      run
 =============================== ======= ============================= ======================
-skew of the slice alone, A0     60 ps   16.6 ps                       ``slice-signoff-10``
-skew of the slice alone, B0     60 ps   16.6 ps                       ``slice-b0-8``
-skew within a slice, flat A0    60 ps   18.5 ps (FF), 15.0 ps (SS)    ``own-a0-10``
-skew across levels, flat A0     120 ps  27.4 ps (FF), 24.9 ps (SS)    ``own-a0-10``
-skew within a slice, flat B0    60 ps   18.4 ps (FF), 15.0 ps (SS)    ``own-b0-10``
-skew across levels, flat B0     120 ps  27.5 ps (FF), 25.1 ps (SS)    ``own-b0-10``
+skew of the slice alone, A0     60 ps   16.6 ps                       ``slice-signoff-11``
+skew of the slice alone, B0     60 ps   16.6 ps                       ``slice-b0-9``
+skew within a slice, flat A0    60 ps   18.5 ps (FF), 15.0 ps (SS)    ``own-a0-11``
+skew across levels, flat A0     120 ps  31.1 ps (FF), 26.6 ps (SS)    ``own-a0-11``
+skew within a slice, flat B0    60 ps   18.4 ps (FF), 15.0 ps (SS)    ``own-b0-11``
+skew across levels, flat B0     120 ps  31.1 ps (FF), 26.4 ps (SS)    ``own-b0-11``
 =============================== ======= ============================= ======================
 
 5 Port Budgets
@@ -443,7 +449,7 @@ data are tied low and which are in no chain. The chains exist only in the final 
 because the flow stitches them after placement. The RTL drives
 ``scan_out`` low and ties the slices' scan inputs. The chains are listed
 below, with their lengths in flops. The lengths are those that the scan
-stitch of each level reported in the build of ``make-signoff-6``, and the
+stitch of each level reported in the build of ``make-signoff-7``, and the
 lengths of the top's first 16 chains add chain i of each slice to the
 top's segment (derived).
 
@@ -456,7 +462,7 @@ top 0 to 14   ``clk``      ``scan_in[i]``, top segment i, chain i of            
 top 15        ``clk``      the same                                                567 + 4 x 545 = 2,747
 top 16        ``ctrl_clk`` ``scan_in[16]``, the top's ``ctrl_clk`` flops,          144
                            ``scan_out[16]``
-top 17        ``ctrl_clk`` the same for chain 17                                   143
+top 17        ``ctrl_clk`` the same for chain 17                                   144
 slice 0 to 14 ``clk``      ``scan_in[i]`` to ``scan_out[i]`` of the slice          560
 slice 15      ``clk``      the same                                                545
 ============= ============ ======================================================= ======================
@@ -468,7 +474,7 @@ revisions. The flops shift through their QN outputs, and a chain may
 therefore invert its data. ``make check-scan`` traces each chain in the
 final netlists and prints its length and polarity. The scan shift
 simulation flushed every chain of both levels in both revisions
-(``own-a0-10``, ``own-b0-10``).
+(``own-a0-11``, ``own-b0-11``).
 
 Shifting needs ``scan_en`` and ``test_mode`` high and both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, and with
@@ -483,18 +489,18 @@ Each group stands in one row and holds a tie-low and a tie-high cell, a
 NAND2, a NOR2, two inverters, a buffer, an AOI21, an OAI21, an AO22 (with
 an inverter, a 2:1 multiplexer) and a plain flop, all LVT (specification,
 section 12). The table below gives the groups of each level, as the
-placement stage of ``make-signoff-6`` reported them. The dense areas are
+placement stage of ``make-signoff-7`` reported them. The dense areas are
 the boxes over the control units, where a second grid adds groups.
 
 ====== ====== ============== ============= ============ ===========
 level  groups in dense areas spare cells   grid pitch   spare area
 ====== ====== ============== ============= ============ ===========
 slice  81     22             891           13.85 um     87.4 um2
-top    91     44             1,001         21.05 um     98.2 um2
+top    90     42             990           21.02 um     97.1 um2
 ====== ====== ============== ============= ============ ===========
 
 The four slice copies at the top hold 324 more groups, so the block
-holds 415 groups (4,565 cells). ``make handoff`` writes the place of every
+holds 414 groups (4,554 cells). ``make handoff`` writes the place of every
 group of a level, its row orientation and whether it lies in a dense area
 to ``misty_slice_spares.csv`` and ``misty_top_spares.csv``. A group's
 cells are named ``spare_NNN_kind`` (``spare_017_nand2``, say), and its tie
@@ -526,10 +532,10 @@ final A0 top is its stage ``14_vt``, which follows the routed ECO and two
 routed slew rounds. It gives the driver of each net over the repair bound
 and each cell of a path under 10 ps of setup its LVT twin, which has the
 same outline and pins, so no wire changes, and it takes back any swap
-that brings hold under 5 ps. In the build of ``make-signoff-6`` it
-swapped 104 cells, one of them for transition, and took none back. The
-final B0 databases are those of section 9.2. The files of a level are
-listed below, with LEVEL standing for the name of the level.
+that brings hold under 5 ps. In the build of ``make-signoff-7`` it
+swapped 16 cells, all for setup, and took none back. The final B0
+databases are those of section 9.2. The files of a level are listed
+below, with LEVEL standing for the name of the level.
 
 ========= ============================== ========================================================
 view      files                          contents
@@ -672,23 +678,23 @@ The constraints of B0 are ``constraints/*_b0.sdc``, and its sign-off
 configurations are ``signoff/slice_b0.toml`` and ``signoff/top_b0.toml``,
 which add ``signoff/b0.limits.toml`` and a ``[frozen]`` table on the A0
 database. The changes that each stage made in the build of
-``make-signoff-6`` are listed below, as the flow reported them.
+``make-signoff-7`` are listed below, as the flow reported them.
 
 ===== ========== ================================================================ =======
 level stage      changes                                                          share
 ===== ========== ================================================================ =======
 slice ``1_eco``  1,025 buffers added, 99 cells resized, of 79,705                 1.41%
-top   ``1_eco``  386 buffers added, 221 cells resized, of 81,110                  0.75%
-top   ``2_vt``   395 cells to SLVT (138 drivers over 85 ps, 257 for setup)        0.48%
-top   ``3_slew`` 3 drivers upsized and no net split, 27 hold buffers added and    0.05%
-                 7 cells resized by the hold repair, 2 moved, no router violation
-top   ``4_vt``   2 cells to SLVT                                                  0.00%
+top   ``1_eco``  286 buffers added, 141 cells resized, of 81,118                  0.53%
+top   ``2_vt``   166 cells to SLVT (90 drivers over 85 ps, 76 for setup)          0.20%
+top   ``3_slew`` 1 driver upsized and 3 nets split, 32 hold buffers added and     0.07%
+                 22 cells resized by the hold repair, none moved, no router
+                 violation
+top   ``4_vt``   1 cell to SLVT                                                   0.00%
 ===== ========== ================================================================ =======
 
 Sign-off's data transition check of the B0 top comes nearest its limit
-at SS on the slice input ``u_slice_se/test_mode``, at 80.8 ps against
-the 81.8 ps that the B0 slice's view allows there. Every other pin keeps
-under the limit of 90 ps (``top-b0-signoff-7``).
+at SS on the input ``A`` of the cell ``_086461_``, at 86.5 ps against the
+limit of 90 ps (``top-b0-signoff-8``).
 
 10 Estimates
 ============
@@ -703,7 +709,7 @@ only. The figures that rest on them are estimates. These are:
   the skews that include those pins,
 * the supply power of both levels, in which each SRAM is taken at the
   fixed power of the specification (16 mW of each slice's 56.8 mW in A0,
-  9 mW of the top's 26.5 mW),
+  9 mW of the top's 26.4 mW),
 * the static drops, which are taken at that power.
 
 11 Changes from A0 to B0
@@ -721,41 +727,51 @@ hold uncertainty between clocks 21 ps             25 ps                         
 data transition limit           120 ps            90 ps                         constraints
 transition bound of the repair  105 ps (top)      85 ps                         Makefile
 hold kept in hand by the ECO    \-                8 ps slice, 4 ps top          Makefile
-slice cells changed             \-                1.41% (1,025 added, 99        ``make-signoff-6``
+slice cells changed             \-                1.41% (1,025 added, 99        ``make-signoff-7``
                                                   resized of 79,705)
-top cells changed               \-                1.29% (1,043 changes in four  ``make-signoff-6``
+top cells changed               \-                0.80% (652 changes in four    ``make-signoff-7``
                                                   stages, derived)
-SLVT cells of the top           none              396 (0.52%)                   ``own-b0-10``
-clock tree                      as built          unchanged                     ``slice-b0-8``, ``top-b0-signoff-7``
-slice setup, hold               +21.9, +13.3 ps   +22.0, +10.3 ps               ``slice-signoff-10``, ``slice-b0-8``
-top setup, hold                 +14.0, +9.1 ps    +8.7, +9.6 ps                 ``top-signoff-10``, ``top-b0-signoff-7``
-worst slice data transition, SS 87.1 ps           87.1 ps                       ``slice-signoff-10``, ``slice-b0-8``
-worst top data transition, SS   103.5 ps          80.8 ps (limit 81.8 ps)       ``top-signoff-10``, ``top-b0-signoff-7``
-slice cell area                 9,605.2 um²       9,682.9 um²                   ``slice-signoff-10``, ``slice-b0-8``
-top cell area                   10,188.8 um²      10,219.4 um²                  ``top-signoff-10``, ``top-b0-signoff-7``
-slice power                     56.8 mW           56.9 mW                       ``slice-signoff-10``, ``slice-b0-8``
-top power with slices           253.7 mW          254.1 mW                      ``top-signoff-10``, ``top-b0-signoff-7``
+SLVT cells of the top           none              170 (0.22%)                   ``own-b0-11``
+clock tree                      as built          unchanged                     ``slice-b0-9``, ``top-b0-signoff-8``
+slice setup, hold               +21.9, +13.3 ps   +22.0, +10.3 ps               ``slice-signoff-11``, ``slice-b0-9``
+top setup, hold                 +4.7, +10.0 ps    +5.6, +10.5 ps                ``top-signoff-11``, ``top-b0-signoff-8``
+worst slice data transition, SS 87.1 ps           87.1 ps                       ``slice-signoff-11``, ``slice-b0-9``
+worst top data transition, SS   107.6 ps          86.5 ps                       ``top-signoff-11``, ``top-b0-signoff-8``
+slice cell area                 9,605.2 um²       9,682.9 um²                   ``slice-signoff-11``, ``slice-b0-9``
+top cell area                   10,306.5 um²      10,331.8 um²                  ``top-signoff-11``, ``top-b0-signoff-8``
+slice power                     56.8 mW           56.9 mW                       ``slice-signoff-11``, ``slice-b0-9``
+top power with slices           253.5 mW          254.0 mW                      ``top-signoff-11``, ``top-b0-signoff-8``
 =============================== ================= ============================= ========================================
 
 B0 changes no cell of the clock tree. Its stages leave every cell that
 drives a clock net as A0 built it, and the frozen check of sign-off
 found no change to the clock tree, ports, logic, pins or outline of
-either level (``slice-b0-8``, ``top-b0-signoff-7``), and the own keep
+either level (``slice-b0-9``, ``top-b0-signoff-8``), and the own keep
 check found every macro and all supply wiring as A0 left them
-(``own-b0-10``). Sign-off proved the
+(``own-b0-11``). Sign-off proved the
 final B0 netlists of both levels equal to the synthesized netlists and
 the RTL, as it did those of A0.
 
 12 Not Run or Not Verified
 ==========================
 
-The run ``make-signoff-6`` passed in full: the CI command
-(``ci-check-7``, 1,207 s), SIGNOFF PASS at all four configurations with
-the locked limits compared, every own check of both revisions, and
-``make handoff`` (``handoff-4``, 83 s), whose check of the top's views
-passed in both revisions and both modes. The following were not run, or
-were run but not verified in full.
+The run ``make-signoff-7`` passed the CI command (``ci-check-9``,
+1,171 s), gave SIGNOFF PASS at all four configurations with the locked
+limits compared, and passed ``make handoff`` (``handoff-5``, 81 s),
+whose check of the top's views passed in both revisions and both modes.
+Every own check of both revisions passed except the clock transition
+check at SS, which read 81.1 ps (A0) and 81.2 ps (B0) against the limit
+of 80 ps, so ``make signoff`` ended with an error (design review K23).
+The following were not run, or were run but not verified in full.
 
+* The clock transition limit of 80 ps is missed at the far leaf buffer
+  of the clock gate ``u_reduce.u_gate_pair_b_east.u_icg``, on which the
+  tree builder hung all 14 of its leaf buffers, spread over 103 um of
+  the horizontal arm. A clone of the gate on the routed database met the
+  limit (62.7 ps at SS, ``clone-eco-6``). It was taken out because the
+  equivalence check of the final netlist found no partner for the
+  registers behind the cloned gates (``make-signoff-8``). The miss stays
+  open (design review K23).
 * Sign-off's electrical check applies no transition limit to the pins of
   a propagated clock network. This stands in ``signoff/pending`` as a row
   whose reason starts with ``tool:``, and the own check ``clock
@@ -763,11 +779,14 @@ were run but not verified in full.
   (section 4). With the clock limit of a scratch copy of the constraints
   lowered to 50 ps, the electrical check still named no clock pin on the
   A0 top laid out as in ``make-signoff-6`` (``elec-retry-6``), where the
-  own check reads 56.5 ps at SS and 51.6 ps at FF.
+  own check reads 56.5 ps at SS and 51.6 ps at FF. On the layout of
+  ``make-signoff-7`` the electrical check passed at the 80 ps limit
+  while the own check read 81.1 ps at SS at a clock pin, and it passed
+  again with a 50 ps limit (``elec-retry-7``).
 * The equivalence and RTL checks of the top hold the slices' scan inputs
   at 0, as the RTL ties them. The RTL check rests 3 of 28,765 compare
-  points of the slice and 8 of 29,338 of the top on 20,000 random cycles
-  (``slice-signoff-10``, ``top-signoff-10``).
+  points of the slice and 8 of 29,341 of the top on 20,000 random cycles
+  (``slice-signoff-11``, ``top-signoff-11``).
 * The four-state reset check simulates the RTL, not a netlist. The scan
   shift simulation does not time the shift, which sign-off times in shift
   mode. No test patterns were generated, and no capture mode (``test_mode``
@@ -776,23 +795,26 @@ were run but not verified in full.
   deck, and traces the slices to their pins at the top. The SRAMs have no
   layout.
 * DRC runs the flow's KLayout deck on a sample of 10 um windows, drawn
-  anew in each sign-off run. In the A0 runs of ``make-signoff-6`` it drew
-  46 of the slice's 228 windows (45 of the 166 outside its SRAMs) and 238
-  of the top's 1,189 (165 of the 258 outside its slices and SRAMs),
-  counted by ``runs/drc_windows.py`` (``slice-signoff-10``,
-  ``top-signoff-10``). A further draw of the top in each revision
-  (``drc-draws-3``) passed, and with it the top's draws covered 341 of
-  1,189 windows in A0 (206 of the 258 outside its slices and SRAMs) and
-  342 in B0 (205). Four further draws of the slice in each revision
-  (``drc-draws-4``) passed, and with the run's own they covered 142 of
-  228 windows in A0 (140 of the 166 outside its SRAMs) and 141 in B0
-  (139). No run covered every window.
+  anew in each sign-off run. In ``make-signoff-7`` it drew 46 of the
+  slice's 228 windows in each revision (``slice-signoff-11``,
+  ``slice-b0-9``) and 238 of the top's 1,189 in each revision
+  (``top-signoff-11``, ``top-b0-signoff-8``). The slice's layout is the
+  same as in ``make-signoff-6``, whose A0 draw covered 45 of the 166
+  windows outside its SRAMs, counted by ``runs/drc_windows.py``
+  (``slice-signoff-10``). Four further draws of the slice in each
+  revision (``drc-draws-4``) passed, and with the run's own they covered
+  142 of 228 windows in A0 (140 of the 166 outside its SRAMs) and 141 in
+  B0 (139). The further draws of the top (``drc-draws-3``) were made on
+  the earlier top layout of ``make-signoff-6``, so for the top of
+  ``make-signoff-7`` only the run's own draws stand, and the windows
+  outside its slices and SRAMs were not counted. No run covered every
+  window.
 * Antennas were not judged, because the kit has no antenna rules.
 * The drop is static. Dynamic drop and current density were not judged.
 * Sign-off takes the Liberty delays alone. The flow's timer adds a delay
   where one net drives several inputs of a gate. The flow repairs setup
   with it, and the own timing checks time with both delay models and
-  pass with both (``own-a0-10``, ``own-b0-10``, design review K12).
+  pass with both (``own-a0-11``, ``own-b0-11``, design review K12).
 * The spare cells have not been used for a metal-only change, so the
   procedure of section 8 is not exercised. The spare flops have no clock
   and are untimed.

@@ -35,7 +35,7 @@ The sizing parameter ``CANDIDATES`` is a constant of the package
 ``misty_pkg``. It is 16 in this design, and values from 8 to 16 are
 accepted. In what follows, C stands for ``CANDIDATES``.
 
-The RTL of revision A0 is frozen at commit 6f5a5bd, and both levels are
+The RTL of revision A0 is frozen at commit f539f07, and both levels are
 laid out from it. Later changes of revision A0 are made in the layout
 alone.
 
@@ -387,7 +387,7 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 The planned size of each level is its cell count after synthesis, with
 C at 16, given unit by unit below. The counts were made by
 ``runs/cell_counts.py`` from the synthesized netlists of the run
-``make-signoff-6`` (5eacf51), ``build/slice/1_synth.v`` and
+``make-signoff-7`` (f539f07), ``build/slice/1_synth.v`` and
 ``build/top/1_synth.v``. Synthesis flattens each level and keeps the
 hierarchical names of registers and kept cells only. Every other cell is
 counted with the unit of most of the cells that it drives, so logic
@@ -431,16 +431,16 @@ The top's cells are listed below.
 ===================== ================= ========= ========= ====== ======= ==== ====== ======
 unit                  instance          registers inverters logic  buffers ties cells  share
 ===================== ================= ========= ========= ====== ======= ==== ====== ======
-``misty_reduce``      ``u_reduce``      4,510     4,828     19,516 0       0    19,516 42.5%
-``misty_decide``      ``u_decide``      1,034     1,826     10,914 81      0    10,995 23.9%
-``misty_grid_ctrl``   ``u_grid_ctrl``   1,588     1,475     8,351  72      0    8,423  18.3%
-``misty_axi_regs``    ``u_axi_regs``    621       658       2,554  15      0    2,569  5.6%
-``misty_shot_ctrl``   ``u_shot_ctrl``   505       481       2,018  7       0    2,025  4.4%
-``misty_delay_table`` ``u_delay_table`` 775       220       1,363  7       0    1,370  3.0%
-``misty_shot_log``    ``u_shot_log``    429       307       899    22      1    922    2.0%
-``misty_shot_if``     ``u_shot_if``     28        26        87     0       0    87     0.2%
+``misty_reduce``      ``u_reduce``      4,510     4,822     19,566 0       0    19,566 42.7%
+``misty_decide``      ``u_decide``      1,034     1,785     10,869 123     0    10,992 24.0%
+``misty_grid_ctrl``   ``u_grid_ctrl``   1,588     1,467     8,272  44      0    8,316  18.1%
+``misty_axi_regs``    ``u_axi_regs``    622       651       2,552  15      0    2,567  5.6%
+``misty_shot_ctrl``   ``u_shot_ctrl``   505       438       1,975  11      0    1,986  4.3%
+``misty_delay_table`` ``u_delay_table`` 775       237       1,381  3       0    1,384  3.0%
+``misty_shot_log``    ``u_shot_log``    429       308       898    22      1    921    2.0%
+``misty_shot_if``     ``u_shot_if``     28        48        109    0       0    109    0.2%
 ``misty_clk_rst``     ``u_clk_rst``     12        13        27     0       1    28     0.1%
-total                                   9,502     9,834     45,729 204     2    45,935 100.0%
+total                                   9,503     9,769     45,649 218     2    45,869 100.0%
 ===================== ================= ========= ========= ====== ======= ==== ====== ======
 
 Three units hold 85% of the top. The reduction adds the 1,414 result bits
@@ -468,16 +468,16 @@ level                    cells        cells, buffers and ties
                                       aside
 ======================== ============ ========================
 slice                    53,044       52,901
-top                      45,935       45,729
-block, four slices       258,111      257,333
+top                      45,869       45,649
+block, four slices       258,045      257,253
 ======================== ============ ========================
 
 Spare cells, about 1% of the cell area of each level, are added by the
 layout flow after synthesis. They come on top of the planned counts and
 are counted apart. The layout adds further cells, among them repair
 buffers and the clock trees, so that sign-off's placement check counts
-76,389 cells in the slice and 76,407 in the top of ``make-signoff-6``
-(``slice-signoff-10``, ``top-signoff-10``), of which 891 and 1,001 are
+76,389 cells in the slice and 76,415 in the top of ``make-signoff-7``
+(``slice-signoff-11``, ``top-signoff-11``), of which 891 and 990 are
 spare cells.
 
 The sign-off size check holds each level to 1.5 times the planned size of
@@ -725,18 +725,18 @@ routed layout carries 61 to 96 um of wire per um2, against a median of
 ``runs/wire_density.py`` in 5 um bins).
 
 The table below gives the plan of each level and the figures of the
-placed layout of ``make-signoff-6`` (floorplan checks of ``ci-check-7``).
+placed layout of ``make-signoff-7`` (floorplan checks of ``ci-check-9``).
 
 =============================== =========== ===========
 item                            slice       top
 =============================== =========== ===========
-grid pitch                      13.85 um    21.05 um
-groups                          81          91
-groups in the dense areas       22          44
-spare cells                     891         1,001
-share of the logic cell area    0.96%       1.04%
+grid pitch                      13.85 um    21.02 um
+groups                          81          90
+groups in the dense areas       22          42
+spare cells                     891         990
+share of the logic cell area    0.96%       1.03%
 allowed share                   0.8 to 1.3% 0.8 to 1.3%
-farthest logic cell from group  16.1 um     36.4 um
+farthest logic cell from group  16.1 um     36.5 um
 allowed distance                20 um       40 um
 =============================== =========== ===========
 
