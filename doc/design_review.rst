@@ -441,5 +441,6 @@ open.
        the routed database, met the limit (62.7 ps, ``clone-eco-6``),
        but the equivalence check of the final netlist found no partner
        for the registers behind the clones (``make-signoff-8``), so the
-       clone is not in the flow.
+       clone is not in the flow. Smaller leaf buffers left the flops'
+       clock pins at up to 105 ps (``leaf-eco-1``).
      - own ``clock transition`` check
