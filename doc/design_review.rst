@@ -442,5 +442,7 @@ open.
        but the equivalence check of the final netlist found no partner
        for the registers behind the clones (``make-signoff-8``), so the
        clone is not in the flow. Smaller leaf buffers left the flops'
-       clock pins at up to 105 ps (``leaf-eco-1``).
+       clock pins at up to 105 ps (``leaf-eco-1``). A split of the
+       gate's loads behind two buffers met the limit and kept the
+       equivalence (``bufsplit-1``), but has had no full run yet.
      - own ``clock transition`` check
