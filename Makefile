@@ -235,12 +235,13 @@ endef
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 
 # A level whose routed database still misses a limit gets the ECO stage,
-# two routed slew rounds and threshold swaps, and its final database is
-# then the swaps'. Defined ahead of the first rule that names it, since
-# prerequisites are expanded as they are read.
+# two routed slew rounds, threshold swaps and the clock gate round, and
+# its final database is then the clock gate round's. Defined ahead of the
+# first rule that names it, since prerequisites are expanded as they are
+# read.
 slice_ECO := 0
 top_ECO   := 1
-final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_DIR)/14_vt.odb,$($(1)_DIR)/10_detail_route.odb)
+final_odb = $(if $(filter 1,$($(1)_ECO)),$($(1)_DIR)/15_clock.odb,$($(1)_DIR)/10_detail_route.odb)
 
 # ---------------------------------------------------------------------------
 # Slice views for the top
@@ -289,6 +290,8 @@ export HOLD_SLACK_MARGIN := 16
 SLEW_LIMIT    := 120
 B0_SLEW_LIMIT := 90
 SLEW_MARGIN   := 15
+# Clock transition limit of both revisions, ps
+CLOCK_SLEW_LIMIT := 80
 # B0's first round at 75 ps strengthened 504 drivers, and its route ended
 # with 97 violations (top-b0-1). After the threshold swaps only a few nets
 # are left, so B0's swaps and its round repair to 85 ps: the worst nets,
@@ -418,6 +421,20 @@ $$($(1)_DIR)/14_vt.stamp: $$($(1)_DIR)/13_slew.odb $(ROOT)/flow/vt_swap.tcl $(RO
 	$$(call stamp,$$(ROUTE_SETTINGS) A0_SWAP_SETTINGS)
 $$($(1)_DIR)/14_vt.odb: $$($(1)_DIR)/14_vt.stamp
 	$$(call run,$$(a0_swaps) $$(LAYOUT) $(ROOT)/flow/vt_swap.tcl)
+
+# The clock gate round, last: it only adds clock buffers behind a gate
+# whose loads miss the clock limit, and repairs no hold, so that the
+# rounds before it keep their results (see flow/eco.tcl).
+$$($(1)_DIR)/15_clock.%: export ECO_START            = $$($(1)_DIR)/14_vt.odb
+$$($(1)_DIR)/15_clock.%: export ECO_NAME             = 15_clock
+$$($(1)_DIR)/15_clock.%: export ECO_HOLD_MARGIN      = 0
+$$($(1)_DIR)/15_clock.%: export ECO_MODE             = clock
+$$($(1)_DIR)/15_clock.%: export ECO_SLEW_MARGIN      = $(SLEW_MARGIN)
+$$($(1)_DIR)/15_clock.%: export ECO_CLOCK_SLEW_LIMIT = $(CLOCK_SLEW_LIMIT)
+$$($(1)_DIR)/15_clock.stamp: $$($(1)_DIR)/14_vt.odb $(ROOT)/flow/eco.tcl $(ROOT)/constraints/$$($(1)_DESIGN)_func.sdc FORCE
+	$$(call stamp,$$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_MODE ECO_SLEW_MARGIN ECO_CLOCK_SLEW_LIMIT)
+$$($(1)_DIR)/15_clock.odb: $$($(1)_DIR)/15_clock.stamp
+	$$(call run,$$(LAYOUT) $(ROOT)/flow/eco.tcl)
 
 .PHONY: $(1)-route $(1)-gds
 $(1)-route: $$(call final_odb,$(1)) $$(foreach ext,def v spef,$$($(1)_DIR)/final.$$(ext))
@@ -617,7 +634,7 @@ floorplan-%: $(BUILD_DIR)/%/7_place.odb FORCE
 # Routed levels against their pending lists: router DRC and slack, from
 # the logs of the last routing stage and of the final one
 routed_logs = $(addprefix $(BUILD_DIR)/$(1)/logs/,$(addsuffix .odb.log, \
-  $(if $(filter 1,$($(1)_ECO)),13_slew 14_vt,10_detail_route)))
+  $(if $(filter 1,$($(1)_ECO)),15_clock,10_detail_route)))
 
 routed-%: FORCE
 	$(MAKE) $*-route

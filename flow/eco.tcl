@@ -12,9 +12,11 @@
 # ECO_HOLD_MARGIN  hold margin of the repair, ps
 # ECO_NAME         name of the result, as RESULTS_DIR/ECO_NAME.odb
 # ECO_MODE         repair: transitions, setup and hold by the resizer;
-#                  slew: the routed round for transitions below, then hold
+#                  slew: the routed round for transitions below, then hold;
+#                  clock: the clock gate round below, without hold repair
 # ECO_SLEW_LIMIT   the constraints' data transition limit, ps (slew mode)
-# ECO_SLEW_MARGIN  margin under it that the slew mode repairs to, ps
+# ECO_CLOCK_SLEW_LIMIT  the clock transition limit, ps (clock mode)
+# ECO_SLEW_MARGIN  margin under either limit that the round repairs to, ps
 
 # ---------------------------------------------------------------------------
 # Design
@@ -193,6 +195,82 @@ proc repair_routed_slew {block limit margin} {
   puts "Slew round: $upsized drivers upsized, $repeated nets split, $unrouted detoured nets unrouted"
 }
 
+# The clock gate round. The tree builder can hang all the leaf buffers of
+# a clock gate on the gate itself. Where these spread far along an arm,
+# the gate's output net is long, and its far loads see a slow transition
+# (design review, K23). Each gate whose worst load misses the clock limit
+# less the margin, as routed, has its loads split in two halves along
+# their longer span, each half behind a new clock buffer (the largest of
+# the tree's list, of the flops' threshold) at its loads' centroid, which
+# the gate drives. The gate stays one cell, so the netlist keeps its clock
+# gates one to one with the RTL's enables; the buffers only add delay on
+# the gated branch, which the slack after the round accounts for.
+proc split_gate {block gate} {
+  set net   [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] < 2} { return 0 }
+  set xs     [lmap load $loads { lindex $load 1 }]
+  set ys     [lmap load $loads { lindex $load 2 }]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$span_x >= $span_y ? 1 : 2}]
+  set loads  [lsort -integer -index $axis $loads]
+  set half   [expr {[llength $loads] / 2}]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+  set count 0
+  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set name [$gate getName]_split_$count
+    set buffer [odb::dbInst_create $block $master [string map {. _ [ _ ] _} $name]]
+    set output [odb::dbNet_create $block [$net getName]_split_$count]
+    $output setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  return 1
+}
+
+# Every instance with a gated clock output is judged, not only the one
+# that was seen to miss.
+proc repair_gate_slew {block limit margin} {
+  set bound [expr {$limit - $margin}]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin   [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $bound} continue
+    puts [format "Clock gates: %s reads %.1f ps at its far load" [$inst getName] $worst]
+    incr split [split_gate $block $inst]
+  }
+  puts "Clock gates: $split split"
+}
+
 # Sign-off wants a buffer or pad at each port that switches. Placement
 # buffers the inputs. An output that logic drives, such as a handshake
 # output gated by the reset, gets its buffer here, at the port. A flop, a
@@ -238,6 +316,8 @@ remove_fillers
 global_route -start_incremental
 if {$::env(ECO_MODE) eq "slew"} {
   repair_routed_slew $block $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN)
+} elseif {$::env(ECO_MODE) eq "clock"} {
+  repair_gate_slew $block $::env(ECO_CLOCK_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN)
 } else {
   buffer_logic_outputs $block
   repair_design
@@ -247,7 +327,9 @@ if {$::env(ECO_MODE) eq "slew"} {
   repair_timing -setup
   unset_case_analysis [get_ports scan_en]
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$::env(ECO_MODE) ne "clock"} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Cells that kept their size and place are locked for legal placement,
 # which then moves only the new cells and those that grew.
