@@ -103,9 +103,10 @@ than the minimum, or by a host other than the top, was not tested,
 because that stimulus is outside the specification.
 
 The table below lists every survivor of ``top-mutants-2`` and
-``slice-mutants-2``. The top's draw on the RTL of f539f07 in the run
-``make-signoff-7`` caught 27 of 30 mutants over all modules and 16 of 20
-in control logic, with two more proved equivalent and one set aside. Its
+``slice-mutants-2``. The top's draw on the RTL of f539f07 in the runs
+``make-signoff-7`` and ``make-signoff-9`` caught 27 of 30 mutants over
+all modules and 16 of 20 in control logic, with two more proved
+equivalent and one set aside. Its
 survivors are those of ``top-mutants-2``, and the slice's draw left the
 same five. Mutant 24 of that draw, which sets bit 1 of an outcome-one
 exponent of candidate 8 in the northeast slice wherever the leading one
