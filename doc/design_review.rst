@@ -390,8 +390,7 @@ record).
 
 The table below lists what was found after release 1.1. The RTL fixes
 are in the RTL frozen at f539f07, from which the top of both revisions
-is laid out again (``runs/release.rst``, sections 17 and 18). K23 is
-open.
+is laid out again (``runs/release.rst``, sections 17 to 19).
 
 .. list-table::
    :header-rows: 1
@@ -437,12 +436,10 @@ open.
        limit, while sign-off's electrical check judged no clock pin
        (``make-signoff-7``).
      - serious
-     - Open. A clone of the gate beside it, taking half of its loads on
-       the routed database, met the limit (62.7 ps, ``clone-eco-6``),
-       but the equivalence check of the final netlist found no partner
-       for the registers behind the clones (``make-signoff-8``), so the
-       clone is not in the flow. Smaller leaf buffers left the flops'
-       clock pins at up to 105 ps (``leaf-eco-1``). A split of the
-       gate's loads behind two buffers met the limit and kept the
-       equivalence (``bufsplit-1``), but has had no full run yet.
+     - A last A0 round judges every clock gate and splits the loads of
+       each gate whose far load misses the limit less a 15 ps margin
+       into two halves along their longer span, each behind a BUFx12 at
+       its centroid that the gate drives. It split the gates of both B
+       pair sums, and the worst clock pin reads 62.7 ps at SS in both
+       revisions (``make-signoff-9``).
      - own ``clock transition`` check

@@ -24,16 +24,14 @@ its GDS holds that revision's slice layout.
 Each measured figure in these notes names the run that made it, as the
 run records in ``runs/`` name runs, and a figure marked as derived is
 computed from such figures or from the flow scripts. The run
-``make-signoff-7`` started from a fresh clone of commit f539f07 with an
-empty build folder. It consists of the CI command (``ci-check-9``,
-1,171 s), then ``make signoff`` with its record (4,588 s), which builds
-both levels in both revisions and runs the sign-off of each
-(``slice-signoff-11``, ``top-signoff-11``, ``slice-b0-9`` and
-``top-b0-signoff-8``) and the project's own checks of A0 and B0
-(``own-a0-11``, ``own-b0-11``), and then ``make handoff`` (``handoff-5``,
-81 s). Every step passed except the own clock transition check at SS,
-which read 81.1 ps in A0 and 81.2 ps in B0 against the limit of 80 ps,
-so ``make signoff`` ended with an error (design review K23). A figure
+``make-signoff-9`` started from a fresh clone of commit ee038b7, whose
+RTL is that frozen at commit f539f07, with an empty build folder. It
+consists of the CI command (``ci-check-11``, 1,368 s), then ``make
+signoff`` with its record (4,710 s), which builds both levels in both
+revisions and runs the sign-off of each (``slice-signoff-12``,
+``top-signoff-12``, ``slice-b0-10`` and ``top-b0-signoff-9``) and the
+project's own checks of A0 and B0 (``own-a0-12``, ``own-b0-12``), and
+then ``make handoff`` (``handoff-6``, 72 s). Every step passed. A figure
 that this run did not make keeps the name of the earlier run that made
 it.
 
@@ -45,25 +43,26 @@ SS and FF, with sign-off's parasitics.
 ===== ======== ============ ====== ========== ========= ======================
 level revision verdict      checks setup (ps) hold (ps) run
 ===== ======== ============ ====== ========== ========= ======================
-slice A0       SIGNOFF PASS 28     +21.9      +13.3     ``slice-signoff-11``
-top   A0       SIGNOFF PASS 29     +4.7       +10.0     ``top-signoff-11``
-flat  A0       passed       \-     +4.3       +13.3     ``own-a0-11``
-slice B0       SIGNOFF PASS 29     +22.0      +10.3     ``slice-b0-9``
-top   B0       SIGNOFF PASS 30     +5.6       +10.5     ``top-b0-signoff-8``
-flat  B0       passed       \-     +5.2       +10.3     ``own-b0-11``
+slice A0       SIGNOFF PASS 28     +21.9      +13.3     ``slice-signoff-12``
+top   A0       SIGNOFF PASS 29     +4.0       +7.3      ``top-signoff-12``
+flat  A0       passed       \-     +4.3       +7.3      ``own-a0-12``
+slice B0       SIGNOFF PASS 29     +22.0      +10.3     ``slice-b0-10``
+top   B0       SIGNOFF PASS 30     +4.3       +10.4     ``top-b0-signoff-9``
+flat  B0       passed       \-     +3.9       +10.3     ``own-b0-12``
 ===== ======== ============ ====== ========== ========= ======================
 
 The flat slacks are taken with both of the timer's delay models, and the
 hold slacks against the hold uncertainty of each revision (6 ps in A0,
 10 ps in B0, section 4). The worst flat hold is at FF, at the scan input
-of ``u_slice_sw/u_ctrl.grid_step[29]`` in A0 and of
-``u_slice_nw/u_table_gen.entropy_row[176]`` in B0. The top's own worst
-hold, timed with the slices' models, is also at FF, from ``shot_valid``
-in A0 and from the register ``u_decide.offset[12]`` in B0.
+of the top's register ``u_reduce.pair_b_west_s0[277]`` in A0 and of
+``u_slice_ne/u_table_gen.entropy_row[176]`` in B0. The top's own worst
+hold, timed with the slices' models, is also at FF, from the register
+``u_shot_if.outcome_q`` in A0 and from the register
+``u_reduce.pair_b_west_ent[92]`` in B0.
 
 The decision time from an outcome to the next command is 290 ``clk``
 cycles in both revisions, against a bound of 300 (testbench workload run,
-recorded by ``top-signoff-11`` and ``top-b0-signoff-8``).
+recorded by ``top-signoff-12`` and ``top-b0-signoff-9``).
 
 2 Outline and Pins
 ==================
@@ -74,15 +73,15 @@ recorded by ``top-signoff-11`` and ``top-b0-signoff-8``).
 The floorplan scripts set both outlines, the slice from its synthesized
 area at 63% utilization and the top from the slice and the widths of its
 two arms. The areas in the table are those that sign-off measured, and B0
-has the same outlines (``slice-b0-9``, ``top-b0-signoff-8``). The top has
+has the same outlines (``slice-b0-10``, ``top-b0-signoff-9``). The top has
 no core margin, but its outermost row at the north and south edges is
 removed, because the rail there could take no via stack inside the die.
 
 ===== ================= ================= ================ ================== =====================
 level die (um)          core (um)         core origin (um) die, core (um²)    run
 ===== ================= ================= ================ ================== =====================
-slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-11``
-top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-11``
+slice 114.318 x 182.520 112.158 x 180.360 1.080, 1.080     20,865.3, 20,228.8 ``slice-signoff-12``
+top   287.496 x 402.840 287.496 x 402.300 0.000, 0.270     115,815, 115,660   ``top-signoff-12``
 ===== ================= ================= ================ ================== =====================
 
 The layers of each level are listed below. The abstract of the top
@@ -175,7 +174,7 @@ inside the south and north edges. The pads are not drawn in the layout
 of the top. Their positions are the feed points of the static drop
 analysis, three along each of the four straps under a pad, as
 ``signoff/top_bumps.toml`` lists them and as the drop checks of
-``top-signoff-11`` and ``top-b0-signoff-8`` read them. The table below is
+``top-signoff-12`` and ``top-b0-signoff-9`` read them. The table below is
 derived from that file and the power grid script.
 
 ==== ==== ============== ================== ================== ===== ========= ===========
@@ -201,10 +200,10 @@ currents are derived at 0.7 V and flow in each rail.
 ================================ ======== ============ ============ ======================
 level                            revision power (mW)   current (mA) run
 ================================ ======== ============ ============ ======================
-slice                            A0       56.8         81.1         ``slice-signoff-11``
-slice                            B0       56.9         81.3         ``slice-b0-9``
-top with its four slices         A0       253.5        362.2        ``top-signoff-11``
-top with its four slices         B0       254.0        362.8        ``top-b0-signoff-8``
+slice                            A0       56.8         81.1         ``slice-signoff-12``
+slice                            B0       56.9         81.3         ``slice-b0-10``
+top with its four slices         A0       253.5        362.2        ``top-signoff-12``
+top with its four slices         B0       254.0        362.8        ``top-b0-signoff-9``
 ================================ ======== ============ ============ ======================
 
 The top's logic and SRAMs alone draw 26.4 mW in A0, of which its SRAMs
@@ -224,10 +223,10 @@ the 0.7 V supply and in mV.
 ===== ======== ===== ================ ================ ======================
 level revision share VDD              VSS              run
 ===== ======== ===== ================ ================ ======================
-slice A0       1.0%  0.57% (4.00 mV)  0.62% (4.36 mV)  ``slice-signoff-11``
-slice B0       1.0%  0.57% (4.00 mV)  0.59% (4.16 mV)  ``slice-b0-9``
-top   A0       2.0%  1.56% (10.9 mV)  1.64% (11.5 mV)  ``top-signoff-11``
-top   B0       2.0%  1.57% (11.0 mV)  1.65% (11.5 mV)  ``top-b0-signoff-8``
+slice A0       1.0%  0.57% (4.00 mV)  0.62% (4.36 mV)  ``slice-signoff-12``
+slice B0       1.0%  0.57% (4.00 mV)  0.59% (4.16 mV)  ``slice-b0-10``
+top   A0       2.0%  1.56% (10.9 mV)  1.64% (11.5 mV)  ``top-signoff-12``
+top   B0       2.0%  1.57% (11.0 mV)  1.65% (11.5 mV)  ``top-b0-signoff-9``
 ===== ======== ===== ================ ================ ======================
 
 Each level keeps within its share in both revisions. The slice's worst
@@ -282,24 +281,31 @@ BUFx4_ASAP7_75t_R, and each output with a 10 fF load. Each input that
 reaches logic has a buffer at its port, put in at placement. Each output
 that logic drives has one too, which the routed ECO of the A0 top puts in
 where no earlier stage has. The only such output is ``cmd_valid`` at the
-top, and the slice has none. In the build of ``make-signoff-7`` no
+top, and the slice has none. In the build of ``make-signoff-9`` no
 earlier stage had put a buffer on ``cmd_valid``, so the routed ECO added
 its port buffer.
 
 Clock nets inside are held to 80 ps of transition in both revisions.
 The padding chain of each SRAM clock pin stands 10 um outside the SRAM,
 level with that pin, and the last buffer of every chain is a BUFx8. The
-own clock transition check walks every pin that a clock reaches, tree
-and padding buffers included, at SS and FF with sign-off's parasitics.
-It read the worst clock pin of the flat layout at the top, the input
-of the leaf buffer ``clkbuf_leaf_0__015656_`` behind the clock gate
-``u_reduce.u_gate_pair_b_east.u_icg``, at 81.1 ps (A0) and 81.2 ps (B0)
-at SS and 58.1 ps at FF (``own-a0-11``, ``own-b0-11``). The SS figure is
-over the limit of 80 ps (section 12). The top's register tree has its
-wires buffered every 60 um. The clock checks of sign-off judge the clock
-pins of the registers at TT only (47.2 ps at the top, 33.2 ps in the
-slice, ``top-signoff-11``, ``slice-signoff-11``), and its electrical
-check judges no clock pin (section 12).
+tree builder can hang all the leaf buffers of a clock gate on the gate
+itself, spread over a long stretch of an arm. The last A0 round of the
+top (``15_clock``, section 9.1) splits the loads of such a gate in two
+halves, each behind a buffer that the gate drives. In this layout it
+split the gates ``u_reduce.u_gate_pair_b_east.u_icg`` and
+``u_reduce.u_gate_pair_b_west.u_icg``.
+
+The own clock transition check walks every pin that a clock reaches,
+tree and padding buffers included, at SS and FF with sign-off's
+parasitics. In both revisions it read the worst of the 49,160 clock pins
+of the flat layout at SS at the clock pin of the top's register
+``u_reduce.total_a_s0[151]``, at 62.7 ps, and at FF at the input of the
+buffer ``u_slice_se/sram_clock_branch``, at 51.6 ps (``own-a0-12``,
+``own-b0-12``). Both are under the limit of 80 ps. The top's register
+tree has its wires buffered every 60 um. The clock checks of sign-off
+judge the clock pins of the registers at TT only (47.2 ps at the top,
+33.2 ps in the slice, ``top-signoff-12``, ``slice-signoff-12``), and its
+electrical check judges no clock pin (section 12).
 
 Sign-off measures the mean clock arrival at the port registers of each
 level, from which the port budgets of section 5 are counted. These
@@ -308,12 +314,12 @@ insertion delays are listed below.
 ===== ======== ============ ======== ======== ======== ======================
 level revision clock        SS (ps)  TT (ps)  FF (ps)  run
 ===== ======== ============ ======== ======== ======== ======================
-slice A0       ``clk``      239.4    179.9    146.2    ``slice-signoff-11``
-slice B0       ``clk``      239.4    179.9    146.2    ``slice-b0-9``
-top   A0       ``clk``      445.8    327.0    259.7    ``top-signoff-11``
-top   A0       ``ctrl_clk`` 437.6    321.9    253.3    ``top-signoff-11``
-top   B0       ``clk``      445.8    327.0    259.7    ``top-b0-signoff-8``
-top   B0       ``ctrl_clk`` 437.6    321.9    253.3    ``top-b0-signoff-8``
+slice A0       ``clk``      239.4    179.9    146.2    ``slice-signoff-12``
+slice B0       ``clk``      239.4    179.9    146.2    ``slice-b0-10``
+top   A0       ``clk``      448.3    329.1    261.5    ``top-signoff-12``
+top   A0       ``ctrl_clk`` 437.6    321.9    253.3    ``top-signoff-12``
+top   B0       ``clk``      448.2    329.1    261.4    ``top-b0-signoff-9``
+top   B0       ``ctrl_clk`` 437.6    321.9    253.3    ``top-b0-signoff-9``
 ===== ======== ============ ======== ======== ======== ======================
 
 The skews are listed below. Sign-off measures the slice alone, and the
@@ -322,12 +328,12 @@ own check measures the flat layout of the top with its slices.
 =============================== ======= ============================= ======================
 figure                          limit   measured                      run
 =============================== ======= ============================= ======================
-skew of the slice alone, A0     60 ps   16.6 ps                       ``slice-signoff-11``
-skew of the slice alone, B0     60 ps   16.6 ps                       ``slice-b0-9``
-skew within a slice, flat A0    60 ps   18.5 ps (FF), 15.0 ps (SS)    ``own-a0-11``
-skew across levels, flat A0     120 ps  31.1 ps (FF), 26.6 ps (SS)    ``own-a0-11``
-skew within a slice, flat B0    60 ps   18.4 ps (FF), 15.0 ps (SS)    ``own-b0-11``
-skew across levels, flat B0     120 ps  31.1 ps (FF), 26.4 ps (SS)    ``own-b0-11``
+skew of the slice alone, A0     60 ps   16.6 ps                       ``slice-signoff-12``
+skew of the slice alone, B0     60 ps   16.6 ps                       ``slice-b0-10``
+skew within a slice, flat A0    60 ps   18.5 ps (FF), 15.0 ps (SS)    ``own-a0-12``
+skew across levels, flat A0     120 ps  29.5 ps (FF), 31.4 ps (SS)    ``own-a0-12``
+skew within a slice, flat B0    60 ps   18.4 ps (FF), 15.0 ps (SS)    ``own-b0-12``
+skew across levels, flat B0     120 ps  29.5 ps (FF), 32.0 ps (SS)    ``own-b0-12``
 =============================== ======= ============================= ======================
 
 5 Port Budgets
@@ -449,7 +455,7 @@ data are tied low and which are in no chain. The chains exist only in the final 
 because the flow stitches them after placement. The RTL drives
 ``scan_out`` low and ties the slices' scan inputs. The chains are listed
 below, with their lengths in flops. The lengths are those that the scan
-stitch of each level reported in the build of ``make-signoff-7``, and the
+stitch of each level reported in the build of ``make-signoff-9``, and the
 lengths of the top's first 16 chains add chain i of each slice to the
 top's segment (derived).
 
@@ -474,7 +480,7 @@ revisions. The flops shift through their QN outputs, and a chain may
 therefore invert its data. ``make check-scan`` traces each chain in the
 final netlists and prints its length and polarity. The scan shift
 simulation flushed every chain of both levels in both revisions
-(``own-a0-11``, ``own-b0-11``).
+(``own-a0-12``, ``own-b0-12``).
 
 Shifting needs ``scan_en`` and ``test_mode`` high and both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, and with
@@ -489,7 +495,7 @@ Each group stands in one row and holds a tie-low and a tie-high cell, a
 NAND2, a NOR2, two inverters, a buffer, an AOI21, an OAI21, an AO22 (with
 an inverter, a 2:1 multiplexer) and a plain flop, all LVT (specification,
 section 12). The table below gives the groups of each level, as the
-placement stage of ``make-signoff-7`` reported them. The dense areas are
+placement stage of ``make-signoff-9`` reported them. The dense areas are
 the boxes over the control units, where a second grid adds groups.
 
 ====== ====== ============== ============= ============ ===========
@@ -528,14 +534,21 @@ cell and place.
 ``build/handoff/REVISION/LEVEL/``, with REVISION A0 or B0 and LEVEL
 ``misty_slice`` or ``misty_top``. The views are written from the final
 database of each level. The final A0 slice is its detailed route. The
-final A0 top is its stage ``14_vt``, which follows the routed ECO and two
-routed slew rounds. It gives the driver of each net over the repair bound
-and each cell of a path under 10 ps of setup its LVT twin, which has the
-same outline and pins, so no wire changes, and it takes back any swap
-that brings hold under 5 ps. In the build of ``make-signoff-7`` it
-swapped 16 cells, all for setup, and took none back. The final B0
-databases are those of section 9.2. The files of a level are listed
-below, with LEVEL standing for the name of the level.
+final A0 top is its stage ``15_clock``, which follows the routed ECO, two
+routed slew rounds and the threshold swaps of ``14_vt``. The swaps give
+the driver of each net over the repair bound and each cell of a path
+under 10 ps of setup its LVT twin, which has the same outline and pins,
+so no wire changes, and take back any swap that brings hold under 5 ps.
+In the build of ``make-signoff-9`` they swapped 16 cells, all for setup,
+and took none back. ``15_clock`` then judges every clock gate. Where the
+worst load of a gate reads more than 65 ps as routed (the clock limit of
+80 ps less a margin of 15 ps), it splits the gate's loads in two halves
+along their longer span and puts each half behind a new BUFx12, placed
+at the centroid of its loads and driven by the gate. It repairs nothing
+else. In that build it split two gates (section 4) and added 4
+instances to the 81,118 of ``14_vt``. The final B0 databases are those
+of section 9.2. The files of a level are listed below, with LEVEL
+standing for the name of the level.
 
 ========= ============================== ========================================================
 view      files                          contents
@@ -678,23 +691,23 @@ The constraints of B0 are ``constraints/*_b0.sdc``, and its sign-off
 configurations are ``signoff/slice_b0.toml`` and ``signoff/top_b0.toml``,
 which add ``signoff/b0.limits.toml`` and a ``[frozen]`` table on the A0
 database. The changes that each stage made in the build of
-``make-signoff-7`` are listed below, as the flow reported them.
+``make-signoff-9`` are listed below, as the flow reported them.
 
 ===== ========== ================================================================ =======
 level stage      changes                                                          share
 ===== ========== ================================================================ =======
 slice ``1_eco``  1,025 buffers added, 99 cells resized, of 79,705                 1.41%
-top   ``1_eco``  286 buffers added, 141 cells resized, of 81,118                  0.53%
-top   ``2_vt``   166 cells to SLVT (90 drivers over 85 ps, 76 for setup)          0.20%
-top   ``3_slew`` 1 driver upsized and 3 nets split, 32 hold buffers added and     0.07%
-                 22 cells resized by the hold repair, none moved, no router
+top   ``1_eco``  401 buffers added, 107 cells resized, of 81,122                  0.63%
+top   ``2_vt``   250 cells to SLVT (88 drivers over 85 ps, 162 for setup)         0.31%
+top   ``3_slew`` no driver upsized and 2 nets split, 33 hold buffers added and    0.05%
+                 9 cells resized by the hold repair, none moved, no router
                  violation
 top   ``4_vt``   1 cell to SLVT                                                   0.00%
 ===== ========== ================================================================ =======
 
 Sign-off's data transition check of the B0 top comes nearest its limit
 at SS on the input ``A`` of the cell ``_086461_``, at 86.5 ps against the
-limit of 90 ps (``top-b0-signoff-8``).
+limit of 90 ps (``top-b0-signoff-9``).
 
 10 Estimates
 ============
@@ -727,51 +740,41 @@ hold uncertainty between clocks 21 ps             25 ps                         
 data transition limit           120 ps            90 ps                         constraints
 transition bound of the repair  105 ps (top)      85 ps                         Makefile
 hold kept in hand by the ECO    \-                8 ps slice, 4 ps top          Makefile
-slice cells changed             \-                1.41% (1,025 added, 99        ``make-signoff-7``
+slice cells changed             \-                1.41% (1,025 added, 99        ``make-signoff-9``
                                                   resized of 79,705)
-top cells changed               \-                0.80% (652 changes in four    ``make-signoff-7``
+top cells changed               \-                0.99% (803 changes in four    ``make-signoff-9``
                                                   stages, derived)
-SLVT cells of the top           none              170 (0.22%)                   ``own-b0-11``
-clock tree                      as built          unchanged                     ``slice-b0-9``, ``top-b0-signoff-8``
-slice setup, hold               +21.9, +13.3 ps   +22.0, +10.3 ps               ``slice-signoff-11``, ``slice-b0-9``
-top setup, hold                 +4.7, +10.0 ps    +5.6, +10.5 ps                ``top-signoff-11``, ``top-b0-signoff-8``
-worst slice data transition, SS 87.1 ps           87.1 ps                       ``slice-signoff-11``, ``slice-b0-9``
-worst top data transition, SS   107.6 ps          86.5 ps                       ``top-signoff-11``, ``top-b0-signoff-8``
-slice cell area                 9,605.2 um²       9,682.9 um²                   ``slice-signoff-11``, ``slice-b0-9``
-top cell area                   10,306.5 um²      10,331.8 um²                  ``top-signoff-11``, ``top-b0-signoff-8``
-slice power                     56.8 mW           56.9 mW                       ``slice-signoff-11``, ``slice-b0-9``
-top power with slices           253.5 mW          254.0 mW                      ``top-signoff-11``, ``top-b0-signoff-8``
+SLVT cells of the top           none              248 (0.33%)                   ``own-b0-12``
+clock tree                      as built          unchanged                     ``slice-b0-10``, ``top-b0-signoff-9``
+slice setup, hold               +21.9, +13.3 ps   +22.0, +10.3 ps               ``slice-signoff-12``, ``slice-b0-10``
+top setup, hold                 +4.0, +7.3 ps     +4.3, +10.4 ps                ``top-signoff-12``, ``top-b0-signoff-9``
+worst slice data transition, SS 87.1 ps           87.1 ps                       ``slice-signoff-12``, ``slice-b0-10``
+worst top data transition, SS   107.6 ps          86.5 ps                       ``top-signoff-12``, ``top-b0-signoff-9``
+slice cell area                 9,605.2 um²       9,682.9 um²                   ``slice-signoff-12``, ``slice-b0-10``
+top cell area                   10,307.4 um²      10,339.8 um²                  ``top-signoff-12``, ``top-b0-signoff-9``
+slice power                     56.8 mW           56.9 mW                       ``slice-signoff-12``, ``slice-b0-10``
+top power with slices           253.5 mW          254.0 mW                      ``top-signoff-12``, ``top-b0-signoff-9``
 =============================== ================= ============================= ========================================
 
 B0 changes no cell of the clock tree. Its stages leave every cell that
 drives a clock net as A0 built it, and the frozen check of sign-off
 found no change to the clock tree, ports, logic, pins or outline of
-either level (``slice-b0-9``, ``top-b0-signoff-8``), and the own keep
+either level (``slice-b0-10``, ``top-b0-signoff-9``), and the own keep
 check found every macro and all supply wiring as A0 left them
-(``own-b0-11``). Sign-off proved the
+(``own-b0-12``). Sign-off proved the
 final B0 netlists of both levels equal to the synthesized netlists and
 the RTL, as it did those of A0.
 
 12 Not Run or Not Verified
 ==========================
 
-The run ``make-signoff-7`` passed the CI command (``ci-check-9``,
-1,171 s), gave SIGNOFF PASS at all four configurations with the locked
-limits compared, and passed ``make handoff`` (``handoff-5``, 81 s),
+The run ``make-signoff-9`` passed the CI command (``ci-check-11``,
+1,368 s), gave SIGNOFF PASS at all four configurations with the locked
+limits compared, and passed ``make handoff`` (``handoff-6``, 72 s),
 whose check of the top's views passed in both revisions and both modes.
-Every own check of both revisions passed except the clock transition
-check at SS, which read 81.1 ps (A0) and 81.2 ps (B0) against the limit
-of 80 ps, so ``make signoff`` ended with an error (design review K23).
-The following were not run, or were run but not verified in full.
+Every own check of both revisions passed. The following were not run,
+or were run but not verified in full.
 
-* The clock transition limit of 80 ps is missed at the far leaf buffer
-  of the clock gate ``u_reduce.u_gate_pair_b_east.u_icg``, on which the
-  tree builder hung all 14 of its leaf buffers, spread over 103 um of
-  the horizontal arm. A clone of the gate on the routed database met the
-  limit (62.7 ps at SS, ``clone-eco-6``). It was taken out because the
-  equivalence check of the final netlist found no partner for the
-  registers behind the cloned gates (``make-signoff-8``). The miss stays
-  open (design review K23).
 * Sign-off's electrical check applies no transition limit to the pins of
   a propagated clock network. This stands in ``signoff/pending`` as a row
   whose reason starts with ``tool:``, and the own check ``clock
@@ -782,11 +785,14 @@ The following were not run, or were run but not verified in full.
   own check reads 56.5 ps at SS and 51.6 ps at FF. On the layout of
   ``make-signoff-7`` the electrical check passed at the 80 ps limit
   while the own check read 81.1 ps at SS at a clock pin, and it passed
-  again with a 50 ps limit (``elec-retry-7``).
+  again with a 50 ps limit (``elec-retry-7``). On the A0 top of commit
+  ee038b7, laid out as in ``make-signoff-9``, it passed once more with a
+  50 ps limit, judging no clock pin (``elec-retry-8``), while the own
+  check reads 62.7 ps at SS on that layout (``own-a0-12``).
 * The equivalence and RTL checks of the top hold the slices' scan inputs
   at 0, as the RTL ties them. The RTL check rests 3 of 28,765 compare
   points of the slice and 8 of 29,341 of the top on 20,000 random cycles
-  (``slice-signoff-11``, ``top-signoff-11``).
+  (``slice-signoff-12``, ``top-signoff-12``).
 * The four-state reset check simulates the RTL, not a netlist. The scan
   shift simulation does not time the shift, which sign-off times in shift
   mode. No test patterns were generated, and no capture mode (``test_mode``
@@ -795,10 +801,10 @@ The following were not run, or were run but not verified in full.
   deck, and traces the slices to their pins at the top. The SRAMs have no
   layout.
 * DRC runs the flow's KLayout deck on a sample of 10 um windows, drawn
-  anew in each sign-off run. In ``make-signoff-7`` it drew 46 of the
-  slice's 228 windows in each revision (``slice-signoff-11``,
-  ``slice-b0-9``) and 238 of the top's 1,189 in each revision
-  (``top-signoff-11``, ``top-b0-signoff-8``). The slice's layout is the
+  anew in each sign-off run. In ``make-signoff-9`` it drew 46 of the
+  slice's 228 windows in each revision (``slice-signoff-12``,
+  ``slice-b0-10``) and 238 of the top's 1,189 in each revision
+  (``top-signoff-12``, ``top-b0-signoff-9``). The slice's layout is the
   same as in ``make-signoff-6``, whose A0 draw covered 45 of the 166
   windows outside its SRAMs, counted by ``runs/drc_windows.py``
   (``slice-signoff-10``). Four further draws of the slice in each
@@ -806,7 +812,7 @@ The following were not run, or were run but not verified in full.
   142 of 228 windows in A0 (140 of the 166 outside its SRAMs) and 141 in
   B0 (139). The further draws of the top (``drc-draws-3``) were made on
   the earlier top layout of ``make-signoff-6``, so for the top of
-  ``make-signoff-7`` only the run's own draws stand, and the windows
+  ``make-signoff-9`` only the run's own draws stand, and the windows
   outside its slices and SRAMs were not counted. No run covered every
   window.
 * Antennas were not judged, because the kit has no antenna rules.
@@ -814,7 +820,7 @@ The following were not run, or were run but not verified in full.
 * Sign-off takes the Liberty delays alone. The flow's timer adds a delay
   where one net drives several inputs of a gate. The flow repairs setup
   with it, and the own timing checks time with both delay models and
-  pass with both (``own-a0-11``, ``own-b0-11``, design review K12).
+  pass with both (``own-a0-12``, ``own-b0-12``, design review K12).
 * The spare cells have not been used for a metal-only change, so the
   procedure of section 8 is not exercised. The spare flops have no clock
   and are untimed.

@@ -387,7 +387,7 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 The planned size of each level is its cell count after synthesis, with
 C at 16, given unit by unit below. The counts were made by
 ``runs/cell_counts.py`` from the synthesized netlists of the run
-``make-signoff-7`` (f539f07), ``build/slice/1_synth.v`` and
+``make-signoff-9`` (ee038b7), ``build/slice/1_synth.v`` and
 ``build/top/1_synth.v``. Synthesis flattens each level and keeps the
 hierarchical names of registers and kept cells only. Every other cell is
 counted with the unit of most of the cells that it drives, so logic
@@ -476,8 +476,8 @@ Spare cells, about 1% of the cell area of each level, are added by the
 layout flow after synthesis. They come on top of the planned counts and
 are counted apart. The layout adds further cells, among them repair
 buffers and the clock trees, so that sign-off's placement check counts
-76,389 cells in the slice and 76,415 in the top of ``make-signoff-7``
-(``slice-signoff-11``, ``top-signoff-11``), of which 891 and 990 are
+76,389 cells in the slice and 76,419 in the top of ``make-signoff-9``
+(``slice-signoff-12``, ``top-signoff-12``), of which 891 and 990 are
 spare cells.
 
 The sign-off size check holds each level to 1.5 times the planned size of
@@ -725,7 +725,7 @@ routed layout carries 61 to 96 um of wire per um2, against a median of
 ``runs/wire_density.py`` in 5 um bins).
 
 The table below gives the plan of each level and the figures of the
-placed layout of ``make-signoff-7`` (floorplan checks of ``ci-check-9``).
+placed layout of ``make-signoff-9`` (floorplan checks of ``ci-check-11``).
 
 =============================== =========== ===========
 item                            slice       top
