@@ -810,11 +810,10 @@ or were run but not verified in full.
   (``slice-signoff-10``). Four further draws of the slice in each
   revision (``drc-draws-4``) passed, and with the run's own they covered
   142 of 228 windows in A0 (140 of the 166 outside its SRAMs) and 141 in
-  B0 (139). The further draws of the top (``drc-draws-3``) were made on
-  the earlier top layout of ``make-signoff-6``, so for the top of
-  ``make-signoff-9`` only the run's own draws stand, and the windows
-  outside its slices and SRAMs were not counted. No run covered every
-  window.
+  B0 (139). A further draw of the top in each revision
+  (``drc-draws-5``) passed, and with the run's own it covered 345 of
+  1,189 windows in A0 and 347 in B0, 207 of the 258 outside its slices
+  and SRAMs in each. No run covered every window.
 * Antennas were not judged, because the kit has no antenna rules.
 * The drop is static. Dynamic drop and current density were not judged.
 * Sign-off takes the Liberty delays alone. The flow's timer adds a delay
